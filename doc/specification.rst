@@ -556,7 +556,12 @@ Memories
      - 2
      - 4 mW
 
-Every SRAM sits behind a wrapper in ``rtl/common`` that holds its BIST multiplexers. The kit
+Every SRAM sits behind a wrapper in ``rtl/common`` that holds its BIST multiplexers. In a
+slice, the multiplexers take ``bist_mode`` from a register beside the port, so that the top's
+``bist_mode`` register ends at that flop and the select tree to every SRAM input has a cycle
+of its own; the slice's BIST controller registers the port itself and makes its first access
+two cycles after ``bist_mode`` and ``bist_start`` are both high, a cycle after the
+multiplexers have switched. The kit
 ships no simulation model for the two ``fakeram7`` macros, so we keep our own model of all four
 with one cycle of read latency. Their Liberty views are typical only, and sign-off derates them
 by 10% at every corner. Every read path except the tile buffer's is registered right at the

@@ -203,6 +203,21 @@ module dsu_slice #(
     reset_n <= rst_n;
   end
 
+  // The SRAM wrappers' BIST multiplexers take bist_mode from a register, so
+  // that the top's bist_mode register ends at this flop and the select tree
+  // to every SRAM input gets a cycle of its own. The BIST controller takes
+  // the port: it registers bist_mode and bist_start alike and starts two
+  // cycles after both are high, when the register has switched the
+  // multiplexers a cycle before.
+  logic bist_mode_q;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bist_mode_q <= 1'b0;
+    end else begin
+      bist_mode_q <= bist_mode;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_seq <= 7'd0;
@@ -362,7 +377,7 @@ module dsu_slice #(
     .fill_depth            (fill_depth),
     .fill_stencil          (fill_stencil),
     .fill_grant            (fill_grant),
-    .bist_mode             (bist_mode),
+    .bist_mode             (bist_mode_q),
     .bist_ce               (bist_ce[2:0]),
     .bist_we               (bist_we),
     .bist_addr             (bist_addr[6:0]),
@@ -476,7 +491,7 @@ module dsu_slice #(
     .response_valid (l2_response_valid),
     .response_tag   (l2_response_tag),
     .response_data  (l2_response_data),
-    .bist_mode      (bist_mode),
+    .bist_mode      (bist_mode_q),
     .bist_ce        (bist_ce[3]),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
