@@ -2,6 +2,11 @@
 include = ["signoff/dsu_top.limits.toml", "signoff/dsu_top.bumps.toml"]
 design = "designs/dsu_top.json"
 
+# Where the slice's layout and views come from: the slice flow's folder, or a
+# kept copy of an earlier slice layout (signoff run ... -D slice_build=FOLDER)
+[vars]
+slice_build = "build/dsu_slice"
+
 # SRAM macros, simulated by our own models
 [[macro]]
 name = "fakeram7_64x256"
@@ -52,9 +57,9 @@ sdc = ["constraints/dsu_top_bist.sdc"]
 # The slice as a hardened block, from the slice flow's views
 [[macro]]
 name = "dsu_slice"
-lef = "build/dsu_slice/views/dsu_slice.lef"
-gds = "build/dsu_slice/final.gds"
-lib = { slow = "build/dsu_slice/views/dsu_slice_slow.lib", fast = "build/dsu_slice/views/dsu_slice_fast.lib" }
+lef = "$slice_build/views/dsu_slice.lef"
+gds = "$slice_build/final.gds"
+lib = { slow = "$slice_build/views/dsu_slice_slow.lib", fast = "$slice_build/views/dsu_slice_fast.lib" }
 
 # Pads are the chip's: every port sees a modest buffer and load
 [[timing.port]]

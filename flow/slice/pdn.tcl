@@ -1,4 +1,4 @@
-# Slice power grid: M1/M2 rails, M5 and M6 straps, local straps at the hot spots
+# Slice power grid: M1/M2 rails, M5 and M6 straps, M5 straps over the SRAMs, local straps at the hot spots
 
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -24,7 +24,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins are M4 rails, joined to the M5 straps above them
+# SRAM supply pins are M4 rails, joined to M5 straps of their own at half the
+# core pitch, which meet the M6 straps above. With only the core's M5 straps
+# (5.4 um), the routed slice of fa329c0 dropped 0.57% at the stencil array's
+# supply pins, against the 0.4% share: each M4 rail had three vias a net
+# along its 16.7 um.
 set sram_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,7 +38,9 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
     -halo [lrepeat 4 $slice_macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

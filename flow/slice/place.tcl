@@ -14,8 +14,16 @@ platform_apply_dont_use
 set_routing_layers -signal $platform_min_signal_layer-$platform_max_signal_layer \
     -clock $platform_min_clock_layer-$platform_max_signal_layer
 
-# Ports get a buffer each, so that the port registers see one short load
+# Ports get a buffer each, so that the port registers see one short load.
+# buffer_ports skips inputs held by case analysis, so bist_mode, which the flow
+# holds at 0, gets its buffer by name.
 buffer_ports
+set bist_mode_loads [get_pins -of_objects [get_nets bist_mode] -filter "direction == input"]
+if {[llength $bist_mode_loads] == 0} {
+    error "bist_mode drives no cell"
+}
+insert_buffer -buffer_cell [lindex $platform_buffer 0] -net bist_mode \
+    -buffer_name bist_mode_port_buffer -net_name bist_mode_buffered
 
 global_placement -timing_driven -density $slice_place_density \
     -pad_left $slice_place_padding -pad_right $slice_place_padding

@@ -59,7 +59,10 @@ set slice_fence_density 0.4
 
 # Repair: margins in ps, and the utilization that it may reach
 set slice_setup_margin 20
-set slice_hold_margin 5
+# The hold margin covers what the slice's hold reads worse in flat timing
+# of the whole unit than alone (4 to 6 ps); with 5 ps the routed slice of
+# fa329c0 read -0.5 ps at FF on one scan hop.
+set slice_hold_margin 10
 set slice_max_utilization 75
 
 # Hold repair buffers, in percent of the cells. With a 15 ps margin, hold

@@ -63,6 +63,16 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
 set sram_y [expr {floor(($die_height - $sram_band - $sram_height) / $row_height) * $row_height}]
+# Turned upside down, an SRAM's M4 pin centres lie at y + height - (0.060 + 0.288 k),
+# and the M4 tracks at 0.012 + 0.048 k. With y = 0.024 modulo 0.048 each pin centre
+# lies on a track; 6 nm off, the detailed router found no access to the read pins
+# (DRT-0255). No rows stand beside the SRAMs, so y need not lie on the row grid.
+set m4_pitch 0.048
+set sram_y [expr {(floor(($sram_y - 0.024) / $m4_pitch + 1e-6) * $m4_pitch) + 0.024}]
+set sram_pin_offset [expr {fmod($sram_y + $sram_height - 0.060 - 0.012 + 1e-9, $m4_pitch)}]
+if {$sram_pin_offset > 1e-6 && $sram_pin_offset < $m4_pitch - 1e-6} {
+    error [format "SRAM pins %.3f um off the M4 tracks at y %.3f" $sram_pin_offset $sram_y]
+}
 place_macro -macro_name [[lindex $srams 0] getName] -location [list [expr {$spine_centre - $sram_width}] $sram_y] -orientation MX -exact
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $spine_centre $sram_y] -orientation R180 -exact
 
