@@ -168,3 +168,52 @@ then ended with exit status 1 after 51 minutes at a peak of 22.2 GB, before writ
 Its log was lost: a second copy started by mistake on the same log file truncated it, and that
 copy was stopped. The stage where it failed (hold repair, legalization, the incremental global
 route or detailed routing) is therefore not known, and the stage is not part of the chain.
+
+Second pass: named flops, registered bist_mode, SRAM straps
+-----------------------------------------------------------
+
+The slice ran again from synthesis on the RTL of 95335b7 (bist_mode registered beside the
+port ahead of the SRAM multiplexers) and the flow of aee3d70: flops named after their
+registers in synthesis, a port buffer on bist_mode by insert_buffer, a hold margin of 10 ps
+(was 5), M5 straps at half pitch over the SRAMs, and a second repair round in the global
+route stage (8 threads up to global routing):
+
+.. code-block:: text
+
+   stage       run time   WNS (ps)   TNS (ps)   hold (ps)   cells    utilization
+   synthesis       61 s                                      49,044 (11,101 of 11,105 flops named)
+   place          518 s     -408.9   -139,555       8.4     53,512   59.8%
+   resize         119 s      -23.9        -97       8.4     53,617   59.9%
+   cts            638 s       -1.4         -1       9.7     57,683   63.3%
+   grt          2,882 s     -571.6   -102,514       7.2     61,850   65.9%
+
+Over the SRAMs the new straps raise the M5 straps from 7 to 12 over the stencil array and
+from 14 to 24 over each depth bank, and the vias under them from 224 to 312 and from 980 to
+1,620 (bank 0).
+
+In the global route stage, the first round's repair reached -218.5 ps on its own estimates
+(from -415.2 ps at 2,157 endpoints), and the second, after re-estimating on the incremental
+routes, started at -404.3 ps and reached -284.4 ps. The stage report, on the global routes of
+every net after the second incremental route, reads -571.6 ps. The second round did not pay
+for its 25 minutes. Global routing left no overflow, with M2 at 57% and M3 at 65% of their
+capacity, but M5 at 36% and M6 at 30%.
+
+The worst path runs from bank 0's read data through the partial-store merge to bank 1's
+write data (bit 56). Its cells are close, but their nets are not:
+
+.. code-block:: text
+
+   net                                  driver                 pins apart     wire cap
+   u_tile_buffer.u_bank1.macro_wdata[56] AO21x1 (39, 112)      51 um           43.7 fF
+   net7293 (read data, after a buffer)  BUFx2 (35, 60)         71 um (HPWL)    54.4 fF
+   net10060 (a select, 49 loads)        BUFx12f (36, 47)       73 um span      59.4 fF, 1.14 ns slew at the far loads
+
+At 0.15 to 0.18 fF/um on M2 and M3 (the flow's layer values), 43.7 fF is 240 to 280 um of
+wire for pins 51 um apart, and at 36 to 46 ohm/um it is also some 10 kohm: the global routes
+of the nets between the bank pins and the tile buffer run four to five times their length
+on M2 and M3, where the pin edge of the SRAM column is crowded, while M5 and M6 are
+two-thirds free. Repair on global-route parasitics sizes for routes that the next incremental
+route lengthens again. The path itself (SRAM read, two gates, about 60 um to the other bank)
+fits the period with room to spare on direct routes, so the remedy is in the routing layers of
+those nets (per-layer adjustments that move long vertical runs to M5, or layer assignment of
+the nets at the pin edge) rather than in the RTL.

@@ -62,3 +62,27 @@ cells):
 Against 2.03% on the 312.9 um die, the drop rose almost fourfold for 3.8% more area. That run
 also used slice views written from the slice's clock-tree database by a changed script, and a
 power grid built on the new floorplan; which of these raised the drop was not analysed.
+
+Where the 7.79% sits
+~~~~~~~~~~~~~~~~~~~~
+
+The voltage map of that run (ir_VDD.csv, the lowest M1 voltage in tiles of 10 x 20 um) shows
+one hot spot, not a general rise. The slices' pins read 0.685 to 0.686 V (about 2.1%), the
+spine from y = 60 um upward 0.684 to 0.695 V, and the spine's lower end, x = 160 to 190 um and
+y = 20 to 60 um, 0.646 to 0.677 V, with the worst point in the L2 arbiter's cells at (182.0,
+31.1) um:
+
+.. code-block:: text
+
+   tile x (um)     130    140    150    160    170    180    190
+   y 20-40 (V)   0.682  0.680  0.676  0.669  0.651  0.645  0.667
+   y 40-60 (V)   0.685  0.683  0.681  0.676  0.671  0.663  0.672
+   y 60-80 (V)   0.690  0.690  0.689  0.686  0.684  0.684  0.686
+
+The early run spreads the top's share of the assumed 2.0 W/mm2 over its cells by area, so the
+L2 arbiter, the densest logic of the spine's lower end, draws the most there, and that corner
+lies between a VSS bump at (162.5, 21.7) um and the nearest VDD bumps at (212.5, 21.7) and
+(162.5, 71.7) um. The spine's grid itself is regular there (M5 and M7 straps every 5.4 um,
+M6 every 5.4 um across it). The map of the earlier die was not kept, so how much of the rise
+comes from the arbiter's placement and how much from the bumps' new positions is not
+settled; sign-off's run with the power-virus power of the final netlist decides it.

@@ -81,3 +81,73 @@ the SRAMs turned upside down, their M4 pin centres lie 6 nm off the M4 tracks (p
 y = 312.294 to 312.318 um, tracks at 0.012 + 0.048 k um). The next run puts each SRAM edge on
 the M4 track grid and keeps the guides of the pin nets off the SRAM; no GDS, final netlist or
 sign-off of the top exists yet.
+
+On the routed slice's views, SRAMs on track
+-------------------------------------------
+
+The hier-Z SRAMs now stand at y = 229.224 um, which is 0.024 modulo the 0.048 um M4 pitch, so
+that their turned M4 pin centres lie on M4 tracks (the floorplan stops if they don't). The
+chain ran again from synthesis (flops named after their registers) on the routed slice's
+views (slice layout of RTL fa329c0, one corner a session), with the flow of aee3d70 and
+6 threads:
+
+.. code-block:: text
+
+   stage        run time   WNS (ps)   TNS (ps)   hold (ps)   overflow   cells    spine use
+   place           474 s     -151.6     -5,700                      0   44,947   50.5%  (ideal clocks)
+   resize           49 s      +11.9          0                          45,296   50.9%
+   cts             556 s     -129.1     -1,341        4.7               52,477   56.6%
+   grt             801 s      -61.9       -403        3.0           0   53,284   57.0%  (global-route parasitics)
+
+   make top-clock-check (cts.odb, routed slice views):
+   insertion_ps 589.0 (target 600), slice_skew_ps 25.5 (target 100),
+   trunk_ps 221.1 to 246.6 at the slice clock pins, SRAMs 446.6 and 467.7 ps; PASS
+
+The worst setup path after the tree is again a slice's chain end, u_slice1/scan_out[3] to
+scan_out[7], whose arrival of 1,100 ps holds the slice's 666 ps clock-to-output at the slow
+corner against half a period.
+
+Detailed routing (6 threads) got past pin access with no DRT-0419 warning and no DRT-0255
+error, but did not converge:
+
+.. code-block:: text
+
+   iteration    run time   violations after it   peak memory
+   0            34 min      83,798                22.2 GB
+   1            50 min      45,006                23.0 GB
+   2            (stopped at 30%: 44,447)
+
+It was stopped after 1 h 40 min, since at this rate the thirty iterations would take most of a
+day. Counting the global-route guides that cross horizontal lines in the spine (68 um, x =
+128.4 to 196.5 um) shows where the router was pressed:
+
+.. code-block:: text
+
+   y (um)   M3 guides / tracks   M5 guides / tracks   M7 guides / tracks
+    150        1,630 / 1,889           899 / 1,417           403 / 1,062
+    172        1,782 / 1,889         1,071 / 1,417           460 / 1,062
+    200        1,855 / 1,889         1,024 / 1,417           443 / 1,062
+    232          761 / 1,889           884 / 1,417           486 / 1,062
+
+The global route ran with no capacity held back (adjustment 0), so it filled M3 in the
+middle of the spine to 94 to 98% of its tracks, which the detailed router cannot use in full
+beside the cells' pins, while M5 was about three quarters used and M7 under half (of which
+the grid's straps take 29%). With a uniform 20% held back, global routing still had overflow
+after nine of its extra iterations and was stopped.
+
+A global route held back by layer (M2 15%, M3 25%, M4 15%, M5 10%, M6 5%, M7 none) on the
+same clock-tree database, outside the flow, had no overflow after six extra iterations
+(2 min 38 s, 1.10 M um). It moves the middle of the spine from M3 onto M7:
+
+.. code-block:: text
+
+   y (um)   M3 guides / tracks   M5 guides / tracks   M7 guides / tracks
+    172        1,555 / 1,889         1,034 / 1,417           724 / 1,062
+    200        1,645 / 1,889         1,020 / 1,417           743 / 1,062
+
+About 3,400 nets cross the spine's middle (the upper slices' L2 traffic down to the arbiter
+and the shader requests up to the lower slices), against about 3,975 vertical tracks on M3, M5
+and M7 once the straps are taken off, so the spine runs at some 86% there however the layers
+share it. The top's signals may use M2 to M7 only. The next floorplan therefore needs a wider
+spine, about 80 um, or thinner M7 straps over the spine, before a detailed route is worth
+starting; no GDS, final netlist or sign-off of the top exists yet.

@@ -27,7 +27,9 @@ foreach layer {M2 M3 M4} {
 }
 
 # Route, and stop on any overflow
-set_global_routing_layer_adjustment $top_min_signal_layer-$top_max_signal_layer $top_route_adjustment
+foreach {layer adjustment} $top_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $out/reports/grt.congestion.rpt -verbose
 

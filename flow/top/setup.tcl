@@ -10,20 +10,25 @@ set top_min_signal_layer M2
 set top_max_signal_layer M7
 
 # Spine and channel
-# The spine is 12 um wider than the plan's 56 um. Beside the hier-Z SRAMs only
+# The spine is 24 um wider than the plan's 56 um. Beside the hier-Z SRAMs only
 # two lanes and the SRAMs' M5 and M7 carry the spine's vertical nets, about
 # 2,200 of them at the SRAMs' lower edge, and at 56 um global routing still
-# left 598 overflows there after 50 iterations.
-set spine_width 68.0
+# left 598 overflows there after 50 iterations. At 68 um about 3,400 nets
+# crossed the spine's middle on some 3,975 free vertical tracks of M3, M5 and
+# M7, and detailed routing still had 45,006 violations after two iterations.
+set spine_width 80.0
 set channel_limit 12.0
 set macro_halo 2.0
 
 # Clock wires on M5 and M6, whose resistance is well below the default estimate
 set top_clock_layer M5
 
-# Routing capacity that global routing leaves to the detailed router, and
-# the iterations after which detailed routing gives up
-set top_route_adjustment 0.0
+# Routing capacity that global routing leaves to the detailed router, by
+# layer, and the iterations after which detailed routing gives up. With
+# nothing held back, global routing filled M3 in the spine's middle to 94 to
+# 98% of its tracks while M7 stayed under half used; these shares move the
+# long vertical runs onto M5 and M7.
+set top_route_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.10 M6 0.05 M7 0.0}
 set top_route_iterations 30
 
 # Fill, largest first
