@@ -820,8 +820,13 @@ width each blocks M1 to M4, about 2,200 nets cross: the upper slices' responses 
 the request bus, the response port and the SRAMs' own data. With a 56 um spine only two
 11.3 um lanes beside the SRAMs and M5/M7 over them carried them, and global routing kept 598
 overflows. The SRAMs are turned so that their read data leaves toward the hier-Z logic above
-them, and no rows stand beside them. The unit is then 324.9 x 343.4 um with the slice of
-128.4 x 166.3 um (see the run record Top routing).
+them, and no rows stand beside them.
+
+The spine is now 80 um. At 68 um global routing fitted with nothing held back, but it filled
+M3 in the middle of the spine to 94 to 98% of its tracks, where about 3,400 nets cross between
+the upper and lower halves of the unit, and detailed routing still had 45,006 violations after
+two iterations. The unit is then 336.9 x 343.4 um with the slice of 128.4 x 166.3 um (see the
+run record Top routing).
 
 The top's cells need far less than the spine's area. By the widths of the interface its
 registers come to about 11,500 flip-flops. The return window holds 8 x 330 = 2,640, the L2
