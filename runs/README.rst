@@ -219,3 +219,53 @@ named in the last column.
      -
      - 9,258
      - Top routing
+   * - top
+     - SRAM pins on the M4 tracks, routed slice's views, 68 um spine
+     - global route
+     - -61.9
+     - -403
+     - 3.0
+     - 0
+     -
+     - 9,296
+     - Top routing
+   * - top
+     - same, detailed route (stopped after two iterations)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 45,006 markers
+     -
+     - Top routing
+   * - top
+     - 80 um spine, routing capacity held back by layer
+     - global route
+     - -74.6
+     - -435
+     - 4.0
+     - 0
+     -
+     - 9,508
+     - Top routing
+   * - slice
+     - flops named, bist_mode registered, SRAM straps, hold margin 10 ps, second repair round
+     - global route
+     - -571.6
+     - -102,514
+     - 7.2
+     - 0
+     -
+     - 9,478
+     - Slice routing
+   * - slice
+     - same, detailed route and finish (before the route fix), sign-off's open checks
+     - final
+     - -821.4
+     - -164,695
+     - -4.2
+     -
+     - 1 marker
+     -
+     - Slice routing

@@ -217,3 +217,36 @@ route lengthens again. The path itself (SRAM read, two gates, about 60 um to the
 fits the period with room to spare on direct routes, so the remedy is in the routing layers of
 those nets (per-layer adjustments that move long vertical runs to M5, or layer assignment of
 the nets at the pin edge) rather than in the RTL.
+
+Detailed routing of that global route (12 threads) took 2 h 30 min at a peak of 26.9 GB and
+ended at its thirtieth iteration with one marker, a short on M2 between two nets at (35.74,
+66.02) um:
+
+.. code-block:: text
+
+   iteration    0       1       2      3     4     5     6  ...  10   ...  18   21..25   26..30
+   markers   49,889  16,071  15,355  2,844  978   572   454      175        9       2        1
+
+A scripted stage (flow/slice/route_fix.tcl, make slice-route-fix) takes the nets of the
+router's last markers off and routes them again on the routed database, before fill.
+
+Finish on the database before that repair (fill, extraction, 2 min) reads on extracted
+parasitics WNS -821.4 ps, TNS -164.7 ns and hold -4.2 ps. Sign-off's checks that the first
+pass had left open were run on it (signoff run ... --only rtl,ir,slack,electrical, 12 min):
+
+.. code-block:: text
+
+   rtl          passes: 34,684 of 34,696 compare points proved, 12 (decompressor
+                depth words) on 20,000 random cycles; before, 6,695 registers had no partner
+   ir           drop/VDD 0.45129 % and drop/VSS 0.44229 % (at most 0.4), at the stencil
+                array's pins (9.44, 60.48); 0.57% and 0.52% before the SRAM straps
+   slack        setup/func/SS -0.82135 ns, bank 0 rd_out[56] to bank 1 wd_in[56], 2,085 of
+                22,934 endpoints; TT -0.568 ns; FF -0.415 ns;
+                hold/func/FF -0.004187 ns on 10 endpoints (l2_response_data into the fill slots)
+   electrical   port_buffers passes (bist_mode has its buffer); slew/func/SS 640 pins over
+                0.32 ns (worst 1.212 ns), capacitance 3 pins over 46.08 fF
+
+The RTL comparison now pairs the registers and passes, and the port buffer is in place. The
+drop inside the slice fell by a fifth with the SRAM straps and is still over its share. Setup
+is worse than in the first pass, on the same bank-to-bank merge nets, and hold at the fast
+corner misses by 4.2 ps on ten response registers despite the 10 ps margin of repair.

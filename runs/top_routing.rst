@@ -150,4 +150,36 @@ and the shader requests up to the lower slices), against about 3,975 vertical tr
 and M7 once the straps are taken off, so the spine runs at some 86% there however the layers
 share it. The top's signals may use M2 to M7 only. The next floorplan therefore needs a wider
 spine, about 80 um, or thinner M7 straps over the spine, before a detailed route is worth
-starting; no GDS, final netlist or sign-off of the top exists yet.
+starting.
+
+80 um spine
+-----------
+
+The spine is now 80.01 um and the die 336.906 x 343.440 um (3.7% more area); global routing
+holds back M2 15%, M3 25%, M4 15%, M5 10%, M6 5% and M7 nothing. The chain ran from the
+floorplan on the same synthesized netlist and slice views (flow of cc5fa8e, 3 threads):
+
+.. code-block:: text
+
+   stage        run time   WNS (ps)   TNS (ps)   hold (ps)   overflow   cells    spine use
+   place           458 s     -151.4    -14,383                      0   45,209   42.7%  (ideal clocks)
+   resize           83 s      +10.4          0                          46,015   43.8%
+   cts             656 s     -103.7       -505        4.0               53,917   48.9%
+   grt           1,278 s      -74.6       -435        4.0           0   54,430   49.1%  (global-route parasitics)
+
+   make top-clock-check (cts.odb):
+   insertion_ps 593.4 (target 600), slice_skew_ps 27.1 (target 100),
+   trunk_ps 223.8 to 250.9 at the slice clock pins, SRAMs 460.5 and 467.8 ps; PASS
+
+The worst endpoints at global routing are again the slices' chain ends (scan_out[3] -74.6 ps,
+scan_out[7] -59.4 ps) and the L2 arbiter's address registers (-69.9 ps). The guides across
+the spine's middle now leave room on every layer:
+
+.. code-block:: text
+
+   y (um)   M3 guides / tracks   M5 guides / tracks   M7 guides / tracks
+    150        1,305 / 2,222         1,009 / 1,666           539 / 1,250
+    172        1,675 / 2,222         1,106 / 1,666           644 / 1,250
+    200        1,277 / 2,222         1,015 / 1,666           603 / 1,250
+
+The bump plan (signoff/dsu_top.bumps.toml) was generated again for this die.
