@@ -13,7 +13,7 @@ SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) THREADS=$(THR
 	$(call SLICE_TIME,$(1)) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	-log $(SLICE_BUILD)/logs/$(1).log flow/slice/$(or $(2),$(1)).tcl > /dev/null
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-resize slice-cts slice-grt slice-route slice-eco \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-resize slice-cts slice-grt slice-route slice-route-fix slice-eco \
 	slice-finish slice-gds slice-views slice-clock-check slice-clock-check-final slice-scan-check slice-runs \
 	slice-check \
 	slice-early slice-clean
@@ -30,6 +30,7 @@ slice-resize: $(SLICE_BUILD)/resize.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-grt: $(SLICE_BUILD)/grt.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-route-fix: $(SLICE_BUILD)/route_fixed.odb
 slice-eco: $(SLICE_BUILD)/eco.odb
 slice-finish: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
@@ -76,7 +77,11 @@ $(SLICE_BUILD)/route.spef: flow/slice/extract.tcl flow/platform.tcl $(SLICE_BUIL
 $(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.spef
 	$(call SLICE_OPENROAD,eco)
 
-$(SLICE_BUILD)/final.odb: flow/slice/finish.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.odb
+# The nets of the router's last markers, routed again
+$(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLICE_BUILD)/route.odb
+	$(call SLICE_OPENROAD,route_fix)
+
+$(SLICE_BUILD)/final.odb: flow/slice/finish.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route_fixed.odb
 	$(call SLICE_OPENROAD,finish)
 
 # The kit's KLayout technology in place, with the flow's LEFs and cell layouts

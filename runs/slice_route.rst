@@ -228,7 +228,10 @@ ended at its thirtieth iteration with one marker, a short on M2 between two nets
    markers   49,889  16,071  15,355  2,844  978   572   454      175        9       2        1
 
 A scripted stage (flow/slice/route_fix.tcl, make slice-route-fix) takes the nets of the
-router's last markers off and routes them again on the routed database, before fill.
+router's last markers off and routes them again on the routed database, before fill. Its
+first run (4 threads) found the one marker on nets net10608 and net10462 and was still in the
+router, at 22 GB, after 20 minutes, when it was stopped to keep memory for the top's detailed
+route and a CI run beside it; it has not completed yet, so final.odb below is of route.odb.
 
 Finish on the database before that repair (fill, extraction, 2 min) reads on extracted
 parasitics WNS -821.4 ps, TNS -164.7 ns and hold -4.2 ps. Sign-off's checks that the first

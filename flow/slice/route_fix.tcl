@@ -1,0 +1,67 @@
+# Slice route repair: the nets named in the detailed router's last markers
+# lose their wires and are routed again on the routed database. With no
+# marker left, the database passes through unchanged.
+
+source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+platform_read_lefs
+read_db $slice_build/route.odb
+set block [ord::get_db_block]
+
+# Nets of the markers, from the report that route.tcl wrote after its last
+# iteration ("srcs: net:A net:B" under each "violation type:" line)
+set report $slice_build/route.drc.rpt
+if {![file exists $report]} {
+    error "no marker report $report"
+}
+set handle [open $report]
+set markers 0
+set names {}
+while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+                lappend names $name
+            }
+        }
+    } elseif {[regexp {^\s*(bbox|comment)} $line] || [string trim $line] eq ""} {
+        continue
+    } else {
+        close $handle
+        error "unread line in $report: $line"
+    }
+}
+close $handle
+puts "route fix: $markers markers on [llength $names] nets: $names"
+
+if {$markers > 0} {
+    if {[llength $names] == 0} {
+        error "markers without a net in $report"
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "marker net $name is not in the database"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set_routing_layers -signal $platform_min_signal_layer-$platform_max_signal_layer \
+        -clock $platform_min_clock_layer-$platform_max_signal_layer
+    detailed_route -output_drc $slice_build/route_fix.drc.rpt \
+        -droute_end_iter $slice_route_iterations -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "route fix violations $violations"
+    if {$violations > 0} {
+        puts "the route fix left $violations violations, see $slice_build/route_fix.drc.rpt"
+    }
+    check_antennas -report_file $slice_build/route_fix.antenna.rpt
+}
+
+write_db $slice_build/route_fixed.odb
