@@ -253,3 +253,33 @@ The RTL comparison now pairs the registers and passes, and the port buffer is in
 drop inside the slice fell by a fifth with the SRAM straps and is still over its share. Setup
 is worse than in the first pass, on the same bank-to-bank merge nets, and hold at the fast
 corner misses by 4.2 ps on ten response registers despite the 10 ps margin of repair.
+
+Whole sign-off of the second pass
+---------------------------------
+
+The whole run (signoff 1.6d, -j 4, 51 min beside the top's detailed route) on that layout
+was recorded with --record (runs/signoff.csv); its lines are in
+runs/excerpts/slice_signoff_pass2.txt:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dsu_slice (not signed off): 21 passed; failed: routing, lvs, clocks;
+   open: ir, slack, electrical
+
+   FAIL  routing   rules/Short/M2 and shorts: net10462 to net10608 on M2 at 35.793 66.033 um
+   FAIL  lvs       shorts: the same
+   FAIL  clocks    port_skew/func/SS/clk 0.056203 ns (at most 0.04715), l2_response_data[107]
+                   clocked at 0.3953 ns against the port registers' mean of 0.3391 ns,
+                   193 of 4,154 port registers over
+   OPEN  slack     setup -0.82135 ns (SS), hold -0.004187 ns (FF)
+   OPEN  ir        drop/VDD 0.45129 %, drop/VSS 0.44229 % (at most 0.4)
+   OPEN  electrical  slew/func/SS 640 pins over, capacitance 3 pins over
+   figures: synth_cells=49044 cell_area_um2=9411.3 wire_length_um=7.2866e+05 power_mw=37.113
+            setup_slack_ns=-0.82135 hold_slack_ns=-0.004187
+
+The three failures were not on the open-items list when the run started and are there now.
+The short is the router's last marker, which the route-fix stage was written for. The port
+skew is new in this pass: the response data registers sit about 56 ps late on the tree, and
+the ten hold misses at the fast corner start at the same registers. rtl, equiv, gatesim,
+crossings, DRC (beyond the classes that stock blocks break too), coverage, mutants, power,
+macros, bench, corners, parasitics, SDC, constraints and exceptions passed.

@@ -12,9 +12,11 @@ The design is **not signed off**. The RTL, bench and Murphi models are complete.
 routed to GDS and had a whole sign-off run on the RTL of fa329c0, which left setup (-537 ps at
 the slow corner), slew, IR drop inside the slice and the RTL comparison open. A second pass on
 the RTL of 95335b7 (flops named after their registers, bist_mode registered in the slice, M5
-straps over the SRAMs) is routed: the RTL comparison and the port buffers now pass, the drop
-inside the slice is 0.45% (0.4% allowed), and setup reads -821 ps on the bank-to-bank merge
-nets, whose routes run four to five times their length at the SRAM pin edge. The top's detailed route on the 68 um spine did not converge (45,006 violations after two
+straps over the SRAMs) is routed and had a whole sign-off run (SIGNOFF FAIL, 21 passed; failed: routing and lvs on
+one M2 short, clocks on the port registers' skew; open: ir, slack, electrical). The RTL
+comparison and the port buffers now pass, the drop inside the slice is 0.45% (0.4% allowed),
+and setup reads -821 ps on the bank-to-bank merge nets, whose routes run four to five times
+their length at the SRAM pin edge. The top's detailed route on the 68 um spine did not converge (45,006 violations after two
 iterations); the spine is now 80 um and the top is placed, clock-tree built and globally routed
 on it. No top GDS or sign-off exists yet. The RTL is not frozen. Every open item is listed in
 `signoff/pending`.
@@ -43,9 +45,9 @@ on it. No top GDS or sign-off exists yet. The RTL is not frozen. Every open item
 | Coverage | 90% of lines and branches | top 99.6% / 99.2%, slice 99.3% / 99.0% | signoff coverage |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's routed and sign-off figures come from RTL fa329c0 and the slice flow
-of d45f9d0 (`signoff run signoff/dsu_slice.toml`, runs/signoff.csv); its second pass from RTL
-95335b7 and the flow of aee3d70. Placed slack is on placement parasitics. The top's figures
+behind each. The slice's first routed and sign-off figures come from RTL fa329c0 and the slice
+flow of d45f9d0; its second pass from RTL 95335b7 and the flow of aee3d70, with the whole
+sign-off run recorded in runs/signoff.csv (`signoff run signoff/dsu_slice.toml`). Placed slack is on placement parasitics. The top's figures
 come from the flow of cc5fa8e on the routed slice's views of fa329c0, and are estimates until
 the top is routed.
 
@@ -65,9 +67,11 @@ the top is routed.
   margin in repair.
 - Slice IR drop reads 0.45% on VDD against the slice's 0.4% share at the stencil array (0.57%
   before the M5 straps over the SRAMs).
-- The routed slice's sign-off figures above come from checks run on the database before its
-  last routing marker (one M2 short) was repaired by the route-fix stage; the whole sign-off
-  run of the second pass is not recorded yet.
+- The routed slice of 95335b7 keeps one M2 short that detailed routing left; the route-fix
+  stage (flow/slice/route_fix.tcl) written for it has not completed a run yet, so routing and
+  lvs fail on it.
+- The slice's response data port registers are clocked up to 56 ps from the port registers'
+  mean (47 ps allowed), and the ten hold misses start at them.
 - The top is not routed: the detailed route on the 68 um spine did not converge, and the one
   on the 80 um spine is running. No GDS, final netlist or sign-off run exists for it, and
   flat timing (`make flat-timing`) has run only against the top's clock-tree netlist of an
