@@ -80,12 +80,9 @@ proc read_top_flow_sdc {} {
         }
     }
 
-    # The slices' bist_mode comes from a register that follows the port, so
-    # it is held too. The slice's view gives that pin 350 ps of setup into
-    # its SRAM multiplexers, which no repair at the top can meet.
-    foreach inst [instances_of dsu_slice] {
-        set_case_analysis 0 [get_pins [$inst getName]/bist_mode]
-    }
+    # The slices' bist_mode comes from the top's register that follows the
+    # port, and ends at a register beside the slice's port (RTL of 95335b7),
+    # so it is timed like any other slice input.
     source constraints/dsu_top_common.sdc
 
     # scan_en and test_mode change only around shift, which the shift mode
