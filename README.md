@@ -78,8 +78,9 @@ the top is routed.
   earlier floorplan.
 - The top's bist_mode now ends at a register beside each slice's port (RTL 95335b7), which
   removes the untimed path of -955 ps that flat timing found into the slices' BIST
-  multiplexers. The top flow still holds the slices' bist_mode pins, to match the slice views
-  of fa329c0 that the current top run uses; with the second pass's views that hold goes.
+  multiplexers. The top flow no longer holds the slices' bist_mode pins (from d144777 on);
+  the top run on the 80 um spine was started before that, on the slice views of fa329c0,
+  which give that pin 350 ps of setup, and still held them.
 - The slices' scan outputs cannot meet the functional half-period budget at the top: the
   slice's 666 ps clock-to-output at the slow corner leaves the top's scan_out[7] at -129 ps
   after the tree.
