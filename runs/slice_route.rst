@@ -254,6 +254,9 @@ drop inside the slice fell by a fifth with the SRAM straps and is still over its
 is worse than in the first pass, on the same bank-to-bank merge nets, and hold at the fast
 corner misses by 4.2 ps on ten response registers despite the 10 ps margin of repair.
 
+runs/slice_routed_pass2.png is this layout after fill; the denser M5 straps stand over the
+SRAM column on the left edge.
+
 Whole sign-off of the second pass
 ---------------------------------
 
