@@ -183,3 +183,22 @@ the spine's middle now leave room on every layer:
     200        1,277 / 2,222         1,015 / 1,666           603 / 1,250
 
 The bump plan (signoff/dsu_top.bumps.toml) was generated again for this die.
+
+Detailed routing on the 80 um spine (8 threads, started beside the slice's route) converges
+much further than on 68 um, then stalls:
+
+.. code-block:: text
+
+   iteration      0        1        2       3       4       5
+   violations  43,892   19,095   18,172   8,445   7,581   7,282     (68 um: 83,798, 45,006)
+   peak memory about 22 GB; iteration 1 took 41 min
+
+The marker report after iteration 5 (reports/route.drc.rpt-5.rpt) puts 7,127 of its 7,285
+markers on the spine-facing edges of the two upper slices (x = 115 to 145 um and 195 to 225
+um, y above 171 um), 94 on the lower slices' edges and 64 in the spine. They are M6 and M7
+shorts, rect-only and end-of-line keep-out markers and V6 cut markers, at the slices' M6
+supply pins where the top's M7 straps come down. The upper slices stand at y = 177.12 um, a
+multiple of the 2.16 um pin grid but 4.32 um off the 5.4 um pitch of the slices' and the
+top's M5/M6 straps, so there the top's straps and vias fall between the slices' own. The next
+floorplan puts the upper slices on a 10.8 um grid (a multiple of both pitches), which the
+channel limit allows at y = 172.8 um (a 6.48 um channel).
