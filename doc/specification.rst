@@ -825,8 +825,10 @@ them, and no rows stand beside them.
 The spine is now 80 um. At 68 um global routing fitted with nothing held back, but it filled
 M3 in the middle of the spine to 94 to 98% of its tracks, where about 3,400 nets cross between
 the upper and lower halves of the unit, and detailed routing still had 45,006 violations after
-two iterations. The unit is then 336.9 x 343.4 um with the slice of 128.4 x 166.3 um (see the
-run record Top routing).
+two iterations. The upper slices stand on a 10.8 um grid, a multiple of the M4 pitch, the
+row height and the 5.4 um pitch of the M5 and M6 straps, so that their supply pins line up
+with the top's grid; the channel between the pairs is then 6.48 um. The unit is
+336.9 x 339.1 um with the slice of 128.4 x 166.3 um (see the run record Top routing).
 
 The top's cells need far less than the spine's area. By the widths of the interface its
 registers come to about 11,500 flip-flops. The return window holds 8 x 330 = 2,640, the L2

@@ -202,3 +202,8 @@ multiple of the 2.16 um pin grid but 4.32 um off the 5.4 um pitch of the slices'
 top's M5/M6 straps, so there the top's straps and vias fall between the slices' own. The next
 floorplan puts the upper slices on a 10.8 um grid (a multiple of both pitches), which the
 channel limit allows at y = 172.8 um (a 6.48 um channel).
+
+That floorplan is now in the flow (flow/top/floorplan.tcl; die 336.906 x 339.120 um, channel
+6.48 um, checked by running the floorplan stage alone), and the bump plan was generated again
+for it. The top has not been placed or routed on it yet; the detailed route on the 177.12 um
+floorplan was left running.

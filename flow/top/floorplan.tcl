@@ -10,9 +10,12 @@ read_top_sdc
 set block [ord::get_db_block]
 
 # Outline
-# Two slices stand on each side of the spine. The upper pair sits on a 2.16 um grid,
-# the common multiple of the row height and the M4 pitch, so their M4 pins stay on
-# the top's tracks. That takes the channel between the pairs a little under its limit.
+# Two slices stand on each side of the spine. The upper pair sits on a 10.8 um grid,
+# a multiple of the row height and the M4 pitch, so that their M4 pins stay on the
+# top's tracks, and of the 5.4 um pitch of the M5 and M6 straps, so that their
+# supply pins line up with the top's grid. On the 2.16 um grid alone they stood
+# 4.32 um off that pitch, and 7,127 of the 7,285 markers left after six
+# iterations of detailed routing sat on their spine-facing edges.
 set slices [instances_of dsu_slice]
 if {[llength $slices] != 4} { error "expected four dsu_slice instances, found [llength $slices]" }
 set slice_master [[lindex $slices 0] getMaster]
@@ -21,7 +24,7 @@ set slice_height [microns [$slice_master getHeight]]
 
 set site_width 0.054
 set row_height 0.270
-set pin_grid 2.16
+set pin_grid 10.8
 set upper_y [expr {floor(($slice_height + $channel_limit) / $pin_grid) * $pin_grid}]
 set channel [expr {$upper_y - $slice_height}]
 

@@ -40,7 +40,7 @@ on it. No top GDS or sign-off exists yet. The RTL is not frozen. Every open item
 | SLVT share | at most 32% a level | slice 3.9%, top 2.3% (placed) | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | 7.79% (VDD) at an assumed 2.0 W/mm2 on the 324.9 um die, at one hot spot in the L2 arbiter; not the virus figure | Early IR drop at the top |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.4 x 166.3 um, 1.295:1, 54.2% | Slice placement |
-| Unit outline, channels | channels at most 12 um | 336.9 x 343.4 um, channel 10.8 um, spine 80 um | Top routing |
+| Unit outline, channels | channels at most 12 um | 336.9 x 339.1 um, channel 6.5 um, spine 80 um (floorplan only; the placed and routed top of this record is 336.9 x 343.4 um, channel 10.8 um) | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels | `make ci` |
 | Coverage | 90% of lines and branches | top 99.6% / 99.2%, slice 99.3% / 99.0% | signoff coverage |
 
