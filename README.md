@@ -17,8 +17,10 @@ one M2 short, clocks on the port registers' skew; open: ir, slack, electrical). 
 comparison and the port buffers now pass, the drop inside the slice is 0.45% (0.4% allowed),
 and setup reads -821 ps on the bank-to-bank merge nets, whose routes run four to five times
 their length at the SRAM pin edge. The top's detailed route on the 68 um spine did not converge (45,006 violations after two
-iterations); the spine is now 80 um and the top is placed, clock-tree built and globally routed
-on it. No top GDS or sign-off exists yet. The RTL is not frozen. Every open item is listed in
+iterations); on the 80 um spine it fell to about 7,100 markers and stalled, nearly all of them on the
+upper slices' spine-facing edges, which stood 4.32 um off the 5.4 um strap pitch. The
+floorplan now puts the upper slices on a 10.8 um grid; the top has not been placed on it yet.
+No top GDS or sign-off exists yet. The RTL is not frozen. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -73,7 +75,8 @@ the top is routed.
 - The slice's response data port registers are clocked up to 56 ps from the port registers'
   mean (47 ps allowed), and the ten hold misses start at them.
 - The top is not routed: the detailed route on the 68 um spine did not converge, and the one
-  on the 80 um spine is running. No GDS, final netlist or sign-off run exists for it, and
+  on the 80 um spine stalled at the upper slices' edges (see Top routing); the floorplan that
+  lines those slices up with the strap pitch has not been placed and routed yet. No GDS, final netlist or sign-off run exists for it, and
   flat timing (`make flat-timing`) has run only against the top's clock-tree netlist of an
   earlier floorplan.
 - The top's bist_mode now ends at a register beside each slice's port (RTL 95335b7), which
