@@ -307,7 +307,9 @@ and stores to tiles that were already resident, are not delayed.
 
 The read data of the tile buffer is the one SRAM output that is not registered first. It feeds
 the lane select, the merge of a partial store and the output FIFO directly, so that a partial
-store can read and write in two consecutive cycles. Its timing is derived in
+store can read and write in two consecutive cycles. A partial store reads and writes one
+entry, so its merge takes the read data of the bank that it writes, and no path runs from one
+depth bank's read data to the other bank's write data. Its timing is derived in
 `Tile-buffer read path`_.
 
 Write-back and range
@@ -1002,8 +1004,9 @@ Planned and measured figures
      - 7.7% in the slice and 8.2% in the top
      - slice and top synthesis
 
-The measured tile-buffer path runs from a depth bank's read data through the row merge back to
-the same bank's write data. Its SRAM access of 240 ps is as planned. The merge logic, its
+In the routed slice of RTL 95335b7, the worst tile-buffer path ran from depth bank 0's read
+data through the row merge to bank 1's write data, since each bank's merge then took the read
+data of either bank. Its SRAM access of 240 ps is as planned. The merge logic, its
 buffers and the wires take about 1,260 ps of it, against the 250 ps planned in
 `Tile-buffer read path`_.
 

@@ -81,6 +81,7 @@ module tile_buffer (
   logic [1:0]         bank_we;
   logic [1:0][5:0]    bank_addr;
   logic [1:0][255:0]  bank_wdata;
+  logic [1:0][255:0]  bank_rdata;
   logic               stencil_ce;
   logic               stencil_we;
   logic [6:0]         stencil_addr;
@@ -171,10 +172,16 @@ module tile_buffer (
       end
     end
 
+    // A partial store reads and writes one entry, so its merge takes the
+    // read data of the bank it writes, and no wire runs from one bank's read
+    // data to the other's write data. take_read_depth[bank] is set only in
+    // the cycle after a partial store's read, whose entry's bit 0 both chose
+    // the bank written and set execute_bank_read; the queue gives no
+    // full-row store bank in that read cycle, since the head does not retire.
     always_comb begin
       for (int pixel = 0; pixel < 8; pixel++) begin
         if (take_read_depth[bank][pixel]) begin
-          bank_wdata[bank][32*pixel +: 32] = execute_read_depth[32*pixel +: 32];
+          bank_wdata[bank][32*pixel +: 32] = bank_rdata[bank][32*pixel +: 32];
         end else if (take_execute_depth[bank][pixel]) begin
           bank_wdata[bank][32*pixel +: 32] = execute_depth[32*pixel +: 32];
         end else if (expand_bank[bank]) begin
@@ -222,6 +229,8 @@ module tile_buffer (
     end
   end
 
+  assign bank_rdata[0] = bank0_rdata;
+  assign bank_rdata[1] = bank1_rdata;
   assign execute_read_depth = execute_bank_read ? bank1_rdata : bank0_rdata;
   assign writeback_read_depth = writeback_bank_read ? bank1_rdata : bank0_rdata;
   assign read_stencil = stencil_rdata;
