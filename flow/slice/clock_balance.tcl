@@ -6,8 +6,11 @@ set slice_tree_root_buffer BUFx24_ASAP7_75t_L
 set slice_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Leaves that start more than the skew goal ahead of the latest register get
-# delay buffers of about this delay each, in ps
-set slice_clock_skew_goal 45
+# delay buffers of about this delay each, in ps. The goal is kept below the
+# port registers' 47 ps allowance around their mean, since routing spreads
+# the arrivals: with a 45 ps goal the routed slice of 95335b7 had response
+# registers 56 ps after the port registers' mean at the slow corner.
+set slice_clock_skew_goal 30
 set slice_clock_delay_buffer BUFx2_ASAP7_75t_L
 set slice_clock_delay_ps 18
 

@@ -30,21 +30,6 @@ repair_timing -setup_margin $slice_setup_margin -hold_margin $slice_hold_margin 
 global_route -start_incremental
 slice_legalize
 global_route -end_incremental -congestion_report_file $slice_build/grt.incremental.rpt
-report_worst_slack -max -digits 1
-
-# Second round on the routes that the first one left. Repair timed the nets that
-# it made or changed on estimates; on their real global routes the slice of fa329c0
-# read -389.8 ps after the round above (-72.8 ps within it), with 300 to 700 ps
-# slews on repair's own buffers that repair_design had never seen.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $slice_setup_margin \
-    -max_utilization $slice_max_utilization
-repair_timing -hold -setup_margin $slice_setup_margin -hold_margin $slice_hold_margin \
-    -max_utilization $slice_max_utilization -max_buffer_percent $slice_max_buffer_percent
-global_route -start_incremental
-slice_legalize
-global_route -end_incremental -congestion_report_file $slice_build/grt.incremental2.rpt
 check_placement -verbose
 
 write_db $slice_build/grt.odb
