@@ -3,7 +3,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] bump_plan.tcl]
 
-load_stage place
+# The solver adds each instance's own power from the timer (vectorless, with
+# clocks) to the power set below, and the arbiter's XOR trees read up to 100
+# transitions a cycle there. So no constraints are read and every activity is
+# zero: the timer then adds only leakage, and the load is the one set here.
+read_db $out/place.odb
+read_libs
+set_top_rc
+set_power_activity -global -density 0.0
+set_power_activity -input -density 0.0
+
+# Buffers that placement repair added have no supply connection until the
+# finish stage
+global_connect
 set block [ord::get_db_block]
 file mkdir $out/reports
 
