@@ -86,3 +86,38 @@ lies between a VSS bump at (162.5, 21.7) um and the nearest VDD bumps at (212.5,
 M6 every 5.4 um across it). The map of the earlier die was not kept, so how much of the rise
 comes from the arbiter's placement and how much from the bumps' new positions is not
 settled; sign-off's run with the power-virus power of the final netlist decides it.
+
+The hot spot was in the load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid solver adds each instance's own power from the timer to the power that the script
+sets, and the script had read the stage's clocks. With the timer's default activity, the L2
+arbiter's XOR trees toggled up to 100 times a cycle, and each of those cells drew about
+110 uW against an area share near 1 uW. The grid in that corner matched the rest of the spine
+(370 M2-M5 via stacks in the 28 x 40 um window, as in a window of the same size higher up),
+and so did the cell density. Also, the 6,334 buffers that placement repair had added had no
+supply connection before the finish stage, so the solver left their load out.
+
+From b79020f the early run reads the placement without constraints, sets every activity to
+zero, so the timer adds only leakage, and connects the supply pins first. On the placement
+of the 10.8 um floorplan (336.9 x 339.1 um, 228.5 mW at 2.0 W/mm2, 49.6 mW in the top's
+cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - VDD drop
+     - VSS drop
+   * - script before b79020f
+     - 51.8 mV (7.40%)
+     - 59.9 mV (8.56%)
+   * - set power only (b79020f)
+     - 15.3 mV (2.19%)
+     - 12.5 mV (1.79%)
+
+The arbiter's worst cells now read 11.0 mV on VDD and 8.8 mV on VSS. The worst VDD node is at
+the upper right slice (u_slice1, at 272.7, 255.8 um), where the solver feeds the slice's
+current into its M6 pins on one line of nodes at the macro's centre. VDD
+is still over the 2.0% share at this assumed density. The routed top's sign-off run at the
+power-virus power decides it.
