@@ -286,3 +286,30 @@ skew is new in this pass: the response data registers sit about 56 ps late on th
 the ten hold misses at the fast corner start at the same registers. rtl, equiv, gatesim,
 crossings, DRC (beyond the classes that stock blocks break too), coverage, mutants, power,
 macros, bench, corners, parasitics, SDC, constraints and exceptions passed.
+
+Third pass: merge from the written bank
+---------------------------------------
+
+A partial store reads and writes one entry, and the entry's bit 0 chooses the bank for both.
+Each bank's merge still took the read select of both banks, so every bit of bank 0's read
+data also ran to bank 1's write data, across the pin edge of the SRAM column (27 um for bank
+0 to bank 1, 66 um for bank 1 to bank 0). From 838f0d4 each bank's merge takes its own read
+data. The twelve bench runs and the reset X check pass; with the other bank's data taken
+instead, nine runs fail. The flow of 818221a also drops the second repair round at global
+routing and lowers the skew goal of the leaf balancing from 45 to 30 ps, for the port
+registers' 47 ps allowance.
+
+.. code-block:: text
+
+   stage       run time   WNS (ps)   TNS (ps)   hold (ps)   cells    utilization
+   synthesis       71 s                                      48,785
+   place          439 s     -426.4   -162,632       9.5     53,133   59.6%
+   resize         159 s      -23.0        -74       9.5     53,257   59.7%
+   cts            660 s      -13.5        -25       9.7     57,167   63.2%
+   grt          1,550 s      -96.7     -1,386       8.5     58,830   63.9%
+
+Global routing took 2 minutes (9 min 46 s before) for 703k um of wire (843k um in the first
+pass), with no overflow, M2 at 48%, M3 at 57%, M5 at 28% and M6 at 19%. Repair after it found
+46 slew violations (452 in the first pass) and 1,042 setup endpoints, and the stage ends at
+-96.7 ps against -571.6 ps in the second pass. The worst path now runs from a fill slot
+register through the fill data select to bank 1's write data.
