@@ -77,8 +77,8 @@ $(SLICE_BUILD)/route.spef: flow/slice/extract.tcl flow/platform.tcl $(SLICE_BUIL
 $(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.spef
 	$(call SLICE_OPENROAD,eco)
 
-# The nets of the router's last markers, routed again
-$(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLICE_BUILD)/route.odb
+# The nets of the router's last markers after the ECO, routed again
+$(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLICE_BUILD)/eco.odb
 	$(call SLICE_OPENROAD,route_fix)
 
 $(SLICE_BUILD)/final.odb: flow/slice/finish.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route_fixed.odb

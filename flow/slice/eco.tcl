@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair, with the routed nets' parasitics and the changed nets' global routes
-global_route -start_incremental
+# Repair on the routed nets' extracted parasitics. Nets that repair makes or
+# splits have none until they are routed, so their wires count as zero here
+# and the final extraction tells what is left.
 repair_design
 repair_timing -setup_margin $slice_setup_margin -hold_margin $slice_hold_margin \
     -max_utilization $slice_max_utilization -max_buffer_percent $slice_max_buffer_percent
@@ -85,11 +86,22 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $locked] cells held, $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $slice_build/eco.congestion.rpt
+# A new global route gives the guides that the router needs for the nets
+# without wires; the routed nets keep their wires through it
+set_global_routing_layer_adjustment $platform_min_signal_layer-$platform_max_signal_layer $slice_route_adjustment
+global_route -congestion_report_file $slice_build/eco.congestion.rpt
 detailed_route -output_drc $slice_build/eco.drc.rpt \
     -droute_end_iter $slice_route_iterations -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco route violations $violations"
+# The route fix reads the markers from this report; a clean route may leave
+# none written, and then it stands for no marker
+if {![file exists $slice_build/eco.drc.rpt]} {
+    if {$violations > 0} {
+        error "$violations violations but no marker report"
+    }
+    close [open $slice_build/eco.drc.rpt w]
+}
 check_placement -verbose
 
 write_db $slice_build/eco.odb

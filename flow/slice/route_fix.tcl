@@ -1,18 +1,18 @@
 # Slice route repair: the nets named in the detailed router's last markers
-# lose their wires and are routed again on the routed database. With no
-# marker left, the database passes through unchanged.
+# after the ECO stage lose their wires and are routed again. With no marker
+# left, the database passes through unchanged.
 
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 
 platform_read_lefs
-read_db $slice_build/route.odb
+read_db $slice_build/eco.odb
 set block [ord::get_db_block]
 
-# Nets of the markers, from the report that route.tcl wrote after its last
+# Nets of the markers, from the report that eco.tcl wrote after its last
 # iteration ("srcs: net:A net:B" under each "violation type:" line)
-set report $slice_build/route.drc.rpt
+set report $slice_build/eco.drc.rpt
 if {![file exists $report]} {
     error "no marker report $report"
 }
