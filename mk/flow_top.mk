@@ -39,7 +39,7 @@ TOP_OPENROAD = TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP
 	-log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).out 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/$(1).out; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-route-fix top-finish top-gds \
 	top-image top-report top-ir-early top-bumps top-early top-clock-check top-clock-check-final top-scan-check \
 	top-clean
 
@@ -51,6 +51,7 @@ top-resize: $(TOP_BUILD)/resize.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-route-fix: $(TOP_BUILD)/route_fixed.odb
 top-finish: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/final.png
@@ -105,7 +106,11 @@ $(TOP_BUILD)/grt.odb: flow/top/grt.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/ct
 $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/grt.odb
 	$(call TOP_OPENROAD,route)
 
-$(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.odb
+# The nets of the router's last markers, routed again
+$(TOP_BUILD)/route_fixed.odb: flow/top/route_fix.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.odb
+	$(call TOP_OPENROAD,route_fix)
+
+$(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route_fixed.odb
 	$(call TOP_OPENROAD,finish)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

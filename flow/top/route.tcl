@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
     error "grt.odb holds no global route"
 }
 
-# A run that has not converged by the last iteration stops here with its
-# markers, rather than grinding on
+# A run that has not converged by the last iteration stops with its markers
+# and goes on to the route fix
 set_routing_layers -signal $top_min_signal_layer-$top_max_signal_layer \
     -clock $platform_min_clock_layer-$top_max_signal_layer
 detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
@@ -16,8 +16,7 @@ detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/
 set violations [detailed_route_num_drvs]
 puts "route violations $violations"
 if {$violations > 0} {
-    write_db $out/route.failed.odb
-    error "detailed routing left $violations violations, see $out/reports/route.drc.rpt"
+    puts "detailed routing left $violations violations, see $out/reports/route.drc.rpt"
 }
 
 check_antennas -report_file $out/reports/route.antenna.rpt

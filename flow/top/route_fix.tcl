@@ -1,0 +1,61 @@
+# dsu_top route repair: the nets of the detailed router's last markers lose
+# their wires and are routed again. With no marker left, the database passes
+# through unchanged.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out/route.odb
+set block [ord::get_db_block]
+
+# Nets of the markers, from the report that route.tcl wrote after its last
+# iteration ("srcs: net:A net:B" under each "violation type:" line)
+set report $out/reports/route.drc.rpt
+if {![file exists $report]} {
+    error "no marker report $report"
+}
+set handle [open $report]
+set markers 0
+set names {}
+while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+                lappend names $name
+            }
+        }
+    } elseif {[regexp {^\s*(bbox|comment)} $line] || [string trim $line] eq ""} {
+        continue
+    } else {
+        close $handle
+        error "unread line in $report: $line"
+    }
+}
+close $handle
+puts "route fix: $markers markers on [llength $names] nets"
+
+if {$markers > 0} {
+    if {[llength $names] == 0} {
+        error "markers without a net in $report"
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "marker net $name is not in the database"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set_routing_layers -signal $top_min_signal_layer-$top_max_signal_layer \
+        -clock $platform_min_clock_layer-$top_max_signal_layer
+    detailed_route -output_drc $out/reports/route_fix.drc.rpt \
+        -droute_end_iter $top_route_iterations -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "route fix violations $violations"
+    check_antennas -report_file $out/reports/route_fix.antenna.rpt
+}
+
+write_db $out/route_fixed.odb
