@@ -268,6 +268,9 @@ module l2_arbiter (
   logic [34:0]       data_row_carry;
   logic [34:0]       data_sum;
   logic [34:0]       data_carry;
+  logic [1:0][39:0]  data_level1;
+  logic [1:0][39:0]  data_level2;
+  logic [1:0][39:0]  meta_level1;
 
   for (genvar i = 0; i < 8; i++) begin : g_layer_row
     assign index_rows[i] = base_layer[i] ? 33'(base_layer_stride) << i : 33'd0;
@@ -301,9 +304,9 @@ module l2_arbiter (
   assign index_level5[2] = index_level4[3];
   assign index_level6 = compress(index_level5[0], index_level5[1], index_level5[2]);
 
-  // Ten times the index plus the beat starts here, so that the address stage adds
-  // only four words. Bit 0 of the carry word is always 0, which takes the beat's
-  // bit 3 as eight; its bits 2 to 0 fill the empty low bits of eight times the sum.
+  // Ten times the index plus the beat starts here. Bit 0 of the carry word is
+  // always 0, which takes the beat's bit 3 as eight; its bits 2 to 0 fill the
+  // empty low bits of eight times the sum.
   assign data_row_high = {index_level6[0][31:0], base_beat[2:0]};
   assign data_row_low = {1'b0, index_level6[0], 1'b0};
   assign data_row_carry = {index_level6[1][31:1], base_beat[3], 3'd0};
@@ -312,16 +315,27 @@ module l2_arbiter (
                      | (data_row_high[33:0] & data_row_carry[33:0])
                      | (data_row_low[33:0] & data_row_carry[33:0]), 1'b0};
 
+  // Each address is reduced here to a sum and a carry word too, so that the
+  // address stage has one carry chain and nothing ahead of it. The data address
+  // counts from bit 5 and takes twice the carry word, for ten times the index,
+  // and its base; the metadata address is its base plus the index. Carries off
+  // bit 39 fall off, as the data address's 35-bit sum's did.
+  function automatic logic [1:0][39:0] compress_address(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    compress_address[0] = a ^ b ^ c;
+    compress_address[1] = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
+  endfunction
+
+  assign data_level1 = compress_address({data_sum, 5'd0}, {data_carry, 5'd0}, 40'({index_level6[1], 6'd0}));
+  assign data_level2 = compress_address(data_level1[0], data_level1[1], {address_data_base, 5'd0});
+  assign meta_level1 = compress_address(address_meta_base, 40'(index_level6[0]), 40'(index_level6[1]));
+
   // index stage
   logic        index_valid;
   logic [1:0]  index_slice;
   logic [7:0]  index_select;
   logic [2:0]  index_kind;
-  logic [39:0] index_base;
-  logic [32:0] index_sum;
-  logic [32:0] index_carry;
-  logic [34:0] index_data_sum;
-  logic [34:0] index_data_carry;
+  logic [39:0] index_address_sum;
+  logic [39:0] index_address_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,19 +349,15 @@ module l2_arbiter (
     index_slice <= base_slice;
     index_select <= base_select;
     index_kind <= base_kind;
-    index_base <= base_kind[1] ? address_meta_base : {address_data_base, 5'd0};
-    index_sum <= index_level6[0];
-    index_carry <= index_level6[1];
-    index_data_sum <= data_sum;
-    index_data_carry <= data_carry;
+    index_address_sum <= base_kind[1] ? meta_level1[0] : data_level2[0];
+    index_address_carry <= base_kind[1] ? meta_level1[1] : data_level2[1];
   end
 
   // address stage
   logic [255:0] entry_data;
   logic [5:0]   entry_tag;
   logic [2:0]   entry_surface;
-  logic [34:0]  data_address;
-  logic [39:0]  meta_address;
+  logic [39:0]  address;
   logic         send;
   logic         output_clk;
 
@@ -362,11 +372,8 @@ module l2_arbiter (
       entry_surface = entry_surface | ({3{index_select[i]}} & queue_surface[i]);
     end
   end
-  // Ten times the index is eight times it plus twice it.
-  assign data_address = index_base[39:5]
-                      + index_data_sum + index_data_carry
-                      + {index_carry, 1'd0};
-  assign meta_address = index_base + index_sum + index_carry;
+  // A data address's bits 4 to 0 come out 0; a metadata address's select its byte.
+  assign address = index_address_sum + index_address_carry;
   assign send = index_valid && !index_kind[2];
 
   clock_gate u_output_clock_gate (
@@ -377,8 +384,8 @@ module l2_arbiter (
   );
 
   always_ff @(posedge output_clk) begin
-    l2_req_addr <= index_kind[1] ? {meta_address[39:5], 5'd0} : {data_address, 5'd0};
-    l2_req_be <= index_kind[1:0] == 2'd3 ? 32'd1 << meta_address[4:0] : '1;
+    l2_req_addr <= {address[39:5], 5'd0};
+    l2_req_be <= index_kind[1:0] == 2'd3 ? 32'd1 << address[4:0] : '1;
     l2_req_data <= index_kind[1] ? {32{entry_data[7:0]}} : entry_data;
   end
 
