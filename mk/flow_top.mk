@@ -75,8 +75,10 @@ $(TOP_BUILD)/slice_early/dsu_slice_%.lib: flow/top/slice_early_views.tcl $(TOP_S
 $(TOP_BUILD)/slice_early/dsu_slice.lef: $(TOP_BUILD)/slice_early/dsu_slice_slow.lib
 	test -s $@
 
-# ABC maps for less than the period: uncertainty, derates and wires take the rest
-TOP_SYNTH_PERIOD_PS := 780
+# ABC maps for less than the period: uncertainty, derates, skew and wires take
+# the rest. At 780 ps the L2 arbiter's address addition came out 741.6 ps deep
+# without wires, and 650.7 ps at 650 ps, at no extra cells.
+TOP_SYNTH_PERIOD_PS := 650
 
 $(TOP_BUILD)/synth/dsu_top.v: flow/synth.tcl flow/platform.tcl $(TOP_RTL) $(TOP_SLICE_PORTS)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/synth

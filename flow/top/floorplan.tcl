@@ -129,7 +129,7 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names clk -region top:[expr {$spine_centre - 1.0}]-[expr {$spine_centre + 1.0}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $upper_pins clk] -region top:$edge_span
 set_io_pin_constraint -pin_names $lower_pins -region bottom:$edge_span
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Scan flops
 # Every flop becomes its scan twin of the same drive and flavour, with SE on

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # Pins follow a first placement without them, within the edge spans of the floorplan
 set placement_density 0.70
 global_placement -skip_io -density $placement_density
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Timing-driven placement at the slow corner, with routability
 estimate_parasitics -placement

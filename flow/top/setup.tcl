@@ -17,6 +17,12 @@ set top_max_signal_layer M7
 # crossed the spine's middle on some 3,975 free vertical tracks of M3, M5 and
 # M7, and detailed routing still had 45,006 violations after two iterations.
 set spine_width 80.0
+
+# Port pins stand at least this many tracks apart. One track apart, the pins
+# crowded into the spine's corners beside the upper and lower left slices (451
+# pins in two 14 um spans), and detailed routing stalled at some 170 markers
+# there. Three tracks leave room for every port on each end of the spine.
+set pin_spacing_tracks 3
 set channel_limit 12.0
 set macro_halo 2.0
 
