@@ -207,3 +207,51 @@ That floorplan is now in the flow (flow/top/floorplan.tcl; die 336.906 x 339.120
 6.48 um, checked by running the floorplan stage alone), and the bump plan was generated again
 for it. The top has not been placed or routed on it yet; the detailed route on the 177.12 um
 floorplan was left running.
+
+10.8 um grid for the upper slices
+---------------------------------
+
+The chain ran from the floorplan of 2a973b7 (die 336.906 x 339.120 um, channel 6.48 um) on the
+same synthesized netlist, with the views of the slice's second pass (RTL 95335b7), flow of
+2a973b7 (4 threads):
+
+.. code-block:: text
+
+   stage        WNS (ps)   TNS (ps)   hold (ps)   cells    spine use
+   place          -68.0     -3,974     -11.6      45,037   43.3%
+   resize         -14.5        -15                45,579   44.0%
+   cts            -73.1       -557       3.8      52,983   49.0%
+   grt            -87.3       -602       4.7      53,485   49.3%   (global-route parasitics)
+
+   make top-clock-check (cts.odb): insertion_ps 630.5 (target 600), slice_skew_ps 27.7,
+   trunk_ps 221.7 to 249.3 at the slice clock pins, slice latency 259.6 to 381.1 ps from its
+   view; FAIL on insertion
+
+The worst endpoints at global routing are the L2 arbiter's address registers
+(l2_req_addr[38] -87.3 ps, through some 28 cells of carry logic) and the slices' chain ends
+(scan_out[3] -35.8 ps). The tree misses its insertion target because the second pass's slice
+view reads up to 381 ps inside the slice, against the 350 ps planned.
+
+Detailed routing (8 threads) now converges past the upper slices' edges, and stalls lower:
+
+.. code-block:: text
+
+   iteration      0        1        2       3      4     5     6     7     8     9    10
+   violations  36,993   11,941   10,264   1,797  1,095   875   819   770   751   675   459
+   iteration     11       12       13      14     15
+   violations    225      169      184     180    175
+   iteration time 24 to 30 min for 0 to 2, then 3 to 8 min; peak 24.4 GB
+
+The marker report after iteration 10 puts 330 of its 470 markers in one 10 x 10 um window at
+the spine's upper left corner (x = 130 to 140 um, y = 330 to 339 um) and 93 in the same
+window at its lower left corner, mostly end-of-line keep-out, shorts and metal spacing on M2
+to M5. The two corners hold 451 port pins between them, placed one track apart next to the
+cells they feed, and the upper one 814 cells at 75% density, 389 of them BUFx2. The run was
+stopped in iteration 16, since the later iterations moved the count by a few markers in 5 to
+8 minutes each, to give the slice's third pass the machine's memory.
+
+For the next run the pins stand three tracks apart (664cd2b), so that 1,501 ports still fit
+the 2,036 slots at the two ends of the spine but no corner can hold them all. The route
+stage now writes its database with the markers it leaves, and a route fix stage reroutes
+their nets before fill (61bddc1). The arbiter's address additions are compressed ahead of the
+index registers (30d03b3), and ABC maps the top at 650 ps.
