@@ -269,3 +269,33 @@ named in the last column.
      - 1 marker
      -
      - Slice routing
+   * - top
+     - upper slices on a 10.8 um grid, second pass's slice views
+     - global route
+     - -87.3
+     - -602
+     - 4.7
+     - 0
+     -
+     - 9,371
+     - Top routing
+   * - top
+     - same, detailed route (stopped in iteration 16)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 175 markers
+     -
+     - Top routing
+   * - slice
+     - merge from the written bank, one repair round, 30 ps skew goal
+     - global route
+     - -96.7
+     - -1,386
+     - 8.5
+     - 0
+     -
+     - 9,067
+     - Slice routing
