@@ -6,7 +6,7 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Placed unit: four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_placed.png)
+![Placed unit (RTL 30d03b3, flow 664cd2b): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_placed.png)
 
 The design is **not signed off**. The RTL, bench and Murphi models are complete. The slice has
 been routed to GDS twice and had a whole sign-off run each time; the second pass (RTL 95335b7)
