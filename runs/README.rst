@@ -299,3 +299,13 @@ named in the last column.
      -
      - 9,067
      - Slice routing
+   * - top
+     - address compression, ABC at 650 ps, pins three tracks apart
+     - global route
+     - -83.7
+     - -215
+     - -9.5
+     - 0
+     -
+     - 9,320
+     - Top routing

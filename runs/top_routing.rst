@@ -255,3 +255,30 @@ the 2,036 slots at the two ends of the spine but no corner can hold them all. Th
 stage now writes its database with the markers it leaves, and a route fix stage reroutes
 their nets before fill (61bddc1). The arbiter's address additions are compressed ahead of the
 index registers (30d03b3), and ABC maps the top at 650 ps.
+
+Pins three tracks apart, shallower address path
+-----------------------------------------------
+
+The chain ran again from synthesis on the RTL of 30d03b3 and the flow of 664cd2b (ABC at
+650 ps, port pins three tracks apart), on the same slice views (3 threads). Synthesis gave
+42,235 cells (42,446 before).
+
+.. code-block:: text
+
+   stage        run time   WNS (ps)   TNS (ps)   hold (ps)   cells    spine use
+   place           761 s     -133.7     -9,952     -11.0     44,567   43.1%
+   resize          116 s      -30.7        -31               44,963   43.7%
+   cts             498 s     -157.9     -1,075       4.4     52,266   48.7%
+   grt           1,121 s      -83.7       -215      -9.5     53,013   49.0%   (global-route parasitics)
+
+   make top-clock-check (cts.odb): insertion_ps 627.5 (target 600), slice_skew_ps 27.4,
+   trunk_ps 219.0 to 246.3 at the slice clock pins; FAIL on insertion
+
+The L2 arbiter's address registers have left the worst endpoints. At global routing they are
+the slices' chain ends (scan_out[7] -83.7 ps, scan_out[3] -53.1 ps, scan_out[15] -17.8 ps)
+and the enable of the crossbar's payload clock gate (-58.3 ps); hold repair left -9.5 ps.
+Global routing has no overflow. The spine's left corners, where the last detailed route
+stalled, now hold 156 port pins instead of 451, and the cell density in the 14 x 11 um
+window at the upper left corner fell from 75% to 40% (506 cells), at the lower left from 66%
+to 18%. Detailed routing of this database has not run: the slice's third pass held the
+machine's memory.
