@@ -17,8 +17,9 @@ Its detailed route, the repair stage on the routed database and the route fix fo
 chain. The top was placed and globally routed on the floorplan that puts the upper slices on
 a 10.8 um grid, and its detailed route then converged past those slices' edges to about 175
 markers, which stayed at the spine's left corners where the port pins had crowded. The pins
-now stand three tracks apart and the L2 arbiter's address path is shallower; the top has not
-been routed on those changes yet, so no top GDS or sign-off exists yet.
+now stand three tracks apart and the L2 arbiter's address path is shallower, and on those
+changes the top reads -83.7 ps after global routing, at the slices' chain ends. It has not
+been routed on them yet, so no top GDS or sign-off exists yet.
 The RTL is not frozen. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
@@ -31,10 +32,10 @@ The RTL is not frozen. Every open item is listed in `signoff/pending`.
 | Slice cells | about 27,000 (estimate) | 48,997 synthesized at LANES = 4 | Sizing of the slice, Slice placement |
 | Top cells of its own | about 16,000 (estimate) | 42,678 synthesized | Top placement |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | +9.5 ps (fa329c0); -23.9 ps (95335b7); -23.0 ps (838f0d4) | Slice routing |
-| Top placed WNS, slow corner, own logic | no worse than -47 ps | -14.5 ps after setup repair, on the second pass's slice views (10.8 um floorplan) | Top routing |
+| Top placed WNS, slow corner, own logic | no worse than -47 ps | -30.7 ps after setup repair (one slice input), on the second pass's slice views (RTL 30d03b3, 10.8 um floorplan) | Top routing |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: -96.7 ps after global routing, not yet routed | Slice routing, sign-off |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 342.4 / 65.7 ps routed (`make slice-clock-check-final`) | Slice routing |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 630.5 / 27.7 ps before routing (`make top-clock-check`, 10.8 um floorplan); fails on insertion | Top routing |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 627.5 / 27.4 ps before routing (`make top-clock-check`, 10.8 um floorplan); fails on insertion | Top routing |
 | Slice static IR drop | at most 0.4% at virus power | fa329c0: 0.57% (VDD), 0.52% (VSS); 95335b7: 0.45%, 0.44% | Slice routing, sign-off |
 | Slice power at the virus workload | | 37.0 mW (SRAMs from Liberty only) | Slice routing, sign-off |
 | SLVT share | at most 32% a level | slice 3.9%, top 2.3% (placed) | `scripts/vt_share.py` |
@@ -81,13 +82,16 @@ slice views, and are estimates until the top is routed.
   No GDS, final netlist or sign-off run exists for the top, and flat timing
   (`make flat-timing`) has run only against the top's clock-tree netlist of an earlier
   floorplan.
-- The top's tree reads 630.5 ps of insertion before routing against 600 ps, because the second
+- The top's tree reads 627.5 ps of insertion before routing against 600 ps, because the second
   pass's slice view reads up to 381 ps inside the slice (350 ps planned).
 - The top's worst paths after global routing were the L2 arbiter's address additions
   (-87.3 ps); 30d03b3 compresses them ahead of the index registers (741.6 ps deep without
-  wires, from 867.8 ps), which has not been placed yet.
-- The slices' scan outputs sit near the functional half-period budget at the top: scan_out[3]
-  read -35.8 ps after global routing on the 10.8 um floorplan.
+  wires, from 867.8 ps), and they have left the worst endpoints at global routing. The
+  crossbar's payload clock gate enable reads -58.3 ps there, and hold repair left -9.5 ps.
+- The slices' scan outputs miss the test ports' half-period budget at the top in the
+  functional and BIST modes: scan_out[7] read -83.7 ps after global routing (RTL 30d03b3).
+  The chain ends come straight from the slices, whose scan_out clock-to-output is about
+  666 ps at the slow corner.
 - The early IR run reads 2.19% on VDD against the top's 2.0% share at an assumed 2.0 W/mm2,
   worst at the upper right slice's supply pins. The earlier 7.79% hot spot came from the
   run's load, which counted the timer's own power on top of the set power (see Early IR drop
