@@ -87,9 +87,11 @@ foreach net [$block getNets] {
 puts "eco: [llength $locked] cells held, $rerouted nets to route again"
 
 # A new global route gives the guides that the router needs for the nets
-# without wires; the routed nets keep their wires through it
+# without wires; the routed nets keep their wires through it. It counts every
+# net again, and on the congested second pass it stopped with GRT-0116, so
+# congestion is allowed: the detailed router has the last word.
 set_global_routing_layer_adjustment $platform_min_signal_layer-$platform_max_signal_layer $slice_route_adjustment
-global_route -congestion_report_file $slice_build/eco.congestion.rpt
+global_route -allow_congestion -congestion_report_file $slice_build/eco.congestion.rpt
 detailed_route -output_drc $slice_build/eco.drc.rpt \
     -droute_end_iter $slice_route_iterations -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
