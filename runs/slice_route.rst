@@ -313,3 +313,19 @@ pass), with no overflow, M2 at 48%, M3 at 57%, M5 at 28% and M6 at 19%. Repair a
 46 slew violations (452 in the first pass) and 1,042 setup endpoints, and the stage ends at
 -96.7 ps against -571.6 ps in the second pass. The worst path now runs from a fill slot
 register through the fill data select to bank 1's write data.
+
+Detailed routing (12 threads) converged in eight iterations, in 75 minutes at a peak of
+26.8 GB (second pass: 30 iterations, 2 h 30 min, one short left):
+
+.. code-block:: text
+
+   iteration    0       1       2      3    4    5    6    7    8
+   markers   26,792   7,834   6,831   548   85   35   31   31    0
+
+On the extracted parasitics of route.odb, as the repair stage reads them, the routed slice
+reads WNS -104.1 ps at the slow corner and hold +2.9 ps at the fast one (-821.4 ps and
+-4.2 ps in the second pass). Repair then found 27 slew violations, 581 setup endpoints and 30
+hold endpoints, and held 56,149 cells in place while 1,478 nets lost their wires for routing
+again. The first run of the repair stage stopped in its detailed route with DRT-1231 on the D
+pin of a tile-buffer flop that repair had not touched; from c946b61 and the next commit the
+stage allows congestion in its global route and routes again with that pin's net taken up.
