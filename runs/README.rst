@@ -309,3 +309,13 @@ named in the last column.
      -
      - 9,320
      - Top routing
+   * - slice
+     - same, detailed route (parasitics extracted for the repair stage)
+     - detailed route
+     - -104.1
+     -
+     - 2.9
+     -
+     - 0 markers
+     -
+     - Slice routing

@@ -327,5 +327,5 @@ reads WNS -104.1 ps at the slow corner and hold +2.9 ps at the fast one (-821.4 
 -4.2 ps in the second pass). Repair then found 27 slew violations, 581 setup endpoints and 30
 hold endpoints, and held 56,149 cells in place while 1,478 nets lost their wires for routing
 again. The first run of the repair stage stopped in its detailed route with DRT-1231 on the D
-pin of a tile-buffer flop that repair had not touched; from c946b61 and the next commit the
+pin of a tile-buffer flop that repair had not touched; from c946b61 and 8fe78eb the
 stage allows congestion in its global route and routes again with that pin's net taken up.
