@@ -12,9 +12,9 @@ The design is **not signed off**. The RTL, bench and Murphi models are complete.
 been routed to GDS twice and had a whole sign-off run each time; the second pass (RTL 95335b7)
 ended at SIGNOFF FAIL with setup at -821 ps on the paths from one depth bank's read data to the
 other bank's write data. From 838f0d4 each bank's partial-store merge takes its own read data,
-and the third pass on that RTL reads -96.7 ps after global routing (-571.6 ps in the second).
-Its detailed route, the repair stage on the routed database and the route fix follow in the
-chain. The top was placed and globally routed on the floorplan that puts the upper slices on
+and the third pass on that RTL routed with no marker and reads -104.1 ps of setup and +2.9 ps
+of hold on extracted parasitics (-821.4 ps and -4.2 ps in the second). The repair stage on the
+routed database, the route fix, the views and sign-off follow in the chain. The top was placed and globally routed on the floorplan that puts the upper slices on
 a 10.8 um grid, and its detailed route then converged past those slices' edges to about 175
 markers, which stayed at the spine's left corners where the port pins had crowded. The pins
 now stand three tracks apart and the L2 arbiter's address path is shallower, and on those
@@ -33,7 +33,7 @@ The RTL is not frozen. Every open item is listed in `signoff/pending`.
 | Top cells of its own | about 16,000 (estimate) | 42,678 synthesized | Top placement |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | +9.5 ps (fa329c0); -23.9 ps (95335b7); -23.0 ps (838f0d4) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | -30.7 ps after setup repair (one slice input), on the second pass's slice views (RTL 30d03b3, 10.8 um floorplan) | Top routing |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: -96.7 ps after global routing, not yet routed | Slice routing, sign-off |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: setup -104.1 ps, hold +2.9 ps on the routed slice's extracted parasitics, before its repair stage and sign-off | Slice routing, sign-off |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 342.4 / 65.7 ps routed (`make slice-clock-check-final`) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 627.5 / 27.4 ps before routing (`make top-clock-check`, 10.8 um floorplan); fails on insertion | Top routing |
 | Slice static IR drop | at most 0.4% at virus power | fa329c0: 0.57% (VDD), 0.52% (VSS); 95335b7: 0.45%, 0.44% | Slice routing, sign-off |
@@ -60,10 +60,10 @@ slice views, and are estimates until the top is routed.
   bank's write data, whose nets ran four to five times their length at the SRAM column's pin
   edge, and 640 pins exceeded the 320 ps slew limit. From 838f0d4 each bank's merge takes its
   own read data; the third pass reads -96.7 ps after global routing, on the fill data into
-  bank 1. Its detailed route is running; the stages after it (repair on the routed database
-  by flow/slice/eco.tcl, then the route fix) have run only in part: the ECO's repair took the
-  second pass from -821.4 to -452.7 ps and its hold from -4.2 to +10.0 ps on a copy, before
-  its detailed route.
+  bank 1, and -104.1 ps routed (no marker left). The stages after the route (repair on the
+  routed database by flow/slice/eco.tcl, then the route fix) have not completed a run: on a
+  copy of the second pass the repair took setup from -821.4 to -452.7 ps and hold from -4.2
+  to +10.0 ps, and on the third pass its detailed route first stopped with DRT-1231.
 - Slice hold missed by 4.2 ps at the fast corner on ten response registers in the second
   pass, and those registers were clocked up to 56 ps from the port registers' mean (47 ps
   allowed). The third pass balances the leaves to 30 ps; the ECO repairs hold on the routed
@@ -75,7 +75,8 @@ slice views, and are estimates until the top is routed.
   alone at the same SRAM powers; the change is not in the flow yet, and the second spot needs
   its own.
 - The routed slice of 95335b7 keeps one M2 short that detailed routing left, so routing and
-  lvs fail on it. The route-fix stage written for it has not completed a run.
+  lvs fail on it; the third pass routed without markers but has no GDS or sign-off yet. The
+  route-fix stage has not completed a run.
 - The top is not routed. On the 10.8 um floorplan detailed routing stalled at about 175
   markers at the spine's left corners, where the port pins crowded; the pins now stand three
   tracks apart (664cd2b), and a route-fix stage follows the route (61bddc1), neither run yet.
