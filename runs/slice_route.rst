@@ -327,5 +327,10 @@ reads WNS -104.1 ps at the slow corner and hold +2.9 ps at the fast one (-821.4 
 -4.2 ps in the second pass). Repair then found 27 slew violations, 581 setup endpoints and 30
 hold endpoints, and held 56,149 cells in place while 1,478 nets lost their wires for routing
 again. The first run of the repair stage stopped in its detailed route with DRT-1231 on the D
-pin of a tile-buffer flop that repair had not touched; from c946b61 and 8fe78eb the
-stage allows congestion in its global route and routes again with that pin's net taken up.
+pin of a tile-buffer flop that repair had not touched (take_read_depth[4], pin D). From
+c946b61 and 8fe78eb the stage allows congestion in its global route and is meant to route
+again with that pin's net taken up, but its second run stopped the same way, after the same
+repair (setup -52.1 ps and hold +10.1 ps on the extracted parasitics of the unchanged nets,
+30 hold buffers): the router's message did not reach the stage, so the retry never ran. The
+repair stage therefore has no database yet, and the third pass has no finish, GDS, views or
+sign-off run.

@@ -14,7 +14,8 @@ ended at SIGNOFF FAIL with setup at -821 ps on the paths from one depth bank's r
 other bank's write data. From 838f0d4 each bank's partial-store merge takes its own read data,
 and the third pass on that RTL routed with no marker and reads -104.1 ps of setup and +2.9 ps
 of hold on extracted parasitics (-821.4 ps and -4.2 ps in the second). The repair stage on the
-routed database, the route fix, the views and sign-off follow in the chain. The top was placed and globally routed on the floorplan that puts the upper slices on
+routed database stops in its detailed route on one pin without access (DRT-1231), so the
+third pass has no GDS, views or sign-off run yet. The top was placed and globally routed on the floorplan that puts the upper slices on
 a 10.8 um grid, and its detailed route then converged past those slices' edges to about 175
 markers, which stayed at the spine's left corners where the port pins had crowded. The pins
 now stand three tracks apart and the L2 arbiter's address path is shallower, and on those
@@ -63,7 +64,9 @@ slice views, and are estimates until the top is routed.
   bank 1, and -104.1 ps routed (no marker left). The stages after the route (repair on the
   routed database by flow/slice/eco.tcl, then the route fix) have not completed a run: on a
   copy of the second pass the repair took setup from -821.4 to -452.7 ps and hold from -4.2
-  to +10.0 ps, and on the third pass its detailed route first stopped with DRT-1231.
+  to +10.0 ps. On the third pass it took them to -52.1 ps and +10.1 ps, and its detailed route
+  then stopped twice with DRT-1231 on one flop's D pin, the second time despite the retry
+  written for it (8fe78eb), which never ran.
 - Slice hold missed by 4.2 ps at the fast corner on ten response registers in the second
   pass, and those registers were clocked up to 56 ps from the port registers' mean (47 ps
   allowed). The third pass balances the leaves to 30 ps; the ECO repairs hold on the routed
