@@ -1,4 +1,4 @@
-# Slice timing repair on the routed database, from its extracted parasitics
+# Slice timing repair on the routed database, from its extracted parasitics; eco_route.tcl routes what it changed
 
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -86,56 +86,5 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $locked] cells held, $rerouted nets to route again"
 
-# A new global route gives the guides that the router needs for the nets
-# without wires; the routed nets keep their wires through it. It counts every
-# net again, and on the congested second pass it stopped with GRT-0116, so
-# congestion is allowed: the detailed router has the last word.
-set_global_routing_layer_adjustment $platform_min_signal_layer-$platform_max_signal_layer $slice_route_adjustment
-global_route -allow_congestion -congestion_report_file $slice_build/eco.congestion.rpt
-# The router can stop on a pin that lost its access point beside the moved
-# cells (DRT-1231), on a net that repair did not touch. Its net's wires come
-# off too, then every net of its cell, and the route runs again. The error
-# names the pin only in the router's messages, which are caught for that.
-set stuck {}
-while 1 {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $slice_build/eco.drc.rpt \
-        -droute_end_iter $slice_route_iterations -drc_report_iter_step 5 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    if {!$failed} {
-        break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin] || [dict incr stuck $pin] > 2} {
-        error $message
-    }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "no instance for $pin"
-    }
-    if {[dict get $stuck $pin] == 1} {
-        set nets [list [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]]
-    } else {
-        set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-    }
-    foreach net $nets {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "eco: $pin has no access point, [$net getName] is routed again"
-        }
-    }
-}
-set violations [detailed_route_num_drvs]
-puts "eco route violations $violations"
-# The route fix reads the markers from this report; a clean route may leave
-# none written, and then it stands for no marker
-if {![file exists $slice_build/eco.drc.rpt]} {
-    if {$violations > 0} {
-        error "$violations violations but no marker report"
-    }
-    close [open $slice_build/eco.drc.rpt w]
-}
 check_placement -verbose
-
-write_db $slice_build/eco.odb
+write_db $slice_build/eco_placed.odb
