@@ -78,14 +78,16 @@ $(SLICE_BUILD)/eco_placed.odb: flow/slice/eco.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_A
 	$(call SLICE_OPENROAD,eco)
 
 # A pin that the router finds without an access point (DRT-1231) is listed from
-# the log, and the route runs again with its net taken up, three times at most
+# the log, and the route runs again with its net taken up; the third try
+# routes every net again
 $(SLICE_BUILD)/eco.odb: flow/slice/eco_route.tcl $(SLICE_SCRIPTS) $(SLICE_BUILD)/eco_placed.odb
 	rm -f $(SLICE_BUILD)/eco_blocked_pins.txt
-	for try in 1 2 3; do \
-		$(call SLICE_OPENROAD,eco_route) && exit 0; \
+	for try in 1 2; do \
+		ECO_ROUTE_ALL=0 $(call SLICE_OPENROAD,eco_route) && exit 0; \
 		grep -o 'Pin [^ ]* does not have access point' $(SLICE_BUILD)/logs/eco_route.log | cut -d' ' -f2 \
 			>> $(SLICE_BUILD)/eco_blocked_pins.txt || exit 1; \
-	done; exit 1
+	done; \
+	ECO_ROUTE_ALL=1 $(call SLICE_OPENROAD,eco_route)
 
 # The nets of the router's last markers after the ECO, routed again
 $(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLICE_BUILD)/eco.odb

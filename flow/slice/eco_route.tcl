@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # The router can stop on a pin that lost its access point beside the moved
 # cells (DRT-1231), on a net that repair did not touch. make lists each such
 # pin from the log and runs this stage again. The pin's net loses its wires,
-# and every net of its cell once the pin is listed twice.
+# and every net of its cell once the pin is listed twice. On the third
+# pass the second try stopped on another pin 35 minutes in, so the last try
+# routes every net again, which needs no access point of the old routes.
 set listed [dict create]
 set list_file $slice_build/eco_blocked_pins.txt
 if {[file exists $list_file]} {
@@ -20,6 +22,16 @@ if {[file exists $list_file]} {
         dict incr listed $pin
     }
     close $handle
+}
+# On the last try every signal net is routed again from the new global route
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set listed [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco route: every net is routed again"
 }
 dict for {pin count} $listed {
     set split [string last / $pin]
