@@ -334,3 +334,12 @@ repair (setup -52.1 ps and hold +10.1 ps on the extracted parasitics of the unch
 30 hold buffers): the router's message did not reach the stage, so the retry never ran. The
 repair stage therefore has no database yet, and the third pass has no finish, GDS, views or
 sign-off run.
+
+From a55a81b the ECO's route is a stage of its own (flow/slice/eco_route.tcl), which make
+runs again with the pin from the log on a list whose nets lose their wires. Its first try
+stopped on the same pin; the second took that pin's net (_30631_) up, got through the first
+iteration (12,546 markers) and stopped about 35 minutes in on the SE pin of
+u_writeback.u_reducer.reduced_min[63]; the third, with both nets taken up, was still running
+when this record was written. Since the pins come one at a time, from b128dbe the last try
+routes every signal net again from the new global route, which the route stage does without
+meeting DRT-1231.

@@ -67,7 +67,10 @@ slice views, and are estimates until the top is routed.
   to +10.0 ps. On the third pass it took them to -52.1 ps and +10.1 ps, and its detailed route
   then stopped twice with DRT-1231 on one flop's D pin, the second time despite the retry
   written for it (8fe78eb), which never ran. From a55a81b the ECO's route is a stage of its
-  own that make runs again with the pin's net taken up; it has not completed a run yet.
+  own that make runs again with the pin's net taken up. Its second try got past that pin and
+  stopped 35 minutes in on another one (a reducer flop's SE pin), and its third try, with both
+  nets taken up, had not finished when this record was written. From b128dbe the last try
+  routes every net again instead.
 - Slice hold missed by 4.2 ps at the fast corner on ten response registers in the second
   pass, and those registers were clocked up to 56 ps from the port registers' mean (47 ps
   allowed). The third pass balances the leaves to 30 ps; the ECO repairs hold on the routed
