@@ -343,3 +343,31 @@ u_writeback.u_reducer.reduced_min[63]; the third, with both nets taken up, was s
 when this record was written. Since the pins come one at a time, from b128dbe the last try
 routes every signal net again from the new global route, which the route stage does without
 meeting DRT-1231.
+
+The third try (recipe of a55a81b, both listed nets taken up) routed in eight iterations, 43
+minutes at 25.8 GB, and wrote eco.odb with no marker:
+
+.. code-block:: text
+
+   iteration    0       1       2      3    4    5    6    7
+   markers   12,458   1,843   1,437   71    7    6    6    0
+
+Its session then exited with status 1 after writing the database, with no error in its log,
+so make stopped; the database holds every net routed, and the chain went on from it with
+make -o build/dsu_slice/eco.odb (route fix with no marker, finish, views, GDS). The final
+database on extracted parasitics reads worse setup than the routed one it started from:
+
+.. code-block:: text
+
+   database              WNS (ps)   TNS (ps)   hold (ps)
+   route.odb              -104.1                  +2.9     (repair stage's reading)
+   eco.odb, final.rpt     -166.2    -19,553       +8.8
+
+   make slice-clock-check-final: insertion 324.5 ps, skew 59.1 ps, SRAMs 239.8 to 254.8 ps
+
+Repair sized for the nets it changed with no wire on them, and the incremental route, which
+started at 12,458 markers among the kept wires, lengthened them again. The worst path now
+runs from the decompressor's row_valid register through a select of 39 and 73 loads and the
+fill data multiplexers to bank 1's write data (wd_in[94]); bank 1 is clocked 83 ps ahead of
+that register. So the repair stage as it stands costs 62 ps of setup for 5.9 ps of hold, and
+the next pass needs the fill select and the SRAMs' clock lead looked at, not more repair.
