@@ -319,3 +319,13 @@ named in the last column.
      - 0 markers
      -
      - Slice routing
+   * - slice
+     - same, repair stage on the routed database, finish
+     - final
+     - -166.2
+     - -19,553
+     - 8.8
+     -
+     - 0 markers
+     - 16,142 (with fill)
+     - Slice routing

@@ -14,8 +14,8 @@ ended at SIGNOFF FAIL with setup at -821 ps on the paths from one depth bank's r
 other bank's write data. From 838f0d4 each bank's partial-store merge takes its own read data,
 and the third pass on that RTL routed with no marker and reads -104.1 ps of setup and +2.9 ps
 of hold on extracted parasitics (-821.4 ps and -4.2 ps in the second). The repair stage on the
-routed database stops in its detailed route on one pin without access (DRT-1231), so the
-third pass has no GDS, views or sign-off run yet. The top was placed and globally routed on the floorplan that puts the upper slices on
+routed database then took hold to +8.8 ps but setup to -166.2 ps in the final database, whose
+GDS and views exist; its sign-off run has not completed. The top was placed and globally routed on the floorplan that puts the upper slices on
 a 10.8 um grid, and its detailed route then converged past those slices' edges to about 175
 markers, which stayed at the spine's left corners where the port pins had crowded. The pins
 now stand three tracks apart and the L2 arbiter's address path is shallower, and on those
@@ -34,8 +34,8 @@ The RTL is not frozen. Every open item is listed in `signoff/pending`.
 | Top cells of its own | about 16,000 (estimate) | 42,678 synthesized | Top placement |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | +9.5 ps (fa329c0); -23.9 ps (95335b7); -23.0 ps (838f0d4) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | -30.7 ps after setup repair (one slice input), on the second pass's slice views (RTL 30d03b3, 10.8 um floorplan) | Top routing |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: setup -104.1 ps, hold +2.9 ps on the routed slice's extracted parasitics, before its repair stage and sign-off | Slice routing, sign-off |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 342.4 / 65.7 ps routed (`make slice-clock-check-final`) | Slice routing |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: setup -104.1 ps, hold +2.9 ps routed; -166.2 ps, +8.8 ps after the repair stage (final.rpt, no sign-off run yet) | Slice routing, sign-off |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 342.4 / 65.7 ps routed (95335b7); 324.5 / 59.1 ps (838f0d4) (`make slice-clock-check-final`) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 627.5 / 27.4 ps before routing (`make top-clock-check`, 10.8 um floorplan); fails on insertion | Top routing |
 | Slice static IR drop | at most 0.4% at virus power | fa329c0: 0.57% (VDD), 0.52% (VSS); 95335b7: 0.45%, 0.44% | Slice routing, sign-off |
 | Slice power at the virus workload | | 37.0 mW (SRAMs from Liberty only) | Slice routing, sign-off |
@@ -67,10 +67,13 @@ slice views, and are estimates until the top is routed.
   to +10.0 ps. On the third pass it took them to -52.1 ps and +10.1 ps, and its detailed route
   then stopped twice with DRT-1231 on one flop's D pin, the second time despite the retry
   written for it (8fe78eb), which never ran. From a55a81b the ECO's route is a stage of its
-  own that make runs again with the pin's net taken up. Its second try got past that pin and
-  stopped 35 minutes in on another one (a reducer flop's SE pin), and its third try, with both
-  nets taken up, had not finished when this record was written. From b128dbe the last try
-  routes every net again instead.
+  own that make runs again with the pin's net taken up. Its second try stopped 35 minutes in
+  on another pin (a reducer flop's SE pin); its third, with both nets taken up, routed clean,
+  but its session exited with status 1 after writing the database, and the chain went on
+  from it by hand (make -o). From b128dbe the last try routes every net again. The final
+  database reads -166.2 ps of setup (worst path: the decompressor's row_valid select into
+  bank 1's write data, with bank 1 clocked 83 ps ahead) and +8.8 ps of hold, so the repair
+  stage lost setup on the nets it rerouted.
 - Slice hold missed by 4.2 ps at the fast corner on ten response registers in the second
   pass, and those registers were clocked up to 56 ps from the port registers' mean (47 ps
   allowed). The third pass balances the leaves to 30 ps; the ECO repairs hold on the routed
