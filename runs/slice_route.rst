@@ -371,3 +371,16 @@ runs from the decompressor's row_valid register through a select of 39 and 73 lo
 fill data multiplexers to bank 1's write data (wd_in[94]); bank 1 is clocked 83 ps ahead of
 that register. So the repair stage as it stands costs 62 ps of setup for 5.9 ps of hold, and
 the next pass needs the fill select and the SRAMs' clock lead looked at, not more repair.
+
+Sign-off's timing and electrical checks on that layout (signoff run ... --only
+slack,clocks,electrical, -j 10; lines in runs/excerpts/slice_signoff_pass3_quick.txt):
+
+.. code-block:: text
+
+   slack        setup/func/SS -0.16622 ns, row_valid to bank 1 wd_in[94], 278 of 22,934
+                endpoints; setup/func/TT -0.012218 ns on one endpoint; setup at FF and hold
+                at every corner pass (50 of 54 items)
+   electrical   slew/func/SS 254 pins over 0.32 ns (worst 0.667 ns, in the tile buffer), 640
+                in the second pass; capacitance passes
+
+Hold, which the second pass missed by 4.2 ps at FF, now passes everywhere.
