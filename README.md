@@ -15,7 +15,9 @@ other bank's write data. From 838f0d4 each bank's partial-store merge takes its 
 and the third pass on that RTL routed with no marker and reads -104.1 ps of setup and +2.9 ps
 of hold on extracted parasitics (-821.4 ps and -4.2 ps in the second). The repair stage on the
 routed database then took hold to +8.8 ps but setup to -166.2 ps in the final database, whose
-GDS and views exist; its sign-off run has not completed. The top was placed and globally routed on the floorplan that puts the upper slices on
+GDS and views exist. Sign-off's slack and electrical checks on it confirm -166.2 ps at the slow
+corner, hold met at every corner and 254 pins over the slew limit; its whole sign-off run has
+not been made. The top was placed and globally routed on the floorplan that puts the upper slices on
 a 10.8 um grid, and its detailed route then converged past those slices' edges to about 175
 markers, which stayed at the spine's left corners where the port pins had crowded. The pins
 now stand three tracks apart and the L2 arbiter's address path is shallower, and on those
@@ -34,7 +36,7 @@ The RTL is not frozen. Every open item is listed in `signoff/pending`.
 | Top cells of its own | about 16,000 (estimate) | 42,678 synthesized | Top placement |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | +9.5 ps (fa329c0); -23.9 ps (95335b7); -23.0 ps (838f0d4) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | -30.7 ps after setup repair (one slice input), on the second pass's slice views (RTL 30d03b3, 10.8 um floorplan) | Top routing |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: setup -104.1 ps, hold +2.9 ps routed; -166.2 ps, +8.8 ps after the repair stage (final.rpt, no sign-off run yet) | Slice routing, sign-off |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | fa329c0: setup -537 ps (bist, SS), hold -0.5 ps (FF); 95335b7: setup -821 ps (SS), hold -4.2 ps (FF); 838f0d4: setup -104.1 ps, hold +2.9 ps routed; after the repair stage sign-off's slack check reads setup -166.2 ps (SS) and -12.2 ps (TT), hold met at every corner | Slice routing, sign-off |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 342.4 / 65.7 ps routed (95335b7); 324.5 / 59.1 ps (838f0d4) (`make slice-clock-check-final`) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 627.5 / 27.4 ps before routing (`make top-clock-check`, 10.8 um floorplan); fails on insertion | Top routing |
 | Slice static IR drop | at most 0.4% at virus power | fa329c0: 0.57% (VDD), 0.52% (VSS); 95335b7: 0.45%, 0.44% | Slice routing, sign-off |
