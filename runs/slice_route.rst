@@ -382,5 +382,8 @@ slack,clocks,electrical, -j 10; lines in runs/excerpts/slice_signoff_pass3_quick
                 at every corner pass (50 of 54 items)
    electrical   slew/func/SS 254 pins over 0.32 ns (worst 0.667 ns, in the tile buffer), 640
                 in the second pass; capacitance passes
+   clocks       port_skew passes (56 ps against 47 ps in the second pass); clock slew at TT
+                60.605 ps at one pin, u_response.fifo[683] (at most 60); 12 of 15 items pass
 
-Hold, which the second pass missed by 4.2 ps at FF, now passes everywhere.
+Hold, which the second pass missed by 4.2 ps at FF, now passes everywhere, and so does the port
+skew of the response registers, with the leaves balanced to 30 ps.

@@ -78,8 +78,9 @@ slice views, and are estimates until the top is routed.
   stage lost setup on the nets it rerouted.
 - Slice hold missed by 4.2 ps at the fast corner on ten response registers in the second
   pass, and those registers were clocked up to 56 ps from the port registers' mean (47 ps
-  allowed). In the third pass hold passes at every corner; its port skew, with the leaves
-  balanced to 30 ps, has not been read by sign-off yet.
+  allowed). In the third pass hold passes at every corner, and so does port skew, with the
+  leaves balanced to 30 ps; the clock check fails only on one flop's clock slew at TT
+  (60.6 ps against 60 ps).
 - Slice IR drop reads 0.45% on VDD against the slice's 0.4% share at the stencil array (0.57%
   before the M5 straps over the SRAMs), and nearly as much (0.44% on VDD) at clock buffers
   beside the metadata SRAM's keep-out, where the rails run 3.3 um to the first M5 strap. M5
