@@ -5,7 +5,7 @@ comma := ,
 TOP_THREADS ?= 4
 # Detailed routing runs alone (it takes about 25 GB), on more threads; the
 # result repeats at a fixed count
-TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_THREADS ?= 14
 TOP_THREADS_route = $(TOP_ROUTE_THREADS)
 TOP_THREADS_route_fix = $(TOP_ROUTE_THREADS)
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))

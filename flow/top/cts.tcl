@@ -109,12 +109,12 @@ odb::dbBoolProperty_create $block clock_tree_built 1
 estimate_parasitics -placement
 read_top_flow_sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $top_setup_margin
+repair_timing {*}$top_repair_keep -setup -setup_margin $top_setup_margin
 
 # Checkpoint ahead of hold repair
 write_db $out/cts_setup.odb
 
-repair_timing -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
+repair_timing {*}$top_repair_keep -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
     -max_buffer_percent $top_max_buffer_percent
 detailed_placement
 check_placement

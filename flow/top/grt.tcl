@@ -35,15 +35,26 @@ global_route -congestion_report_file $out/reports/grt.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage_figures grt_before_repair
-repair_design
-repair_timing -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
-    -max_buffer_percent $top_max_buffer_percent
 
-# Legalize what repair moved and route those nets again
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt.incremental.rpt
-check_placement
+# Slew is repaired with a fifth in hand: the routed top had 601 pins over the
+# 320 ps limit at the slow corner, after this repair had cleared the 94 that
+# global routing showed.
+# Repair runs inside an incremental global route, so that the nets it changes
+# and the cells that legalization moves are routed again. Before, the
+# incremental route began only after repair, and on the second top pass the
+# repair's own +2.8 ps read -43.6 ps once legalized and routed (req_data into
+# the crossbar's skid registers); a second round repairs on those routes.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing {*}$top_repair_keep -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
+        -max_buffer_percent $top_max_buffer_percent
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/grt.incremental_$round.rpt
+    check_placement
+    estimate_parasitics -global_routing
+    report_stage_figures grt_round_$round
+}
 
 estimate_parasitics -global_routing
 report_stage_figures grt

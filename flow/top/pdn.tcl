@@ -22,12 +22,16 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # At a 10.8 um pitch the M7 runs down to the slice pins took most of the top's IR share.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 2.0
 
-# M9 pairs centred on the bump columns, M8 pairs on the bump rows and halfway between
-# them, which halves the M7 run from a slice pin to M8
+# M9 pairs centred on the bump columns and halfway between them, M8 pairs on the
+# bump rows and at each quarter of the bump pitch. Both layers carry only the
+# grid. With M9 pairs on the bump columns alone and M8 pairs every half pitch,
+# the routed top of the fourth slice pass read 1.99% on VDD (feed points moved
+# onto those straps), against the 2.0% share.
 set die [$block getDieArea]
-foreach {layer positions pitch} [list M9 [bump_axis [microns [$die dx]]] $bump_pitch \
-        M8 [bump_axis [microns [$die dy]]] [expr {$bump_pitch / 2}]] {
-    set offset [expr {[lindex $positions 0] + [strap_edge $layer VDD]}]
+foreach {layer positions pitch} [list M9 [bump_axis [microns [$die dx]]] [expr {$bump_pitch / 2}] \
+        M8 [bump_axis [microns [$die dy]]] [expr {$bump_pitch / 4}]] {
+    # pdngen takes a stripe's offset at its centre line, not at its lower edge
+    set offset [expr {[lindex $positions 0] + [strap_edge $layer VDD] + [dict get $strap_width $layer] / 2.0}]
     add_pdn_stripe -grid top -layer $layer -width [dict get $strap_width $layer] -spacing $strap_spacing \
         -pitch $pitch -offset $offset -starts_with POWER
 }

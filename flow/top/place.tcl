@@ -19,6 +19,15 @@ global_placement -timing_driven -routability_driven -density $placement_density
 source [file join [file dirname [info script]] scan_chains.tcl]
 unset_case_analysis [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 
+# Ports get a buffer each beside their pin, once the chains are stitched, since
+# stitching takes the feed-through buffers of the top's chains away. The
+# routed top had 100 ports that met logic directly (the AHB address among
+# them). buffer_ports skips inputs held by case analysis, so bist_mode is let
+# free while it runs.
+unset_case_analysis [get_ports bist_mode]
+buffer_ports
+set_case_analysis 0 [get_ports bist_mode]
+
 # Electrical repair, then legal rows
 estimate_parasitics -placement
 repair_design

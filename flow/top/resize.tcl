@@ -8,7 +8,7 @@ plan_slice_clock_arrival
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $top_setup_margin
+repair_timing {*}$top_repair_keep -setup -setup_margin $top_setup_margin
 detailed_placement
 check_placement
 

@@ -42,8 +42,19 @@ set top_fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Repair margins in ps, and hold buffers in percent of the cells. Repair's
 # utilization limit is left at its default, since it counts the slices too.
+# The routed top's hold misses at the fast corner (third slice pass's views)
+# were on port paths: req_data into the crossbar's skid registers (-14.1 ps,
+# where global routing had estimated +3.1 ps) and the slices' chain inputs
+# (-15.1 ps). Port inputs are repaired with this much more hold in hand, as a
+# negative minimum input delay. A 15 ps margin on every path instead put
+# 10,969 hold buffers in at the tree stage, and two cells then found no place.
 set top_setup_margin 20
 set top_hold_margin 5
+set top_port_hold_margin 10
+
+# Setup repair keeps every buffer: its buffer removal took out port buffers
+# (35 buffers at the resize stage), which sign-off asks for on every port.
+set top_repair_keep {-skip_buffer_removal}
 
 # The routed database's repair swaps cells between flavours only, on up to
 # this many failing paths a round
@@ -73,9 +84,11 @@ proc read_top_sdc {} {
 
 # The flow times the functional period with scan_en and test_mode left free,
 # so that hold repair sees the shift paths; sign-off's modes hold them by
-# case analysis. The slices' chains on scan_in[15:0] only pass through the
-# top, and until the top's own chains are stitched, their scan_in bits only
-# feed through to scan_out, so neither is a path the flow repairs.
+# case analysis. The slices' chains on scan_in[15:0] pass through the top to
+# the slices' scan_in pins, and their hold at the fast corner is repaired
+# here: left out, they missed hold by 15.1 ps in the shift mode on the routed
+# top. Until the top's own chains are stitched, their scan_in bits only feed
+# through to scan_out, so those are not a path the flow repairs.
 proc top_chains_stitched {} {
     return [expr {[odb::dbBoolProperty_find [ord::get_db_block] scan_stitched] ne "NULL"}]
 }
@@ -87,7 +100,7 @@ proc read_top_flow_sdc {} {
     set scan_out_outside 100
     set_case_analysis 0 [get_ports bist_mode]
     for {set bit 0} {$bit < 21} {incr bit} {
-        if {$bit < 16 || ![top_chains_stitched]} {
+        if {$bit >= 16 && ![top_chains_stitched]} {
             set_case_analysis 0 [get_ports "scan_in\[$bit\]"]
         }
     }
@@ -96,10 +109,24 @@ proc read_top_flow_sdc {} {
     # port, and ends at a register beside the slice's port (RTL of 95335b7),
     # so it is timed like any other slice input.
     source constraints/dsu_top_common.sdc
+    # Port inputs: the hold margin of top_port_hold_margin
+    foreach {reference ports} [list $core_reference $shader_inputs $core_reference $l2_inputs \
+            $core_reference $core_test_inputs $fabric_reference $ahb_inputs] {
+        set_input_delay {*}$reference -min [expr {-$::top_port_hold_margin}] $ports
+    }
 
     # scan_en and test_mode change only around shift, which the shift mode
-    # times at 10 ns, so only their hold paths are repaired here
+    # times at 10 ns, so only their hold paths are repaired here. The same
+    # holds for the slices' chain inputs, which the functional mode holds at 0:
+    # at the functional period their half-period budget left up to 240 ps of
+    # setup to repair at the slices' scan_in pins, which would have kept their
+    # hold buffers out.
     set_false_path -setup -from [get_ports {scan_en test_mode}]
+    set slice_chain_inputs {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+        lappend slice_chain_inputs "scan_in\[$bit\]"
+    }
+    set_false_path -setup -from [get_ports $slice_chain_inputs]
 }
 
 proc set_top_rc {} {
