@@ -409,3 +409,33 @@ named in the last column.
      - 4 markers
      - 9,299
      - Top routing
+   * - top
+     - second pass: fourth slice pass's views, straps on the bump plan, port buffers, port hold margin, repair inside the incremental route (05a7072)
+     - global route
+     - +13.0
+     - 0
+     - 5.0
+     - 0
+     -
+     - 9,434
+     - Top routing, second pass
+   * - top
+     - same, detailed route (14 threads)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 7 markers
+     -
+     - Top routing, second pass
+   * - top
+     - same, flavour swaps on the routed database, finish
+     - final
+     - -65.0
+     - -171
+     - -5.5 (FF)
+     -
+     - 7 markers
+     - 9,439
+     - Top routing, second pass

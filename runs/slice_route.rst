@@ -494,3 +494,20 @@ The band straps took the worst VDD spot from 0.567% to under the share. The VSS 
 one of the tree's BUFx24 buffers. The IR maps runs/dsu_slice_ir_vdd.png and
 runs/dsu_slice_ir_vss.png are drawn from this run's tables by ``make ir-map-dsu_slice``
 (scripts/ir_map.py), with the scale's top at the 0.4% share.
+
+Findings on the fourth pass for the next slice pass
+---------------------------------------------------
+
+The slice's global routing stage (flow/slice/grt.tcl) repairs first and starts its
+incremental route only afterwards, as the top's stage did (see Top routing, Second top pass).
+A probe in a scratch copy ran the top's arrangement on the fourth pass's tree database:
+repair inside the incremental route, two rounds. It read -69.4 ps after the first round and
+-55.6 ps after the second, against -56.5 ps from the stage as committed, so the order does
+not explain the slice's setup miss and the stage was left as it is.
+
+The worst routed path (sign-off, func, SS) starts at take_read_depth[4], whose select fans
+out to 33 and then 32 loads, and ends at bank 0's wd_in[158] through an AO221 that drives
+29.5 fF (201 ps). Bank 0's clock pin is reached at 263 ps, 82 ps before the launching
+register's 346 ps, where the tree's SRAM lead was set to 40 ps ahead of the registers'
+median (flow/slice/clock_balance.tcl). The lead that the banks' read paths need and the write
+data's loss to it are to be weighed in the next pass; this was read from the report only.

@@ -428,3 +428,170 @@ again on that database (runs/excerpts/top_signoff_timing_ir.txt):
 
 The clock-net names also may have left the flat run's clock nets without parasitics, since
 it read the netlist and SPEF of the same database; it was not run again.
+
+Second top pass
+---------------
+
+The second pass builds the top again from its floorplan on the fourth slice pass's abstract
+and views, with the flow of 05a7072. It answers the first pass's sign-off as follows.
+
+Bump feed points. pdngen places a stripe's centre line at the ``-offset`` it is given, and
+pdn.tcl had given it the strap's lower edge, so every M9 strap stood 3.0 um left of the bump
+plan and every M8 strap 1.0 um low. Sign-off's IR check then found the plan's feed points on
+no wire of their net. A probe in a scratch copy with the feed points moved onto the straps as
+built (runs/excerpts/top_ir_probe.txt) read:
+
+.. code-block:: text
+
+   drop/VDD  1.9937 % (at most 2), 14 mV at u_slice1 (272.7, 255.777)
+   drop/VSS  1.5869 % (at most 2), 11.1 mV at u_slice0 (64.206, 255.393)
+   power     176.14 mW at the virus window
+
+VDD passed the top's 2.0% share by 0.006 percentage points. pdn.tcl now gives the centre
+line, and since M8 and M9 carry only the grid, M9 pairs also stand halfway between the bump
+columns (25 um pitch) and M8 pairs at each quarter of the bump pitch (12.5 um). The bump plan
+(signoff/dsu_top.bumps.toml) is unchanged; the feed points now lie on their straps
+(VDD M9 11.953 to 17.953 um under the first column's feed points at 13.453 and 16.453 um).
+
+Port buffers. Every port gets a buffer (buffer_ports, 717 inputs and 727 outputs) once the
+top's chains are stitched; bist_mode is let free of its case analysis for that call. Setup
+repair ran with buffer removal, which took port buffers out again (35 buffers at the resize
+stage of a first try), so every top repair now keeps its buffers (-skip_buffer_removal).
+
+Hold at the ports. The first pass's routed hold misses were all on port paths, so port
+inputs are repaired with 10 ps more hold than the rest, as a minimum input delay of -10 ps in
+the flow's constraints only. A 15 ps margin on every path instead put 10,969 hold buffers in
+at the tree stage, and two cells then found no legal place (DPL-0036). The slices' chain
+inputs (scan_in[15:0]) are now timed in the flow for hold; for setup they are a false path
+there, like scan_en and test_mode, because sign-off times them only in the shift mode at
+10 ns (at the functional period they read up to -240 ps at the slices' pins).
+
+Repair at global routing. The incremental global route started only after repair, so the
+nets that repair changed were not routed again before the stage's figures. Repair now runs
+inside the incremental route, in two rounds; the first round alone ended at -43.6 ps on
+req_data into the crossbar's skid registers, where hold buffers beside the pin drove the long
+wire to the port buffer.
+
+Clock gate clones. The tree builder (not repair) clones a clock gate whose loads fall into
+clusters far apart (clonenet_1_...), and places each clone at its cluster. The crossbar's
+skid gates get a clone beside the request pins and keep the original 213 um away, with one
+enable net to both. That is unchanged in this pass.
+
+Stage figures at the slow corner (setup and hold WNS in ps, cells of the top's own logic):
+
+.. code-block:: text
+
+   stage               first pass                second pass (05a7072)
+   place               -133.7  -11.0  44,567     -136.7   -2.2  45,867
+   resize              -30.7  -191.6  44,963     +17.5  -178.1  46,268
+   cts                 -77.9    +2.9  51,989     -56.1    +3.2  53,696   (5,182 hold buffers)
+   grt before repair   -76.1   -16.5  51,989     -18.3    -8.5  53,696
+   grt                 -17.9    +3.1  52,749     +13.0    +5.0  54,748   (0 overflow)
+
+Detailed routing of the second pass (14 threads) went 44,196, 12,313, 10,966, 2,562, 1,578,
+1,144, 943, 746, 583, 524, 354, 317, 163, 161, 152, 152, 149, 151 markers in its first 18
+iterations and then stalled near 150. Of the 354 markers after iteration 10, 343 sat in the
+spine's upper end right of x 180 um and above y 300 um (end-of-line keep-out, shorts, metal
+and cut spacing), where the rows above and beside the hier-Z SRAMs (their upper edge at
+308.9 um) hold the upper edge's port buffers and the hold buffers of the request ports. Of
+the 9,238 cells placed there (x 128 to 210 um, y above 300 um) 2,562 are hold buffers, 722
+port buffers and 1,404 repair buffers. The first pass, with no port buffers and no extra
+hold margin at the ports, had left only its two markers at the SRAMs' read data pins there.
+From iteration 19 the router cleared them: 130, 104, 83, 52, 30, 30, 20, 20, 19, 19, then 7
+after the 30th (2 h 28 min, peak 27.6 GB):
+
+.. code-block:: text
+
+   Metal Spacing  M3, four beside the M2 to M5 via stacks of VSS and VDD at x 200.15 um
+                  (y 314.3, 327.5, 328.8 and 335.3 um), with net18294, _01331_, net12007
+                  and a leaf net of the crossbar's cloned skid clock gate
+   Short          M3, _04032_ and VDD at (200.25, 328.05)
+   Metal Spacing  M4, mem_rdata[0] and mem_rdata[128] against the hier-Z SRAMs' obstructions
+                  at y 308.86 um, as in the first pass
+
+The route fix (flow/top/route_fix.tcl, 7 markers on 9 nets) began again from a whole first
+iteration, 591 markers after 7 minutes, and was stopped in its second iteration after 12
+minutes to leave time for sign-off. route_fixed.odb was then written as a copy of route.odb,
+which is what the stage itself does when the router stops (DRT-1231), so this layout's seven
+markers are the detailed route's. A rebuild from the committed flow runs the route fix to its
+end instead.
+
+Repair by flavour swaps, finish and GDS (slow corner for setup, fast for hold):
+
+.. code-block:: text
+
+   eco before: setup_wns_ps -64.9 hold_wns_ps -13.9
+   eco vt max round 0 to 3: 434, 30, 3, 0 swaps, worst max slack -65.0 ps
+   eco vt min round 0 to 2: 178, 4, 0 swaps, worst min slack -5.5 ps
+   eco: 467 cells to a faster flavour, 182 to a slower one
+   finish   slow: setup -65.0 ps, hold +12.4 ps;  fast: setup +140.2 ps, hold -5.5 ps
+   gds      streamed build/dsu_top/final.gds, 223 cells
+
+The first pass read -110.0 ps and -15.2 ps at the same point (before its swaps).
+
+.. code-block:: text
+
+   make top-clock-check-final  insertion_ps 577.0 (target 600), slice_skew_ps 10.2 (target
+                               100), trunk 238.4 to 248.6 ps at the slice pins, on the fourth
+                               pass's view; PASS
+   make top-scan-check         5 chains, 13,117 flops, every chain shifts; PASS
+
+Sign-off of the second pass ran every check except DRC, the bench, coverage and mutants
+(``signoff run signoff/dsu_top.toml -j 3 --only ... --out build/signoff_top_r2``, 35
+minutes; lines in runs/excerpts/top_signoff_pass2.txt):
+
+.. code-block:: text
+
+   slack        setup -47.0 ps at SS on 4 endpoints (rsp_ready to the return window's
+                output clock gate enable); hold -7.3 ps at FF on 27 (req_data[244] into
+                u_crossbar.skid_depth[500]) in func, bist and shift; the first pass read
+                -71.5 ps on 25 and -14.1 ps on 248, and -15.1 ps at the slices' scan inputs
+   electrical   slew: 365 pins at SS, 36 at TT, 22 at FF, worst 463 ps (601, 65 and 33
+                before); port buffers pass
+   ir           VDD 1.28% at u_slice3 (272.7, 82.977), VSS 1.38% at u_slice2 (64.206,
+                82.593), against 2.0%: pass
+   power        176.06 mW at the virus window, each slice counted with its own 36.65 mW
+   clocks       port skew 62.9 ps at SS at skid_depth[264] (47.15 ps allowed, 24 of 1,826
+                port registers), behind the skid gate's clone; clock slew 85.3 ps at TT at
+                four hier-Z write data registers (60 ps allowed); the first pass passed both
+   routing, lvs the seven markers; LVS finds the short VDD to _04032_
+   macros       pass: the layout was made with the abstract it is signed off with
+   placement, size, grid, structure, design, crossings, equiv, rtl, parasitics, corners,
+   sdc, constrained, exceptions, gatesim: pass
+
+   make flat-timing (runs/excerpts/flat_timing.txt): setup -89.5 ps at the slow corner in
+   func and bist, on the slice's take_read_depth path into bank 0; hold -5.5 ps at the fast
+   corner (-4.8 ps across the slice boundary, -3.5 ps inside a slice); shift passes
+
+The IR maps runs/dsu_top_ir_vdd.png and runs/dsu_top_ir_vss.png are drawn from this run by
+``make ir-map-dsu_top IR_RUN=build/signoff_top_r2``; they show the spine's cells, with the
+scale's top at the 2.0% share. DRC was not run on the second pass for time; its M9 straps are
+as wide as the first pass's, which break M9.W.5 (below).
+
+Whole sign-off of the first routed top
+--------------------------------------
+
+The whole run on the first routed top (the layout of Sign-off of the routed top, above) was
+made again to its end, from a checkout of bae7d64 so that its configuration and open-item
+rows were those of that layout, with ``-j 2 --record`` beside the second pass's detailed
+route; it took 1 h 50 min, 54 min of it in DRC (runs/excerpts/top_signoff_whole_pass1.txt,
+figures in runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dsu_top: 22 passed; failed: drc; open: macros, routing, ir, slack,
+                electrical, levels
+   drc          M9.W.5, maximum M9 width 2 um: 14 markers in the 232 of 1,156 windows drawn,
+                on the 6 um M9 straps of the bump mesh (at y 169.56 um, x 118.95 to 168.95 um
+                and more); 212,085 markers in 18 rules that stock blocks break too, not judged
+   mutants      pass; survivors 6 (hierz_cache victim), 12 (a descriptor table
+                slot_meta_base bit) and 21 (top_bist fail_seen[0] stuck at 0)
+   goals        pass (2 of 2)
+   lock, size, structure, design, grid, crossings, lvs, equiv, placement, power
+   (176.14 mW), rtl, parasitics, corners, bench, coverage, gatesim, sdc, constrained,
+   exceptions, clocks: pass
+   macros, routing, ir, slack, electrical, levels: open, on the first pass's rows
+
+bump_plan.tcl held M8 to 2 um and gave M9 6 um straps; the deck holds M9 to 2 um as well.
+The straps under each pad need to become several wires of at most 2 um each, with the feed
+points on them, in the next top pass.

@@ -6,19 +6,24 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit (RTL 13dcf5f, top flow of 4043b98): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, second top pass (RTL 13dcf5f, top flow of 05a7072): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f) and
-signed off in every mode, with each miss listed in `signoff/pending`. The top's whole run was
-stopped before its DRC and mutants checks reported. The slice's fourth pass routed with
-no marker and ends at SIGNOFF OPEN: setup misses by 85.3 ps at the slow corner on 28 endpoints,
-slew and one clock's slew miss their limits, and VSS drops 0.525% against 0.4%; hold, DRC, LVS,
-equivalence, the bench on gates and every other check pass. The top routed to four markers and,
-after its repair by flavour swaps, sign-off reads setup -71.5 ps at the slow corner and hold
--14.1 ps at the fast corner; LVS, equivalence, the bench on RTL and on gates, coverage, the
-clock checks and the constraints pass, and its IR check stops on the bump feed points (see Top
-routing, Sign-off of the routed top). Both levels' own scan shift and clock checks pass, and
-flat timing fails (-121.0 ps setup, -14.3 ps hold).
+The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
+and each miss is listed in `signoff/pending`. The slice's fourth pass routed with no marker
+and ends at SIGNOFF OPEN: setup misses by 85.3 ps at the slow corner on 28 endpoints, slew
+and one clock's slew miss their limits, and VSS drops 0.525% against 0.4%; hold, DRC, LVS,
+equivalence, the bench on gates and every other check pass. The top was built a second time
+on the fourth slice pass's views (top flow of 05a7072: M8 and M9 straps on the bump plan,
+a buffer on every port, more hold margin at the ports, repair inside the incremental global
+route). It routed to seven markers, one of them an M3 short to VDD that LVS also finds, and
+its sign-off of every check except DRC, the bench, coverage and mutants reads setup -47.0 ps
+at the slow corner on 4 endpoints, hold -7.3 ps at the fast corner on 27, IR drop 1.28% on
+VDD and 1.38% on VSS against the 2.0% share, 365 pins over the slew limit, and a port skew
+miss at the crossbar's skid registers (see Top routing, Second top pass). The whole run on
+the top's first routed pass ends SIGNOFF FAIL on DRC: the bump mesh's M9 straps are 6 um
+wide where the deck allows 2 um, and the second pass has the same straps (see Top routing,
+Whole sign-off of the first routed top). Both levels' own
+scan shift and clock checks pass, and flat timing fails (-89.5 ps setup, -5.5 ps hold).
 
 ## Targets and results
 
@@ -30,27 +35,29 @@ flat timing fails (-121.0 ps setup, -14.3 ps hold).
 | Slice cells | about 27,000 (estimate) | 48,850 synthesized at LANES = 4 (13dcf5f) | Sizing of the slice, Slice placement |
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
-| Top placed WNS, slow corner, own logic | no worse than -47 ps | -30.7 ps after setup repair (30d03b3) | Top routing |
+| Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -85.3 ps at SS on 28 endpoints, TT and FF met; hold met at every corner (sign-off, fourth pass) | Slice routing, sign-off |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -71.5 ps at SS on 25 endpoints, hold -14.1 ps at FF on 248 (sign-off on the routed top) | Top routing, sign-off |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -47.0 ps at SS on 4 endpoints, hold -7.3 ps at FF on 27 (sign-off, second top pass) | Top routing, second pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 328.4 / 61.8 ps (`make slice-clock-check-final`, fourth pass) | Slice routing |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 554.3 / 16.3 ps (`make top-clock-check-final`, on the third slice pass's view) | Top routing |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.0 / 10.2 ps (`make top-clock-check-final`, second top pass, fourth slice pass's view) | Top routing, second pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.525% (sign-off, fourth pass) | Slice routing, sign-off |
 | Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fourth pass |
-| SLVT share | at most 32% a level | slice 3.9%, top 2.3% (placed); the repair stages add 519 and 794 SL cells | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | not measured: the check stops on the bump feed points; the early run read 2.19% (VDD) at an assumed 2.0 W/mm2 | sign-off |
+| SLVT share | at most 32% a level | final netlists: slice 9.1%, top 5.0% of all cells, fill and taps included (9.4% and 6.0% of the logic cells) | `scripts/vt_share.py` |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.28%, VSS 1.38% (sign-off, second top pass); power 176.06 mW | Top routing, second pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports | sign-off mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports; 3 in the top's draw (whole run on the first routed top) | sign-off mutants |
 | Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fourth pass), top 99.6% / 99.2% | sign-off coverage |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each. The slice's final figures come from its fourth pass: RTL 13dcf5f, the slice flow
 of 32432c4, and the whole sign-off run recorded in runs/signoff.csv and
 runs/excerpts/slice_signoff_pass4.txt. The top's come from RTL 30d03b3 (the top RTL did not
-change since), the top flow of 62f082b to 4043b98 on the third slice pass's views for its
-clock tree and routes, and the fourth pass's views and GDS for its sign-off. Placed slack is
-on placement parasitics.
+change since) and its second pass: the top flow of 05a7072 on the fourth slice pass's views
+and GDS, with the sign-off lines in runs/excerpts/top_signoff_pass2.txt. The whole sign-off
+run of the top's first routed pass (top flow of 62f082b to d578f39) is recorded in
+runs/signoff.csv and runs/excerpts/top_signoff_whole_pass1.txt. Placed slack is on
+placement parasitics.
 
 ## Open items and known weaknesses
 
@@ -64,26 +71,34 @@ on placement parasitics.
 - Slice VSS drops 0.525% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
   since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
   decompressor's output clock gate see 85.95 ps of clock slew at TT (60 ps allowed).
-- The top's detailed route left four markers: two M6 shorts where l2_rsp_data[100] meets the
-  left slices' port edge, and two M4 spacing markers at the hier-Z SRAMs' read data pins.
-  The route fix stopped with DRT-1231 on an unrelated pin, and the routed database went on
-  unchanged.
-- The top's routed timing misses on the crossbar's skid buffer clock gate enables (setup,
-  -71.5 ps) and on the crossbar's skid registers and the slices' scan inputs (hold, -14.1 and
-  -15.1 ps at the fast corner), and 601 pins miss the slew limit. Its repair stage can only
-  swap flavours, because the router could not take up changed nets (DRT-1231). The repair
-  stage's own hold figure and the finish stage's disagreed on the same pins, and the reason
-  was not found.
-- The top's IR check stops: the bump feed points in signoff/dsu_top.bumps.toml lie on no M9
-  wire of their net in the final layout. 100 of the top's ports meet logic with no buffer.
-- Flat timing across the hierarchy fails: -121.0 ps of setup at the slow corner and -14.3 ps of
-  hold at the fast corner, on the netlist and parasitics written before the top's clock nets
-  were renamed (their escaped names had left them without parasitics in sign-off).
+- The top's second pass routed to seven markers at the spine's crowded upper end: an M3
+  short between _04032_ and VDD (which LVS also reports) and four M3 spacings beside the
+  supply via stacks at x 200.15 um, where the rows above and beside the hier-Z SRAMs hold the
+  upper edge's port buffers and 2,562 hold buffers, and two M4 spacings at the hier-Z SRAMs'
+  read data pins. The route fix was stopped in its second iteration for time, so the
+  routed database went on unchanged; a rebuild runs it to its end.
+- The top's routed timing misses at the return window's output clock gate enable (setup,
+  -47.0 ps, from rsp_ready) and on req_data into the crossbar's skid registers (hold, -7.3 ps
+  at the fast corner), and 365 pins miss the slew limit. Its repair stage can only swap
+  flavours, because the router could not take up changed nets (DRT-1231). The tree builder
+  clones the crossbar's skid clock gates beside the request pins while their enable logic
+  stays with the originals, 213 um away.
+- The top's M9 straps are 6 um wide, and the deck allows at most 2 um on M9 (M9.W.5): the
+  first routed top's whole run found 14 such markers in the 232 windows that it drew, and
+  the second pass has the same straps (its DRC was not run). The bump plan's straps need
+  splitting into wires of at most 2 um under each pad.
+- The second top pass's port registers in the crossbar's skid buffer miss port skew (62.9 ps
+  against 47.15 ps at SS, behind the skid gate's clone), and four hier-Z write data
+  registers see 85.3 ps of clock slew at TT; the first pass passed both.
+- Flat timing across the hierarchy fails on the second top pass: -89.5 ps of setup at the
+  slow corner (the slice's own take_read_depth path into bank 0) and -5.5 ps of hold at the
+  fast corner (-4.8 ps across the slice boundary, -3.5 ps inside a slice); shift passes.
 - openroad exited with status 1 after writing the routed database, twice, with no error in
   the log. The database was used (make -o); the stages' standard output is now kept in
   logs/STAGE.out to find the cause.
-- The top was routed on the third slice pass's views and signed off on the fourth's, whose
-  pins are the same and whose obstructions reach 0.47 um lower at the slice's bottom edge.
+- Three mutants of the top's draw survive (whole run on the first routed top, not yet looked
+  into): the hier-Z cache's victim update, one slot_meta_base bit of the descriptor table and
+  top_bist's fail_seen[0] stuck at 0. Each needs a test that sees it.
 - Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
   scratch copy of the bench, to change nothing at the unit's ports (the metadata word reload, a tracker state bit
   after a write-back, the reducer's last flag and the flush write-back flag, whose range
