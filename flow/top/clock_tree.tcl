@@ -6,8 +6,15 @@ set top_tree_root_buffer BUFx24_ASAP7_75t_L
 set top_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set top_clock_delay_buffer BUFx2_ASAP7_75t_L
 
-# Leaves that start more than this ahead of their clock's latest register get delay buffers, in ps
-set top_clock_skew_goal 45
+# Leaves that start more than this ahead of their clock's latest register get
+# delay buffers, in ps. At 45 ps the second top pass's port registers stood
+# 62.9 ps from their mean at sign-off (47.15 ps allowed), and the port inputs'
+# hold took 2,562 buffers.
+set top_clock_skew_goal 30
+
+# A register stays within this many um of its leaf's driver, where a nearer
+# leaf of its clock gates lies within it
+set top_clock_leaf_reach 40.0
 
 # SRAMs are clocked this far ahead of the registers' median, which covers
 # most of their input hold and gives their read paths time, in ps
@@ -125,12 +132,83 @@ proc clock_report_arrivals {label} {
     }
 }
 
+# Clock gates above a clock net, the nearest first, up to its port
+proc clock_gates_above {net} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+        set net [[clock_input $inst] getNet]
+    }
+    return $gates
+}
+
+# Far sinks
+# A leaf of the second top pass drove eight registers beside its buffer and
+# four hier-Z write data registers 92 um away across the SRAMs, and those four
+# had 85.3 ps of clock slew at the typical corner against 60 ps. A register
+# farther than the reach from its leaf's driver moves to the nearest leaf
+# behind the same clock gates, when that leaf's driver is within the reach.
+proc clock_rehome_far_sinks {port reach} {
+    set block [ord::get_db_block]
+    set leaves [clock_leaf_arrivals $port]
+    set drivers {}
+    set domains {}
+    dict for {net arrivals} $leaves {
+        set driver [clock_driver $net]
+        if {$driver eq ""} continue
+        dict set drivers $net [[$driver getInst] getLocation]
+        dict lappend domains [clock_gates_above $net] $net
+    }
+    set moved 0
+    set kept 0
+    dict for {net location} $drivers {
+        lassign $location driver_x driver_y
+        set domain [dict get $domains [clock_gates_above $net]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]] || [$master getType] ne "CORE"} continue
+            lassign [$inst getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            set best ""
+            set best_distance 0
+            foreach other $domain {
+                if {$other eq $net} continue
+                lassign [dict get $drivers $other] other_x other_y
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "" || $best_distance > $reach} {
+                incr kept
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "clock $port far sinks: $moved moved to a nearer leaf, $kept left with no leaf in reach"
+}
+
 # Early leaves
 # The builder balances each gated branch by its mean arrival, so whole
 # branches stay early. Every leaf whose first register is more than the skew
-# goal ahead of its clock's latest gets delay buffers in front of its
-# driver, a few rounds of whole buffers that never push its own latest
-# register past the clock's latest.
+# goal ahead of its clock's latest gets delay buffers, a few rounds of whole
+# buffers that never push its own latest register past the clock's latest.
+# When every leaf behind a clock gate has that room, the buffers go in front
+# of the gate's clock pin instead of in front of each leaf's driver, so that
+# the gate's clock comes as late as its registers' and its enable keeps its
+# time: on the second top pass the gates stood about 170 ps ahead of their
+# registers, and port inputs into gate enables missed setup by 47 ps.
 proc clock_balance_leaves {port} {
     set added 0
     for {set round 0} {$round < 3} {incr round} {
@@ -142,9 +220,58 @@ proc clock_balance_leaves {port} {
         }
         set floor [expr {$latest - $::top_clock_skew_goal}]
         set step [clock_delay_step]
-        set inserted 0
+        set rooms {}
+        set above {}
+        set gate_rooms {}
+        set gate_depth {}
         dict for {net arrivals} $leaves {
             set room [expr {min($floor - [tcl::mathfunc::min {*}$arrivals], $latest - [tcl::mathfunc::max {*}$arrivals])}]
+            dict set rooms $net $room
+            set gates [clock_gates_above $net]
+            dict set above $net $gates
+            set depth [llength $gates]
+            foreach gate $gates {
+                incr depth -1
+                dict set gate_depth $gate $depth
+                if {![dict exists $gate_rooms $gate] || $room < [dict get $gate_rooms $gate]} {
+                    dict set gate_rooms $gate $room
+                }
+            }
+        }
+        # Outer gates first; a gate under a gate padded in this round waits for the next
+        set inserted 0
+        set gated {}
+        foreach gate [lsort -command [list clock_compare_depth $gate_depth] [dict keys $gate_rooms]] {
+            set count [expr {int([dict get $gate_rooms $gate] / $step)}]
+            if {$count < 1} continue
+            set skip 0
+            foreach net [dict keys $above] {
+                set gates [dict get $above $net]
+                set at [lsearch -exact $gates $gate]
+                if {$at < 0} continue
+                foreach outer [lrange $gates [expr {$at + 1}] end] {
+                    if {$outer in $gated} {
+                        set skip 1
+                    }
+                }
+                break
+            }
+            if {$skip} continue
+            lappend gated $gate
+            set input [clock_input $gate]
+            for {set index 0} {$index < $count} {incr index} {
+                clock_insert_before $input "clkdelay_${port}_[incr added]" $::top_clock_delay_buffer
+                incr inserted
+            }
+        }
+        dict for {net room} $rooms {
+            set covered 0
+            foreach gate [dict get $above $net] {
+                if {$gate in $gated} {
+                    set covered 1
+                }
+            }
+            if {$covered} continue
             set count [expr {int($room / $step)}]
             if {$count < 1} continue
             set input [clock_input [[clock_driver $net] getInst]]
@@ -154,9 +281,13 @@ proc clock_balance_leaves {port} {
             }
         }
         if {$inserted == 0} break
-        puts "clock $port balance round $round: $inserted delay buffers, floor [format %.1f $floor] ps"
+        puts "clock $port balance round $round: $inserted delay buffers ([llength $gated] gates padded at their clock pin), floor [format %.1f $floor] ps"
     }
     estimate_parasitics -placement
+}
+
+proc clock_compare_depth {depths first second} {
+    return [expr {[dict get $depths $first] - [dict get $depths $second]}]
 }
 
 # Delay of one delay buffer at the slow corner, in ps

@@ -40,6 +40,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report_arrivals "tree as built"
 foreach port {clk hclk} {
+    clock_rehome_far_sinks $port [dbu $top_clock_leaf_reach]
+}
+estimate_parasitics -placement
+clock_report_arrivals "far sinks moved"
+foreach port {clk hclk} {
     clock_balance_leaves $port
 }
 clock_report_arrivals "balanced"
@@ -114,8 +119,15 @@ repair_timing {*}$top_repair_keep -setup -setup_margin $top_setup_margin
 # Checkpoint ahead of hold repair
 write_db $out/cts_setup.odb
 
+# Hold buffers may be the kit's delay cell, which the platform's list of cells
+# not to use leaves out with the other weak cells. With the smallest buffer
+# alone, hold repair put in 5,635 buffers, most of them along the port edges
+# where the routed second pass kept its markers; the delay cell needs 2,794.
+set top_hold_cell HB4xp67_ASAP7_75t_R
+unset_dont_use [get_lib_cells $top_hold_cell]
 repair_timing {*}$top_repair_keep -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
     -max_buffer_percent $top_max_buffer_percent
+platform_apply_dont_use
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -30,10 +30,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 
 set die [$block getDieArea]
 foreach {layer positions pitch} [list M9 [bump_axis [microns [$die dx]]] [expr {$bump_pitch / 2}] \
         M8 [bump_axis [microns [$die dy]]] [expr {$bump_pitch / 4}]] {
-    # pdngen takes a stripe's offset at its centre line, not at its lower edge
-    set offset [expr {[lindex $positions 0] + [strap_edge $layer VDD] + [dict get $strap_width $layer] / 2.0}]
-    add_pdn_stripe -grid top -layer $layer -width [dict get $strap_width $layer] -spacing $strap_spacing \
-        -pitch $pitch -offset $offset -starts_with POWER
+    # One stripe pattern per layer: the net's straps from the outermost VDD
+    # strap to the outermost VSS strap. pdngen takes a stripe's offset at its
+    # centre line, not at its lower edge. Straps of one net given as stripes of
+    # their own lost every second strap to pdngen.
+    set width [dict get $strap_width $layer]
+    set count [dict get $strap_count $layer]
+    set nets [concat [lrepeat $count VDD] [lrepeat $count VSS]]
+    set offset [expr {[lindex $positions 0] + [strap_edge $layer VDD [expr {$count - 1}]] + $width / 2.0}]
+    add_pdn_stripe -grid top -layer $layer -nets $nets -width $width -spacing $strap_spacing \
+        -pitch $pitch -offset $offset
 }
 
 # Vias

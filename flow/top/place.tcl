@@ -28,6 +28,38 @@ unset_case_analysis [get_ports bist_mode]
 buffer_ports
 set_case_analysis 0 [get_ports bist_mode]
 
+# Inputs whose first cell lies away from the pin get a buffer of their own at
+# the pin. buffer_ports skips a port that already drives a single buffer, and
+# on the second top pass 40 inputs (rsp_ready, req_valid and req_data among
+# them) drove one long-wire buffer 140 to 175 um off their pin, rsp_ready with
+# 35.7 fF on the port and 88 ps to its first cell at the slow corner.
+set port_buffer_reach [dbu 10.0]
+set die [$block getDieArea]
+set inset [dbu 2.0]
+set far_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] == 0} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] cell_x cell_y
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest <= $port_buffer_reach} continue
+    set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list [microns $x] [microns $y]] \
+        -buffer_name "port_buffer_[incr far_inputs]"
+}
+puts "port buffers at the pin of $far_inputs inputs"
+
 # Electrical repair, then legal rows
 estimate_parasitics -placement
 repair_design
