@@ -4,7 +4,7 @@
 # VSS straps on M9 side by side under its 16 um pads, and every bump row a pair
 # on M8, so each pad lands on straps of its own net. The deck allows at most
 # 2 um of width on M8 and M9 and asks 1 um between such wires, so each net has
-# three 1.8 um M9 straps under its half of the pad (the first routed top's 6 um
+# three 1.6 um M9 straps under its half of the pad (the first routed top's 6 um
 # straps failed M9.W.5) and one 2 um M8 strap.
 set bump_pitch 50.0
 set pad_size 16.0
