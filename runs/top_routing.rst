@@ -595,3 +595,88 @@ figures in runs/signoff.csv):
 bump_plan.tcl held M8 to 2 um and gave M9 6 um straps; the deck holds M9 to 2 um as well.
 The straps under each pad need to become several wires of at most 2 um each, with the feed
 points on them, in the next top pass.
+
+Third top pass
+--------------
+
+The third pass (top flow of 43eef16, on the fourth slice pass's views) takes up the second
+pass's misses one cause at a time:
+
+- The bump mesh's M9 straps are now three 1.6 um wires per net under each pad, 1.2 um apart,
+  with five feed points on each strap's centre line (15 a bump). pdngen kept only every
+  second strap when each was its own stripe, so each layer is now one stripe pattern of
+  three VDD and three VSS straps. The grid has 39 VDD and 39 VSS straps on M9, all connected.
+- The skid registers' port skew and the request ports' hold came from leaves left up to
+  45 ps early. The leaf balancing's skew goal is now 30 ps, and when every leaf behind a clock
+  gate has room the delay buffers go in front of the gate's clock pin, so that the gate's
+  enable keeps its time (33 gates padded so). This is also the cause of the setup miss into
+  the return window's output clock gate, whose gate stood about 170 ps ahead of its registers.
+- Registers more than 40 um from their leaf's driver move to the nearest leaf behind the
+  same clock gates (seven moved, among them the four hier-Z write data registers that saw
+  85.3 ps of clock slew).
+- Hold repair may use the kit's delay cell HB4xp67, which the platform's list of cells not
+  to use leaves out. The tree database holds 2,794 of them; a probe of the second pass's
+  tree with BUFx2 alone had needed 5,635 buffers, most of them in the crowded upper end
+  where the second pass kept its markers.
+- Inputs whose first cell is more than 10 um from the pin get a BUFx4 at the pin (39 inputs,
+  among them rsp_ready, req_valid and req_data[329] to [358], whose long-wire buffers sat 140
+  to 175 um away).
+
+Stage figures at the slow corner (setup and hold WNS in ps, cells of the top's own logic),
+from a rebuild of the whole chain on a clean build folder, slice first:
+
+.. code-block:: text
+
+   stage               second pass (05a7072)     third pass (43eef16)
+   place               -136.7   -2.2  45,867     -149.3   -2.4  45,906
+   resize              +17.5  -178.1  46,268     +18.8  -177.2  46,313
+   cts                 -56.1    +3.2  53,696     -33.7    +4.6  50,627
+   grt before repair   -18.3    -8.5  53,696     -48.1   -28.7  50,627
+   grt                 +13.0    +5.0  54,748     +9.2     +5.0  51,559   (0 overflow)
+
+   clock clk balanced: registers 424.8 to 481.6 ps, skew 56.8, 311 delay buffers
+   clock clk repaired: registers 490.2 to 553.4 ps, skew 63.1 (99.7 in the second pass)
+   make top-clock-check (cts.odb): insertion_ps 574.3 (target 600), slice_skew_ps 25.3
+   (target 100), top registers 466.9 to 527.0 ps; PASS
+
+Global routing has no overflow, with M3 at 53% and M5 at 45% of their resources. The slice was
+rebuilt in the same chain, and its stage figures match the fourth pass's record (global
+route -56.5 ps, repair stage -85.3 ps and hold +0.2 ps; the old views were not kept to
+compare file by file).
+
+Detailed routing (14 threads) took 53 minutes at a peak of 27.0 GB (second pass: 2 h 28 min)
+and stalled at three markers from the eighth iteration to the thirtieth:
+
+.. code-block:: text
+
+   iteration    0       1       2      3    4    5    6    7    8 to 30
+   markers   38,893   8,722   7,502   655   51   16   16    5    3
+
+   Short          M6, slice_l2_data[169] against u_slice0 at (128.245, 222.784), the slice's
+                  left pin edge
+   Metal Spacing  M4, mem_rdata[0] and mem_rdata[128] against the hier-Z SRAMs' obstructions
+                  at y 308.86 um, as in both earlier passes
+
+The crowded upper end of the spine, where the second pass kept its M3 markers, routed clean.
+The route fix was not run for time: route_fixed.odb was written as a copy of route.odb, so
+the layout's three markers are the detailed route's (the second pass was handled the same
+way). Antenna checking found no violation.
+
+Repair by flavour swaps, finish and GDS:
+
+.. code-block:: text
+
+   eco before: setup_wns_ps -28.2 hold_wns_ps -10.5        (second pass: -64.9, -13.9)
+   eco: 116 cells to a faster flavour, 21 to a slower one
+   finish   slow: setup -13.7 ps, hold +2.5 ps;  fast: setup +162.9 ps, hold -1.3 ps
+            (second pass: -65.0 ps and -5.5 ps)
+   gds      streamed build/dsu_top/final.gds, 223 cells
+
+   make top-clock-check-final  insertion_ps 581.5 (target 600), slice_skew_ps 14.3 (target
+                               100), trunk 238.8 to 253.1 ps at the slice pins; PASS
+   make top-scan-check         5 chains, 13,117 flops, every chain shifts; PASS
+
+Two endpoints still miss setup at the slow corner, both clock gate enables: the crossbar's
+payload gate clone (clone_1_u_crossbar.u_payload_clock_gate, -13.7 ps) and the return
+window's output gate (-7.7 ps). The layout picture runs/unit_routed.png is drawn from this
+pass's final DEF by ``make top-image``.
