@@ -175,6 +175,8 @@ module dsu_tb;
   descriptor_t surface_sweep;
   descriptor_t surface_held;
   descriptor_t surface_refused;
+  descriptor_t surface_pattern;
+  descriptor_t surface_inverse;
 
   // Request driver. Inputs change on the falling edge, away from the rising edge that samples them.
   request_t offered_request;
@@ -1033,6 +1035,71 @@ module dsu_tb;
         put(tile_request(OP_LOAD, 0, target.layer, target.tile_y, target.tile_x, row));
     end
     flush_and_check();
+
+    same_set_ranges();
+  endtask
+
+  // Two dirty tiles of one hier-Z set, in different slices, are evicted one after the other with
+  // nothing else in flight. A MISS is legal in general, but no drop case applies here: the first
+  // update takes an invalid way, the second takes the other one, and both queries must hit. Tile
+  // (x, y) of layer 0 and tile (x, y xor 1) of layer 1 share a set. Across the rounds every slice
+  // evicts both members of a pair, and the gap between the two updates changes.
+  task automatic same_set_ranges();
+    place_t pair [2];
+    place_t tiles [$];
+    place_t filler;
+    longint unsigned base;
+    int hits_before;
+    int beats;
+
+    for (int round = 0; round < 8; round++) begin
+      flush_and_check();
+      for (int k = 0; k < 2; k++) begin
+        pair[k].slot = 0;
+        pair[k].layer = k;
+        pair[k].tile_y = 2 * (round % 3) + k;
+        pair[k].tile_x = round;
+      end
+
+      // Both tiles dirty before either range exists, so that no store clears the set later
+      foreach (pair[k])
+        for (int row = 0; row < 8; row++)
+          put(full_store(0, pair[k].layer, pair[k].tile_y, pair[k].tile_x, row, depth_row(25 * k, 25 * k + 25)));
+      drain();
+
+      // Clean loads in each tile's slice evict it
+      u_l2.tiles_written.delete();
+      foreach (pair[k]) begin
+        slice_tiles(0, slice_of(10'(pair[k].tile_x), 10'(pair[k].tile_y), 8'(pair[k].layer)), tiles);
+        for (int n = 0; n < 18; n++) begin
+          filler = tiles[(7 * round + 20 * k + n) % tiles.size()];
+          if (filler != pair[k])
+            put(tile_request(OP_LOAD, 0, filler.layer, filler.tile_y, filler.tile_x, n % 8));
+        end
+        drain();
+        repeat (round) @(posedge clk);
+      end
+
+      foreach (pair[k]) begin
+        base = data_address(table_of_core[0], pair[k].layer, pair[k].tile_y, pair[k].tile_x, 0);
+        beats = 0;
+        foreach (u_l2.tiles_written[n])
+          if (u_l2.tiles_written[n] == base)
+            beats++;
+        if (beats != 10)
+          fail($sformatf("same-set round %0d: tile %h written back as %0d beats, so the case did not run", round, base,
+                         beats));
+      end
+
+      repeat (10) @(posedge clk);
+      hits_before = range_hits;
+      foreach (pair[k])
+        put(tile_request(OP_RANGE, 0, pair[k].layer, pair[k].tile_y, pair[k].tile_x, 0));
+      drain();
+      if (range_hits - hits_before != 2)
+        fail($sformatf("same-set round %0d: %0d of the two ranges of one hier-Z set hit", round, range_hits - hits_before));
+    end
+    flush_and_check();
   endtask
 
   task automatic test_commit();
@@ -1121,6 +1188,25 @@ module dsu_tb;
     put(tile_request(OP_LOAD, 1, 0, 0, surface_rebound.width, 0));
     put(tile_request(OP_LOAD, 1, surface_rebound.layers, 0, 0, 0));
     flush_and_check();
+
+    // Slots 6 and 7, which no other run binds, each take both of two surfaces whose bases are
+    // each other's inverse, so that every base bit of their table entries is used at 0 and at 1
+    fill_surface(surface_pattern, -1, 0);
+    fill_surface(surface_inverse, -1, 0);
+    for (int round = 0; round < 2; round++) begin
+      commit(6, round == 0 ? surface_pattern : surface_inverse);
+      commit(7, round == 0 ? surface_inverse : surface_pattern);
+      u_ahb.expect_read(12'h030, 32'h7);
+      for (int slot = 6; slot < 8; slot++) begin
+        check_binding(slot);
+        for (int k = 0; k < 12; k++) begin
+          target = random_place(slot);
+          put(partial_store(slot, target.layer, target.tile_y, target.tile_x, k % 8));
+        end
+      end
+      flush_and_check();
+    end
+    check_every_slot();
   endtask
 
   // A core reset with the unit idle, after which no commit may start: STATUS.busy stays clear
@@ -1577,6 +1663,8 @@ module dsu_tb;
     surface_sweep = make_surface(40'h60_0000_0000, 40'h60_8000_0000, 16, 256, 16, 16, 2, 32'h3E00_0000, 8'h77);
     surface_held = make_surface(40'h71_2345_6780, 40'h72_8000_0123, 7, 50, 7, 6, 3, 32'h3F11_1111, 8'hA5);
     surface_refused = make_surface(40'h0A_5A5A_5A40, 40'h0B_0000_0F00, 3, 9, 2, 3, 5, 32'h3E80_0000, 8'h3C);
+    surface_pattern = make_surface(40'hB6_9C3E_7A20, 40'h5D_63C1_85DE, 5, 17, 4, 3, 2, 32'h3F33_3333, 8'h96);
+    surface_inverse = make_surface(40'h49_63C1_85C0, 40'hA2_9C3E_7A21, 4, 14, 3, 3, 3, 32'h3ECC_CCCC, 8'h69);
 
     if (pressure != 0) begin
       rsp_ready_pct = 55;
