@@ -6,24 +6,22 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, second top pass (RTL 13dcf5f, top flow of 05a7072): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, third top pass (RTL 13dcf5f, top flow of 43eef16): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
-and each miss is listed in `signoff/pending`. The slice's fourth pass routed with no marker
-and ends at SIGNOFF OPEN: setup misses by 85.3 ps at the slow corner on 28 endpoints, slew
-and one clock's slew miss their limits, and VSS drops 0.525% against 0.4%; hold, DRC, LVS,
-equivalence, the bench on gates and every other check pass. The top was built a second time
-on the fourth slice pass's views (top flow of 05a7072: M8 and M9 straps on the bump plan,
-a buffer on every port, more hold margin at the ports, repair inside the incremental global
-route). It routed to seven markers, one of them an M3 short to VDD that LVS also finds, and
-its sign-off of every check except DRC, the bench, coverage and mutants reads setup -47.0 ps
-at the slow corner on 4 endpoints, hold -7.3 ps at the fast corner on 27, IR drop 1.28% on
-VDD and 1.38% on VSS against the 2.0% share, 365 pins over the slew limit, and a port skew
-miss at the crossbar's skid registers (see Top routing, Second top pass). The whole run on
-the top's first routed pass ends SIGNOFF FAIL on DRC: the bump mesh's M9 straps are 6 um
-wide where the deck allows 2 um, and the second pass has the same straps (see Top routing,
-Whole sign-off of the first routed top). Both levels' own
-scan shift and clock checks pass, and flat timing fails (-89.5 ps setup, -5.5 ps hold).
+and each miss is listed in `signoff/pending`. The slice's fourth pass ends at SIGNOFF OPEN:
+setup misses by 85.3 ps at the slow corner on 28 endpoints, slew and one clock's slew miss
+their limits, and VSS drops 0.525% against 0.4%. Every other check passes, among them hold,
+DRC, LVS, equivalence and the bench on gates. A rebuild of it on a clean build folder gave
+the same figures. The top's third pass (top flow of 43eef16) splits the bump mesh's M9
+straps into 1.6 um wires, rehomes far clock sinks, pads clock gates, and uses the delay cell
+for hold. Its whole sign-off run ends SIGNOFF FAIL only because three open-item rows of the
+second pass no longer had a miss under them (DRC, LVS and clocks now pass). What stays open
+at the top is three routing markers, setup -13.7 ps at the slow corner on 3 clock gate
+enables, hold -1.3 ps at the fast corner on one BIST scan input, and 372 pins over the slew
+limit. The top reads 1.47% of IR drop on VDD and 1.53% on VSS against the 2.0% share (see
+Top routing, Third top pass). Both levels' own scan shift and clock checks pass. Flat timing
+fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
 
 ## Targets and results
 
@@ -37,13 +35,13 @@ scan shift and clock checks pass, and flat timing fails (-89.5 ps setup, -5.5 ps
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -85.3 ps at SS on 28 endpoints, TT and FF met; hold met at every corner (sign-off, fourth pass) | Slice routing, sign-off |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -47.0 ps at SS on 4 endpoints, hold -7.3 ps at FF on 27 (sign-off, second top pass) | Top routing, second pass |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -13.7 ps at SS on 3 endpoints, hold -1.3 ps at FF on 1 (sign-off, third top pass) | Top routing, third pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 328.4 / 61.8 ps (`make slice-clock-check-final`, fourth pass) | Slice routing |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.0 / 10.2 ps (`make top-clock-check-final`, second top pass, fourth slice pass's view) | Top routing, second pass |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 581.5 / 14.3 ps (`make top-clock-check-final`, third top pass, fourth slice pass's view) | Top routing, third pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.525% (sign-off, fourth pass) | Slice routing, sign-off |
 | Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fourth pass |
 | SLVT share | at most 32% a level | final netlists: slice 9.1%, top 5.0% of all cells, fill and taps included (9.4% and 6.0% of the logic cells) | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.28%, VSS 1.38% (sign-off, second top pass); power 176.06 mW | Top routing, second pass |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, third top pass) | Top routing, third pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports; 3 in the top's draw (whole run on the first routed top) | sign-off mutants |
