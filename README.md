@@ -51,11 +51,9 @@ Figures come from the runs recorded in `runs/`, whose table names the stage and 
 behind each. The slice's final figures come from its fourth pass: RTL 13dcf5f, the slice flow
 of 32432c4, and the whole sign-off run recorded in runs/signoff.csv and
 runs/excerpts/slice_signoff_pass4.txt. The top's come from RTL 30d03b3 (the top RTL did not
-change since) and its second pass: the top flow of 05a7072 on the fourth slice pass's views
-and GDS, with the sign-off lines in runs/excerpts/top_signoff_pass2.txt. The whole sign-off
-run of the top's first routed pass (top flow of 62f082b to d578f39) is recorded in
-runs/signoff.csv and runs/excerpts/top_signoff_whole_pass1.txt. Placed slack is on
-placement parasitics.
+change since) and its third pass: the top flow of 43eef16 on the fourth slice pass's views
+and GDS, with the whole sign-off run recorded in runs/signoff.csv and
+runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
@@ -69,34 +67,25 @@ placement parasitics.
 - Slice VSS drops 0.525% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
   since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
   decompressor's output clock gate see 85.95 ps of clock slew at TT (60 ps allowed).
-- The top's second pass routed to seven markers at the spine's crowded upper end: an M3
-  short between _04032_ and VDD (which LVS also reports) and four M3 spacings beside the
-  supply via stacks at x 200.15 um, where the rows above and beside the hier-Z SRAMs hold the
-  upper edge's port buffers and 2,562 hold buffers, and two M4 spacings at the hier-Z SRAMs'
-  read data pins. The route fix was stopped in its second iteration for time, so the
-  routed database went on unchanged; a rebuild runs it to its end.
-- The top's routed timing misses at the return window's output clock gate enable (setup,
-  -47.0 ps, from rsp_ready) and on req_data into the crossbar's skid registers (hold, -7.3 ps
-  at the fast corner), and 365 pins miss the slew limit. Its repair stage can only swap
-  flavours, because the router could not take up changed nets (DRT-1231). The tree builder
-  clones the crossbar's skid clock gates beside the request pins while their enable logic
-  stays with the originals, 213 um away.
-- The top's M9 straps are 6 um wide, and the deck allows at most 2 um on M9 (M9.W.5): the
-  first routed top's whole run found 14 such markers in the 232 windows that it drew, and
-  the second pass has the same straps (its DRC was not run). The bump plan's straps need
-  splitting into wires of at most 2 um under each pad.
-- The second top pass's port registers in the crossbar's skid buffer miss port skew (62.9 ps
-  against 47.15 ps at SS, behind the skid gate's clone), and four hier-Z write data
-  registers see 85.3 ps of clock slew at TT; the first pass passed both.
-- Flat timing across the hierarchy fails on the second top pass: -89.5 ps of setup at the
-  slow corner (the slice's own take_read_depth path into bank 0) and -5.5 ps of hold at the
-  fast corner (-4.8 ps across the slice boundary, -3.5 ps inside a slice); shift passes.
-- openroad exited with status 1 after writing the routed database, twice, with no error in
-  the log. The database was used (make -o); the stages' standard output is now kept in
+- The top's third pass routed to three markers: an M6 short between slice_l2_data[169] and
+  u_slice0 on the slice's left pin edge, and two M4 spacings at the hier-Z SRAMs' read data
+  pins (mem_rdata[0] and [128]) against their obstructions. Its route fix stage was not run,
+  so the routed database went on unchanged.
+- The top's routed timing misses by -13.7 ps of setup at the slow corner on 3 clock gate
+  enables (the crossbar's payload gate clone and the return window's output gate) and by
+  -1.3 ps of hold at the fast corner on one scan input of the top BIST controller, and 372
+  pins miss the slew limit (worst 447 ps at a repair buffer). Its repair stage can only swap
+  flavours, because the router could not take up changed nets (DRT-1231).
+- Flat timing across the hierarchy fails on the third top pass: -89.5 ps of setup at the
+  slow corner (the slice's own take_read_depth path into bank 0, -28.0 ps across the slice
+  boundary) and -3.5 ps of hold at the fast corner inside a slice, and -1.3 ps in shift.
+- openroad has exited with status 1 after writing a routed database, with no error in the
+  log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
-- Three mutants of the top's draw survive (whole run on the first routed top, not yet looked
-  into): the hier-Z cache's victim update, one slot_meta_base bit of the descriptor table and
-  top_bist's fail_seen[0] stuck at 0. Each needs a test that sees it.
+- One mutant of the top's draw survives: top_bist's fail_seen[0] stuck at 0, which only an
+  aborted BIST run shows, and the specification leaves that case open. The hier-Z cache's
+  victim update and the descriptor table's slot_meta_base bit now have tests (test=range
+  and test=commit), and the third pass's whole run passes mutants.
 - Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
   scratch copy of the bench, to change nothing at the unit's ports (the metadata word reload, a tracker state bit
   after a write-back, the reducer's last flag and the flush write-back flag, whose range
@@ -115,7 +104,10 @@ placement parasitics.
 ## RTL freeze
 
 The RTL is frozen at 13dcf5f (slice RTL; the top RTL last changed in 30d03b3). After the
-freeze an RTL change needs a reason from a report, a review finding or a failing test. The
+freeze an RTL change needs a reason from a report, a review finding or a failing test. One
+change has been made since, in 0f69271: the slice's fourth-pass sign-off put its worst setup
+path and its slew misses on the partial-store merge selects, so each of them now drives 8
+write-data bits instead of 32. The
 measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.906 x
 339.120 um for the unit (114,252 um2).
 
