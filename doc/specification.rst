@@ -14,9 +14,7 @@ response layouts, the memory layout of a surface and the effect of each reset, i
 derives its sizes and margins.
 
 The RTL is frozen at commit 13dcf5f. From there an RTL change needs a reason from a timing or
-sign-off report, a review finding or a failing test, and names it in its commit. One change
-followed, in 0f69271, where the slice's sign-off report put the worst setup path on the merge
-selects of a partial store: each select register now drives 8 bits of a bank's write data. The measured
+sign-off report, a review finding or a failing test, and names it in its commit. The measured
 outlines of the two levels are the basis of their area goals:
 
 .. list-table:: Measured outlines

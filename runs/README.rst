@@ -379,6 +379,16 @@ named in the last column.
      - 0 markers
      - 16,142 (with fill)
      - Slice routing
+   * - slice
+     - merge select copies per byte (0f69271), unpadded legalization; taken back
+     - global route
+     - -135.3
+     - -8,693
+     - 8.3
+     - 0
+     -
+     - 9,193
+     - Slice routing
    * - top
      - third pass's slice views, scan_out budget
      - global route

@@ -511,3 +511,29 @@ out to 33 and then 32 loads, and ends at bank 0's wd_in[158] through an AO221 th
 register's 346 ps, where the tree's SRAM lead was set to 40 ps ahead of the registers'
 median (flow/slice/clock_balance.tcl). The lead that the banks' read paths need and the write
 data's loss to it are to be weighed in the next pass; this was read from the report only.
+
+Merge select copies (0f69271), taken back
+-----------------------------------------
+
+We gave each bank, pixel and byte its own copy of both merge selects (take_read_depth and
+take_execute_depth), so that each register drove the multiplexers of 8 write-data bits
+instead of 32 (128 registers, 32 before). The bench passed all twelve runs, and with the
+read copy of one byte held at 0, test=random and test=evict fail. Detailed placement with
+the cell padding then crashed on every try (signal 11 in PlacementDRC::checkPadding), also
+when it followed an unpadded pass on a saved database, so that run legalized without
+padding.
+
+.. code-block:: text
+
+   stage    WNS (ps)   TNS (ps)   worst path
+   resize      -23.7       -950   queue head_depth_mask to a take_read copy's D input
+   cts         -26.0     -1,435   queue head_stencil_mask to the take_read copies of bank 1
+   grt        -135.3     -8,693   fill writer_slot[0] to bank 1 wd_in[93]; a BUFx12f at
+                                  (64.1, 61.8) um drives 33.8 fF to multiplexers beside
+                                  bank 0 at y 143 um, 113 ps of wire and 340 ps of slew
+
+The copies' next-value logic from the queue head now fanned out to four times as many
+registers and took the worst paths before the tree, and at global routing the fill data into
+bank 1 read 79 ps worse than the fourth pass, through bank 1 multiplexers placed beside bank
+0. The take_read paths into the write data left the twenty worst. The run was stopped at
+global routing, and the RTL and the place stage went back to 13dcf5f and 32432c4.

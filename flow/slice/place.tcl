@@ -55,10 +55,7 @@ foreach inst $unloaded {
 }
 puts "unloaded buffers removed: [llength $unloaded]"
 
-# Legalization with the cell padding crashed in the padding check (signal
-# 11 in PlacementDRC::checkPadding) on the RTL of 0f69271, and so does a
-# padded pass after an unpadded one. Global placement keeps its padding, and
-# the legalizer runs without.
+slice_legalize $slice_place_padding
 slice_legalize
 check_placement -verbose
 

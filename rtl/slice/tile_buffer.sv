@@ -77,9 +77,9 @@ module tile_buffer (
   logic         execute_stencil_write;
   logic         writeback_bank_read;
 
-  logic [1:0][7:0][3:0] take_read_depth;
+  logic [1:0][7:0] take_read_depth;
   logic [1:0][7:0] expand_select;
-  logic [1:0][7:0][3:0] take_execute_depth;
+  logic [1:0][7:0] take_execute_depth;
   logic [63:0]  merged_stencil;
 
   logic [1:0]         bank_ce;
@@ -128,32 +128,16 @@ module tile_buffer (
 
   // Depth write data selects
   // A partial store's head stays in place through its merge cycle, so its
-  // depth mask is already valid in the cycle before. Each select drives the
-  // multiplexers of 8 write-data bits: one register per bank and pixel drove
-  // 32, and the slice's sign-off put its worst setup path and slews on them
-  // (fourth pass). The synthesis script keeps the copies apart by their
-  // _replica name.
-  for (genvar bank = 0; bank < 2; bank++) begin : g_take_bank
-    for (genvar pixel = 0; pixel < 8; pixel++) begin : g_take_pixel
-      for (genvar part = 0; part < 4; part++) begin : g_take_part
-        logic take_read_replica;
-        logic take_execute_replica;
-
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            take_read_replica <= 1'b0;
-            take_execute_replica <= 1'b0;
-          end else begin
-            take_read_replica <= execute_write_bank_next[bank] && execute_merge_next
-                                 && !execute_depth_mask[pixel];
-            take_execute_replica <= execute_write_bank_next[bank]
-                                    && !(execute_merge_next && !execute_depth_mask[pixel]);
-          end
-        end
-
-        assign take_read_depth[bank][pixel][part] = take_read_replica;
-        assign take_execute_depth[bank][pixel][part] = take_execute_replica;
-      end
+  // depth mask is already valid in the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_read_depth <= '0;
+      take_execute_depth <= '0;
+    end else begin
+      take_read_depth[0] <= {8{execute_write_bank_next[0] && execute_merge_next}} & ~execute_depth_mask;
+      take_read_depth[1] <= {8{execute_write_bank_next[1] && execute_merge_next}} & ~execute_depth_mask;
+      take_execute_depth[0] <= {8{execute_write_bank_next[0]}} & ~({8{execute_merge_next}} & ~execute_depth_mask);
+      take_execute_depth[1] <= {8{execute_write_bank_next[1]}} & ~({8{execute_merge_next}} & ~execute_depth_mask);
     end
   end
 
@@ -221,16 +205,14 @@ module tile_buffer (
     // full-row store bank in that read cycle, since the head does not retire.
     always_comb begin
       for (int pixel = 0; pixel < 8; pixel++) begin
-        for (int part = 0; part < 4; part++) begin
-          if (take_read_depth[bank][pixel][part]) begin
-            bank_wdata[bank][32*pixel + 8*part +: 8] = bank_rdata[bank][32*pixel + 8*part +: 8];
-          end else if (take_execute_depth[bank][pixel][part]) begin
-            bank_wdata[bank][32*pixel + 8*part +: 8] = execute_depth[32*pixel + 8*part +: 8];
-          end else if (expand_select[bank][pixel]) begin
-            bank_wdata[bank][32*pixel + 8*part +: 8] = expand_depth[32*pixel + 8*part +: 8];
-          end else begin
-            bank_wdata[bank][32*pixel + 8*part +: 8] = fill_depth[32*pixel + 8*part +: 8];
-          end
+        if (take_read_depth[bank][pixel]) begin
+          bank_wdata[bank][32*pixel +: 32] = bank_rdata[bank][32*pixel +: 32];
+        end else if (take_execute_depth[bank][pixel]) begin
+          bank_wdata[bank][32*pixel +: 32] = execute_depth[32*pixel +: 32];
+        end else if (expand_select[bank][pixel]) begin
+          bank_wdata[bank][32*pixel +: 32] = expand_depth[32*pixel +: 32];
+        end else begin
+          bank_wdata[bank][32*pixel +: 32] = fill_depth[32*pixel +: 32];
         end
       end
     end

@@ -105,9 +105,9 @@ runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
 
 The RTL is frozen at 13dcf5f (slice RTL; the top RTL last changed in 30d03b3). After the
 freeze an RTL change needs a reason from a report, a review finding or a failing test. One
-change has been made since, in 0f69271: the slice's fourth-pass sign-off put its worst setup
-path and its slew misses on the partial-store merge selects, so each of them now drives 8
-write-data bits instead of 32. The
+change was tried since, in 0f69271, from the slice's fourth-pass sign-off report (a copy of
+each partial-store merge select for every 8 write-data bits). It made the slice's global
+route 79 ps worse and was taken back, so the RTL stands at 13dcf5f (see Slice routing). The
 measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.906 x
 339.120 um for the unit (114,252 um2).
 
