@@ -22,14 +22,14 @@ pin_access
 global_route -congestion_report_file $slice_build/grt.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slice_grt_slew_margin
 repair_timing -setup_margin $slice_setup_margin -hold_margin $slice_hold_margin \
     -max_utilization $slice_max_utilization -max_buffer_percent $slice_max_buffer_percent
 
 # Hold repair puts small buffers on the write-data select nets beside the
 # depth banks, each with 32 loads: the pass of bf3c918 ended here with
 # slews up to 748 ps on those pins. Slew is repaired once more after it.
-repair_design
+repair_design -slew_margin $slice_grt_slew_margin
 
 # Legalize what repair moved and route those nets again
 global_route -start_incremental

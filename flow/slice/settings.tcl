@@ -75,6 +75,11 @@ set slice_max_utilization 75
 # default limit after 10,195 buffers.
 set slice_max_buffer_percent 40
 
+# Slew margin of the repair on global-route parasitics, in percent. The
+# fourth pass's routed slice read 431 pins up to 405 ps against the 320 ps
+# limit, after slew repair on the global route's estimate.
+set slice_grt_slew_margin 25
+
 # Clock wires on M5 and M6, whose resistance is well below the default estimate
 set slice_clock_layer M5
 
