@@ -1067,7 +1067,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=flush``
      - A flush while L2 withholds credits, which is not answered before its writes are sent, two flushes back to back, and another agent rewriting a tile in L2 between two flushes after an eviction gave the tile a range, which must not come back
    * - ``+test=range``
-     - A store meeting the range update of its own tile, swept over 32 arrival cycles, ranges in all 256 hier-Z sets in all four slices, and error stores (out of bounds or with a reserved bit) that change neither the tile nor its range. In eight rounds two dirty tiles of one hier-Z set, in different slices, are then evicted one after the other with nothing else in flight, and both range queries must hit, because no drop case applies and the second update takes the way that the first left invalid
+     - A store meeting the range update of its own tile, swept over 32 arrival cycles, ranges in all 256 hier-Z sets in all four slices, and error stores (out of bounds or with a reserved bit) that change neither the tile nor its range. In eight rounds two dirty tiles of one hier-Z set, in different slices, are then evicted one after the other with nothing else in flight, and both range queries must hit, because no drop case applies and the second update takes the way that the first left invalid. In eight more rounds a slice with every entry dirty evicts one or two tiles while ``rsp_ready`` is held low and its output FIFO is full, so that each range update waits for the response stream, and every range query must hit
    * - ``+test=commit``
      - Register values after reset, field widths, unmapped addresses and non-word transfers, then a surface with resident and dirty tiles and valid ranges rebound in mid-traffic, with staging and COMMIT writes refused while busy, and loads and range queries that see only the new binding. Slots 6 and 7 then take two surfaces whose bases are each other's inverse, first one way round and then the other, and every tile of each is read and some are stored to
    * - ``+test=core_reset +seed=2``

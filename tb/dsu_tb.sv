@@ -1037,6 +1037,7 @@ module dsu_tb;
     flush_and_check();
 
     same_set_ranges();
+    held_range_evictions();
   endtask
 
   // Two dirty tiles of one hier-Z set, in different slices, are evicted one after the other with
@@ -1098,6 +1099,94 @@ module dsu_tb;
       drain();
       if (range_hits - hits_before != 2)
         fail($sformatf("same-set round %0d: %0d of the two ranges of one hier-Z set hit", round, range_hits - hits_before));
+    end
+    flush_and_check();
+  endtask
+
+  // Dirty victims written back while rsp_ready is low, so that an eviction's range update has to
+  // wait for a place in the slice's response stream. Every entry of the slice is dirty, thirteen
+  // hits on tile 0 fill the rsp_ register, the return window and the output FIFO, and loads of
+  // new tiles then take dirty victims. The round starts with a flush and no store or query meets
+  // the updates, so no drop case applies, and with one or two updates each one has a way of its
+  // set. Every range query must hit. Across the rounds every slice evicts one and then two tiles.
+  task automatic held_range_evictions();
+    int released_pct = rsp_ready_pct;
+    place_t tiles [$];
+    place_t victims [$];
+    place_t fresh;
+    longint unsigned base;
+    longint unsigned first_victim;
+    longint held_until;
+    int slice;
+    int misses;
+    int beats;
+    int late_beats;
+    int hits_before;
+
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      misses = 1 + round / 4;
+      flush_and_check();
+      slice_tiles(0, slice, tiles);
+
+      // Every entry resident and dirty, one store at a time
+      for (int k = 0; k < 16; k++) begin
+        put(full_store(0, tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, k % 8, depth_row(25, 75)));
+        drain();
+      end
+      repeat (20) @(posedge clk);
+      u_l2.tiles_written.delete();
+      u_l2.tiles_written_at.delete();
+
+      // Responses held, one hit left queued
+      rsp_ready_pct = 0;
+      for (int k = 0; k < 13; k++)
+        put(tile_request(OP_LOAD, 0, tiles[0].layer, tiles[0].tile_y, tiles[0].tile_x, k % 8));
+      repeat (40) @(posedge clk);
+
+      // Misses behind it
+      for (int k = 0; k < misses; k++) begin
+        fresh = tiles[16 + 2 * round + k];
+        put(tile_request(OP_LOAD, 0, fresh.layer, fresh.tile_y, fresh.tile_x, k));
+      end
+      repeat (200) @(posedge clk);
+      held_until = cycle;
+      rsp_ready_pct = released_pct;
+      drain();
+      repeat (20) @(posedge clk);
+
+      // Victims written back whole, the first one before rsp_ready came back
+      victims.delete();
+      first_victim = u_l2.tiles_written.size() > 0 ? u_l2.tiles_written[0] : 0;
+      late_beats = 0;
+      for (int k = 1; k < 16; k++) begin
+        base = data_address(table_of_core[0], tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, 0);
+        beats = 0;
+        foreach (u_l2.tiles_written[n])
+          if (u_l2.tiles_written[n] == base) begin
+            beats++;
+            if (base == first_victim && u_l2.tiles_written_at[n] > held_until)
+              late_beats++;
+          end
+        if (beats > 0)
+          victims.push_back(tiles[k]);
+        if (beats != 0 && beats != 10)
+          fail($sformatf("held range round %0d: tile %h written back as %0d beats", round, base, beats));
+      end
+      if (victims.size() != misses || u_l2.tiles_written.size() != 10 * misses)
+        fail($sformatf("held range round %0d: %0d misses wrote back %0d tiles in %0d beats, so the case did not run", round,
+                       misses, victims.size(), u_l2.tiles_written.size()));
+      if (u_l2.tiles_written.size() > 0 && late_beats > 0)
+        fail($sformatf("held range round %0d: %0d beats of the first victim went out after rsp_ready came back, so the case did not run",
+                       round, late_beats));
+
+      hits_before = range_hits;
+      foreach (victims[k])
+        put(tile_request(OP_RANGE, 0, victims[k].layer, victims[k].tile_y, victims[k].tile_x, 0));
+      drain();
+      if (range_hits - hits_before != victims.size())
+        fail($sformatf("held range round %0d, slice %0d: %0d of %0d ranges of tiles evicted behind held responses hit", round,
+                       slice, range_hits - hits_before, victims.size()));
     end
     flush_and_check();
   endtask

@@ -85,8 +85,10 @@ runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
 - Three mutants of the top's draw survive (`make ci` on 0fdcc39). top_bist's fail_seen[0]
   stuck at 0 shows only on an aborted BIST run, a case that the specification leaves open.
   The miss sequencer's meta_done match stuck at 0 looks equivalent, which has not been
-  proven. The write-back engine's flush flag inverted (so that ordinary write-backs send no
-  range and flush write-backs do) has not been looked into yet and needs a test that sees it.
+  proven. The write-back engine's flush flag inverted survived because an eviction lost its
+  range only when its range phase started on the wrong cycle. test=range now holds
+  rsp_ready low while dirty victims are written back, and fails on a scratch copy with that
+  mutant in any one slice.
   The hier-Z cache's victim update and the descriptor table's slot_meta_base bit, survivors
   of an earlier draw, now have tests (test=range and test=commit).
 - Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
