@@ -389,6 +389,26 @@ named in the last column.
      -
      - 9,193
      - Slice routing
+   * - slice
+     - fifth pass: slew repair at global routing with a 25% margin (1bccbe1)
+     - global route
+     - -45.9
+     - -801
+     - 8.2
+     - 0
+     -
+     - 9,197
+     - Slice routing
+   * - slice
+     - same, detailed route, flavour swaps, finish
+     - final
+     - -88.7
+     - -566
+     - 0.7
+     -
+     - 0 markers
+     - 9,131 (sign-off)
+     - Slice routing
    * - top
      - third pass's slice views, scan_out budget
      - global route

@@ -537,3 +537,55 @@ registers and took the worst paths before the tree, and at global routing the fi
 bank 1 read 79 ps worse than the fourth pass, through bank 1 multiplexers placed beside bank
 0. The take_read paths into the write data left the twenty worst. The run was stopped at
 global routing, and the RTL and the place stage went back to 13dcf5f and 32432c4.
+
+Fifth pass: slew margin at global routing
+-----------------------------------------
+
+The fourth pass left 431 pins over the 320 ps slew limit at SS after detailed routing,
+although the global routing stage had repaired slew on its own estimate just before. From
+1bccbe1 both slew repairs of that stage work to a 25% margin (240 ps), so that the routed
+wires' extra load still leaves the pins under the limit. The RTL is 13dcf5f, and everything
+up to the clock tree repeats the fourth pass exactly.
+
+.. code-block:: text
+
+   stage        run time   WNS (ps)   TNS (ps)   hold (ps)   cells    utilization
+   synthesis        40 s                                      48,846
+   place           341 s     -412.2   -119,226      10.1     53,504   59.8%
+   resize          156 s       -4.1         -4      10.1     53,622   59.8%
+   cts             540 s       +1.3          0       9.6     57,846   63.4%
+   grt             970 s      -45.9       -801       8.2     60,109   64.5%
+   route         3,967 s                                             (0 markers)
+   eco             107 s     -88.7       -566       0.7               688 cells to SL
+                                                                      (-100.9 ps before)
+
+   detailed route: 36,323, 9,868, 8,538, 834, 174, 53, 40, 18, 17, 17, 8, 8, 0 markers,
+                   peak 25.3 GB at 12 threads
+   make slice-clock-check-final: insertion 325.4 ps, skew 59.1 ps; PASS
+   make slice-scan-check: 4 chains, every chain shifts; PASS
+
+``signoff run signoff/dsu_slice.toml -j 6 --record`` on this pass (lines in
+runs/excerpts/slice_signoff_pass5.txt, figures in runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dsu_slice: 23 passed; open: ir, slack, clocks, electrical
+   electrical   slew: 27 pins at SS, worst 333.6 ps; TT and FF pass (fourth pass: 431, 142
+                and 137 pins, worst 405 ps)
+   slack        setup/func/SS and setup/bist/SS -88.7 ps, take_read_depth[4] to bank 0
+                wd_in[158], 30 of 22,966 endpoints (fourth pass: -85.3 ps on 28); hold passes
+   clocks       clock slew 85.58 ps at TT at u_fill.u_decompressor.row_index[0], 3 pins
+   ir           VDD 0.392% (passes), VSS 0.526% at clkbuf_4_1__f_clk_regs
+   mutants, bench, gatesim, drc, lvs, routing, equiv, rtl, coverage, power (36.7 mW): pass
+
+The margin took the slew misses from 431 pins to 27 and cleared them at TT and FF. Setup
+did not move: global routing read 10.6 ps better, and the routed slice 3.4 ps worse on the
+same path. That path leaves the take_read_depth register through three buffers with 100 to
+186 ps of wire slew before its 32-load select buffer, and its AO221 then drives 28.4 fF
+(98 ps) toward the bank's pin edge. Bank 0's clock pin is reached at 260.3 ps against the
+launching register's 345.1 ps, so the write data loses about 85 ps to the SRAM clock lead.
+Read from the final database, the banks' own read paths keep +172 ps (bank 0) and +289 ps
+(bank 1) of setup slack at SS, so the lead buys them nothing that they need.
+
+runs/slice_routed.png is this pass's layout. The IR maps runs/dsu_slice_ir_vdd.png and
+runs/dsu_slice_ir_vss.png are drawn from this run by ``make ir-map-dsu_slice``.

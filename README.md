@@ -9,11 +9,11 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 ![Routed unit, third top pass (RTL 13dcf5f, top flow of 43eef16): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
-and each miss is listed in `signoff/pending`. The slice's fourth pass ends at SIGNOFF OPEN:
-setup misses by 85.3 ps at the slow corner on 28 endpoints, slew and one clock's slew miss
-their limits, and VSS drops 0.525% against 0.4%. Every other check passes, among them hold,
-DRC, LVS, equivalence and the bench on gates. A rebuild of it on a clean build folder gave
-the same figures. The top's third pass (top flow of 43eef16) splits the bump mesh's M9
+and each miss is listed in `signoff/pending`. The slice's fifth pass (slice flow of 1bccbe1)
+ends at SIGNOFF OPEN: setup misses by 88.7 ps at the slow corner on 30 endpoints, 27 pins miss
+the slew limit at the slow corner only (431 in the fourth pass), one clock's slew misses its
+limit, and VSS drops 0.526% against 0.4%. Every other check passes, among them hold, DRC,
+LVS, equivalence and the bench on gates. The top's third pass (top flow of 43eef16) splits the bump mesh's M9
 straps into 1.6 um wires, rehomes far clock sinks, pads clock gates, and uses the delay cell
 for hold. Its whole sign-off run ends SIGNOFF FAIL only because three open-item rows of the
 second pass no longer had a miss under them (DRC, LVS and clocks now pass). What stays open
@@ -34,37 +34,37 @@ fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -85.3 ps at SS on 28 endpoints, TT and FF met; hold met at every corner (sign-off, fourth pass) | Slice routing, sign-off |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -88.7 ps at SS on 30 endpoints, TT and FF met; hold met at every corner (sign-off, fifth pass) | Slice routing, fifth pass |
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -13.7 ps at SS on 3 endpoints, hold -1.3 ps at FF on 1 (sign-off, third top pass) | Top routing, third pass |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 328.4 / 61.8 ps (`make slice-clock-check-final`, fourth pass) | Slice routing |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 581.5 / 14.3 ps (`make top-clock-check-final`, third top pass, fourth slice pass's view) | Top routing, third pass |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.525% (sign-off, fourth pass) | Slice routing, sign-off |
-| Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fourth pass |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
+| Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
 | SLVT share | at most 32% a level | final netlists: slice 9.1%, top 5.0% of all cells, fill and taps included (9.4% and 6.0% of the logic cells) | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, third top pass) | Top routing, third pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 3 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match, the write-back engine's flush flag inverted) | `make ci` on 0fdcc39 |
-| Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fourth pass), top 99.6% / 99.2% | sign-off coverage |
+| Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fifth pass), top 99.6% / 99.2% | sign-off coverage |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's final figures come from its fourth pass: RTL 13dcf5f, the slice flow
-of 32432c4, and the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/slice_signoff_pass4.txt. The top's come from RTL 30d03b3 (the top RTL did not
+behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
+of 1bccbe1, and the whole sign-off run recorded in runs/signoff.csv and
+runs/excerpts/slice_signoff_pass5.txt. The top's come from RTL 30d03b3 (the top RTL did not
 change since) and its third pass: the top flow of 43eef16 on the fourth slice pass's views
 and GDS, with the whole sign-off run recorded in runs/signoff.csv and
 runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
-- Slice setup misses by 85.3 ps at the slow corner on 28 endpoints, from the partial-store
-  merge's select registers (take_read_depth) through bank 0's read data to its write data.
-  Routing lengthens these nets at the SRAM column's pin edge; the fill data path into bank 1
-  is next (-56.5 ps at global routing).
-- 431 slice pins exceed the 320 ps slew limit at the slow corner, on the tile buffer's
-  write-data select nets (33 loads spread 50 um along the bank's pins). Slew repair runs
-  again after hold repair at global routing, and these nets still come out of routing slow.
-- Slice VSS drops 0.525% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
+- Slice setup misses by 88.7 ps at the slow corner on 30 endpoints, from the partial-store
+  merge's select registers (take_read_depth) to bank 0's write data. Bank 0's clock pin is
+  reached about 85 ps before the launching register's, because the tree clocks the SRAMs
+  ahead of the registers, while the banks' own read paths keep more than 170 ps of slack. A
+  copy of each select per byte (0f69271) made global routing worse and was taken back.
+- 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps), in the
+  tile buffer's write-data multiplexers. TT and FF pass.
+- Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
   since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
   decompressor's output clock gate see 85.95 ps of clock slew at TT (60 ps allowed).
 - The top's third pass routed to three markers: an M6 short between slice_l2_data[169] and
