@@ -589,3 +589,26 @@ Read from the final database, the banks' own read paths keep +172 ps (bank 0) an
 
 runs/slice_routed.png is this pass's layout. The IR maps runs/dsu_slice_ir_vdd.png and
 runs/dsu_slice_ir_vss.png are drawn from this run by ``make ir-map-dsu_slice``.
+
+Findings on the fifth pass for the next slice pass
+--------------------------------------------------
+
+A probe in a scratch copy ran the fifth pass's flow from placement to global routing with
+the SRAMs clocked with the registers' median instead of 40 ps ahead of it
+(slice_sram_clock_lead 0), at the same thread counts:
+
+.. code-block:: text
+
+   stage   lead   WNS (ps)   TNS (ps)   hold (ps)   cells    hold buffers
+   cts      40       +1.3          0        9.6     57,846
+   cts       0       +2.5          0        9.5     57,798
+   grt      40      -45.9       -801        8.2     60,109   1,767 (1,678 endpoints)
+   grt       0      -23.6       -204        3.4     61,613   2,090 (3,241 endpoints)
+
+With the lead gone the worst write into a depth bank reads -9.7 ps at global routing (fill
+slot select into bank 1), and the worst path moves into the decompressor's plane lanes
+(-23.6 ps) and the queue head's merge selects (-16.7 ps). Hold repair takes twice as many
+endpoints and 323 more buffers. The flow from the commit after 9b09651 sets the lead to 0.
+This was measured to global routing only: the routed slice, its hold at the fast corner and
+its sign-off have not been run with it, and the fifth pass's figures above come from the
+40 ps lead.

@@ -14,9 +14,12 @@ set slice_clock_skew_goal 30
 set slice_clock_delay_buffer BUFx2_ASAP7_75t_L
 set slice_clock_delay_ps 18
 
-# SRAMs are clocked this far ahead of the registers' median, in ps, which
-# covers most of their 55 ps input hold and gives their read paths time
-set slice_sram_clock_lead 40
+# SRAMs are clocked this far ahead of the registers' median, in ps. The
+# fifth pass clocked them 40 ps ahead, and its routed write data into bank 0
+# lost about 85 ps to that lead while the banks' read paths kept over 170 ps
+# of slack, so they are now balanced with the registers. Hold repair covers
+# their 55 ps input hold.
+set slice_sram_clock_lead 0
 set slice_sram_clock_buffer BUFx4_ASAP7_75t_L
 set slice_sram_clock_tolerance_ps 8
 
