@@ -50,7 +50,9 @@ fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
 of 1bccbe1, and the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/slice_signoff_pass5.txt. The top's come from RTL 30d03b3 (the top RTL did not
+runs/excerpts/slice_signoff_pass5.txt. From f2fe9c7 the slice's clock tree clocks the SRAMs
+with the registers instead of 40 ps ahead of them, which has been measured to global routing
+only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL did not
 change since) and its third pass: the top flow of 43eef16 on the fourth slice pass's views
 and GDS, with the whole sign-off run recorded in runs/signoff.csv and
 runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
