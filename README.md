@@ -44,7 +44,7 @@ fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, third top pass) | Top routing, third pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 3 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match, the write-back engine's flush flag inverted) | `make ci` on 0fdcc39 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
 | Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fifth pass), top 99.6% / 99.2% | sign-off coverage |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
@@ -84,15 +84,13 @@ runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
 - openroad has exited with status 1 after writing a routed database, with no error in the
   log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
-- Three mutants of the top's draw survive (`make ci` on 0fdcc39). top_bist's fail_seen[0]
+- Two mutants of the top's draw survive (`make ci` on 7bd2716). top_bist's fail_seen[0]
   stuck at 0 shows only on an aborted BIST run, a case that the specification leaves open.
   The miss sequencer's meta_done match stuck at 0 looks equivalent, which has not been
-  proven. The write-back engine's flush flag inverted survived because an eviction lost its
-  range only when its range phase started on the wrong cycle. test=range now holds
-  rsp_ready low while dirty victims are written back, and fails on a scratch copy with that
-  mutant in any one slice.
-  The hier-Z cache's victim update and the descriptor table's slot_meta_base bit, survivors
-  of an earlier draw, now have tests (test=range and test=commit).
+  proven. The write-back engine's flush flag inverted, a third survivor on 0fdcc39, is now
+  caught by test=range, which holds rsp_ready low while dirty victims are written back. The
+  hier-Z cache's victim update and the descriptor table's slot_meta_base bit, survivors of
+  an earlier draw, have tests too (test=range and test=commit).
 - Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
   scratch copy of the bench, to change nothing at the unit's ports (the metadata word reload, a tracker state bit
   after a write-back, the reducer's last flag and the flush write-back flag, whose range
