@@ -469,3 +469,43 @@ named in the last column.
      - 7 markers
      - 9,439
      - Top routing, second pass
+   * - top
+     - third pass: split M9 straps, far sinks moved, gates padded, delay cell for hold (43eef16)
+     - global route
+     - +9.2
+     -
+     - 5.0
+     - 0
+     -
+     -
+     - Top routing
+   * - top
+     - same, detailed route, flavour swaps, finish
+     - final
+     - -13.7
+     -
+     - -1.3 (FF)
+     -
+     - 3 markers
+     -
+     - Top routing
+   * - top
+     - fourth pass: fifth slice pass's views, top flow of 43eef16
+     - global route
+     - +10.7
+     - 0
+     - 5.0
+     - 0
+     -
+     - 9,346
+     - Top routing
+   * - top
+     - same, detailed route, flavour swaps, finish
+     - final
+     - -50.6
+     - -97
+     - 0.1
+     -
+     - 2 markers
+     - 9,346
+     - Top routing

@@ -680,3 +680,60 @@ Two endpoints still miss setup at the slow corner, both clock gate enables: the 
 payload gate clone (clone_1_u_crossbar.u_payload_clock_gate, -13.7 ps) and the return
 window's output gate (-7.7 ps). The layout picture runs/unit_routed.png is drawn from this
 pass's final DEF by ``make top-image``.
+
+Fourth top pass
+---------------
+
+The fourth pass runs the top flow of 43eef16 unchanged on the fifth slice pass's views and
+GDS (slice flow of 1bccbe1), from a clean build folder.
+
+.. code-block:: text
+
+   stage               third pass               fourth pass
+   place               -149.3   -2.4  45,906    -102.3   -3.3  45,956
+   resize              +18.8  -177.2  46,313    +17.0  -179.0  46,360
+   cts                 -33.7    +4.6  50,627    -58.8    +0.8  50,950
+   grt before repair   -48.1   -28.7  50,627    -42.4   -18.2  50,950
+   grt                 +9.2     +5.0  51,559    +10.7    +5.0  51,792   (0 overflow)
+
+   clock clk balanced: registers 431.3 to 486.2 ps, skew 54.9, 371 delay buffers
+                       (31 gates padded at their clock pin), 2 far sinks moved
+   clock clk repaired: registers 470.2 to 540.7 ps, skew 70.5
+   make top-clock-check (cts.odb): insertion_ps 571.6 (target 600), slice_skew_ps 25.3
+   (target 100); PASS
+
+Detailed routing (14 threads) took 55 minutes at a peak of 27.2 GB, beside other runs:
+
+.. code-block:: text
+
+   iteration    0       1       2      3    4    5   6   7   8   9 to the last
+   markers   36,006   7,890   6,645   448   73   13   9   9   8   2
+
+   Metal Spacing  M4, mem_rdata[0] and mem_rdata[128] against the hier-Z SRAMs' obstructions
+                  at y 308.86 um, as in every pass
+
+The third pass's M6 short at the slice's left pin edge did not come back. The route fix
+(flow/top/route_fix.tcl) began again from a whole first iteration and was stopped after two
+minutes (184 markers at 30% of that iteration) to leave time for sign-off. route_fixed.odb
+was then written as a copy of route.odb, so the layout's two markers are the detailed
+route's.
+
+Repair by flavour swaps, finish and GDS:
+
+.. code-block:: text
+
+   eco before: setup_wns_ps -69.1 hold_wns_ps -3.8        (third pass: -28.2, -10.5)
+   eco: 340 cells to a faster flavour, 12 to a slower one
+   final    setup -50.6 ps at SS, hold +0.1 ps              (third pass: -13.7, -1.3)
+
+   make top-clock-check-final  insertion_ps 577.3 (target 600), slice_skew_ps 8.4 (target
+                               100), trunk 243.5 to 251.9 ps at the slice pins; PASS
+   make top-scan-check         5 chains, 13,117 flops, every chain shifts; PASS
+
+The worst path runs from rsp_ready to the return window's output clock gate enable. Its
+input delay counts from the registers' mean clock arrival (521.2 ps), while the gate's clock
+pin is reached at 327.0 ps, so the enable loses about 194 ps to the gate's place in the
+tree. The padding of gates at their clock pin (see Third top pass) did not reach this gate,
+and the port buffer's net runs 62 ps of wire to the gate's logic. The crossbar's cloned
+gates follow at -25.6 ps to -7.7 ps. The layout picture runs/unit_routed.png is drawn from
+this pass's final DEF by ``make top-image``.

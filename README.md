@@ -6,22 +6,20 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, third top pass (RTL 13dcf5f, top flow of 43eef16): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, fourth top pass (RTL 13dcf5f, top flow of 43eef16 on the fifth slice pass): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
 and each miss is listed in `signoff/pending`. The slice's fifth pass (slice flow of 1bccbe1)
 ends at SIGNOFF OPEN: setup misses by 88.7 ps at the slow corner on 30 endpoints, 27 pins miss
 the slew limit at the slow corner only (431 in the fourth pass), one clock's slew misses its
 limit, and VSS drops 0.526% against 0.4%. Every other check passes, among them hold, DRC,
-LVS, equivalence and the bench on gates. The top's third pass (top flow of 43eef16) splits the bump mesh's M9
-straps into 1.6 um wires, rehomes far clock sinks, pads clock gates, and uses the delay cell
-for hold. Its whole sign-off run ends SIGNOFF FAIL only because three open-item rows of the
-second pass no longer had a miss under them (DRC, LVS and clocks now pass). What stays open
-at the top is three routing markers, setup -13.7 ps at the slow corner on 3 clock gate
-enables, hold -1.3 ps at the fast corner on one BIST scan input, and 372 pins over the slew
-limit. The top reads 1.47% of IR drop on VDD and 1.53% on VSS against the 2.0% share (see
-Top routing, Third top pass). Both levels' own scan shift and clock checks pass. Flat timing
-fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
+LVS, equivalence and the bench on gates. The top's fourth pass runs the top flow of 43eef16
+on the fifth slice pass's views. What stays open at the top is two routing markers at the
+hier-Z SRAMs' read data pins, setup -53.5 ps at the slow corner on 6 endpoints (mostly clock
+gate enables, the worst from rsp_ready), and 365 pins over the slew limit. Hold, DRC, LVS
+and the clock checks pass, and the top reads 1.47% of IR drop on VDD and 1.53% on VSS
+against the 2.0% share (see Top routing, Fourth top pass). Both levels' own scan shift and
+clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold.
 
 ## Targets and results
 
@@ -35,13 +33,13 @@ fails, with -89.5 ps of setup (the slice's own path) and -3.5 ps of hold.
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -88.7 ps at SS on 30 endpoints, TT and FF met; hold met at every corner (sign-off, fifth pass) | Slice routing, fifth pass |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -13.7 ps at SS on 3 endpoints, hold -1.3 ps at FF on 1 (sign-off, third top pass) | Top routing, third pass |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -53.5 ps at SS on 6 endpoints, TT and FF met; hold met at every corner (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 581.5 / 14.3 ps (`make top-clock-check-final`, third top pass, fourth slice pass's view) | Top routing, third pass |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
 | Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
-| SLVT share | at most 32% a level | final netlists: slice 9.1%, top 5.0% of all cells, fill and taps included (9.4% and 6.0% of the logic cells) | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, third top pass) | Top routing, third pass |
+| SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
@@ -52,35 +50,37 @@ behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, th
 of 1bccbe1, and the whole sign-off run recorded in runs/signoff.csv and
 runs/excerpts/slice_signoff_pass5.txt. From f2fe9c7 the slice's clock tree clocks the SRAMs
 with the registers instead of 40 ps ahead of them, which has been measured to global routing
-only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL did not
-change since) and its third pass: the top flow of 43eef16 on the fourth slice pass's views
-and GDS, with the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/top_signoff_pass3.txt. Placed slack is on placement parasitics.
+only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL
+did not change since) and its fourth pass: the top flow of 43eef16 on the fifth slice pass's
+views and GDS, with the whole sign-off run recorded in runs/signoff.csv and
+runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
 - Slice setup misses by 88.7 ps at the slow corner on 30 endpoints, from the partial-store
   merge's select registers (take_read_depth) to bank 0's write data. Bank 0's clock pin is
   reached about 85 ps before the launching register's, because the tree clocks the SRAMs
-  ahead of the registers, while the banks' own read paths keep more than 170 ps of slack. A
-  copy of each select per byte (0f69271) made global routing worse and was taken back.
+  ahead of the registers, while the banks' own read paths keep more than 170 ps of slack.
+  The flow from f2fe9c7 removes that lead, which is measured to global routing only. A copy
+  of each select per byte (0f69271) made global routing worse and was taken back.
 - 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps), in the
   tile buffer's write-data multiplexers. TT and FF pass.
 - Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
   since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
-  decompressor's output clock gate see 85.95 ps of clock slew at TT (60 ps allowed).
-- The top's third pass routed to three markers: an M6 short between slice_l2_data[169] and
-  u_slice0 on the slice's left pin edge, and two M4 spacings at the hier-Z SRAMs' read data
-  pins (mem_rdata[0] and [128]) against their obstructions. Its route fix stage was not run,
-  so the routed database went on unchanged.
-- The top's routed timing misses by -13.7 ps of setup at the slow corner on 3 clock gate
-  enables (the crossbar's payload gate clone and the return window's output gate) and by
-  -1.3 ps of hold at the fast corner on one scan input of the top BIST controller, and 372
-  pins miss the slew limit (worst 447 ps at a repair buffer). Its repair stage can only swap
-  flavours, because the router could not take up changed nets (DRT-1231).
-- Flat timing across the hierarchy fails on the third top pass: -89.5 ps of setup at the
-  slow corner (the slice's own take_read_depth path into bank 0, -28.0 ps across the slice
-  boundary) and -3.5 ps of hold at the fast corner inside a slice, and -1.3 ps in shift.
+  decompressor's output clock gate see 85.58 ps of clock slew at TT (60 ps allowed).
+- The top's fourth pass routed to two markers, M4 spacings at the hier-Z SRAMs' read data
+  pins (mem_rdata[0] and [128]) against their obstructions, which every pass has left. Its
+  route fix stage was stopped in its first iteration for time, so the routed database went
+  on unchanged.
+- The top's routed timing misses setup at the slow corner by 53.5 ps on 6 endpoints. The
+  worst is the return window's output clock gate enable from rsp_ready, where the gate's
+  clock pin is reached about 194 ps before the registers' mean. Three clock gate enables of
+  the crossbar's clone follow (-25.6 to -7.7 ps). 365 pins miss the slew limit at SS (worst
+  454 ps at a placement repair buffer). The repair stage can only swap flavours, because
+  the router could not take up changed nets (DRT-1231). Hold passes.
+- Flat timing across the hierarchy fails on the fourth top pass: -98.9 ps of setup at the
+  slow corner (+33.6 ps across the slice boundaries) and -4.4 ps of hold at the fast corner
+  (-4.4 ps across a slice boundary, -3.7 ps inside a slice). Shift passes.
 - openroad has exited with status 1 after writing a routed database, with no error in the
   log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
