@@ -21,16 +21,16 @@ dsu_top,bench_load_latency_cycles,9
 dsu_top,bench_resident_rate_pct,100
 dsu_top,bench_virus_end_ns,24263
 dsu_top,bench_virus_start_ns,401
-dsu_top,cell_area_um2,9292.27
+dsu_top,cell_area_um2,9346.2
 dsu_top,core_area_um2,114252
 dsu_top,die_area_um2,114252
 dsu_top,excepted_endpoints,9048
 dsu_top,exceptions,17
-dsu_top,hold_slack_ns,-0.001344
+dsu_top,hold_slack_ns,5.1e-05
 dsu_top,max_delays_ns,10.943
 dsu_top,period_ns,0.943
-dsu_top,power_mw,175.93
-dsu_top,setup_slack_ns,-0.013744
+dsu_top,power_mw,176.269
+dsu_top,setup_slack_ns,-0.053474
 dsu_top,synth_cells,42225
 dsu_top,timed_endpoints,89947
-dsu_top,wire_length_um,977093
+dsu_top,wire_length_um,1.0035e+06

@@ -737,3 +737,24 @@ tree. The padding of gates at their clock pin (see Third top pass) did not reach
 and the port buffer's net runs 62 ps of wire to the gate's logic. The crossbar's cloned
 gates follow at -25.6 ps to -7.7 ps. The layout picture runs/unit_routed.png is drawn from
 this pass's final DEF by ``make top-image``.
+
+Whole sign-off of the fourth top pass
+-------------------------------------
+
+``signoff run signoff/dsu_top.toml -j 12 --record`` took 24 minutes (lines in
+runs/excerpts/top_signoff_pass4.txt, figures in runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dsu_top: 25 passed; open: routing, slack, electrical, levels
+   routing      2 markers, M4 spacing at mem_rdata[0] and mem_rdata[128]
+   slack        setup/func/SS and setup/bist/SS -53.5 ps on 6 endpoints; TT and FF pass;
+                hold passes at every corner
+   electrical   slew: 365 pins at SS, 54 at TT, 52 at FF, worst 454 ps
+   levels       the slice's own run ends OPEN
+   clocks, drc, lvs, ir (VDD 1.47%, VSS 1.53%), power (176.3 mW), gatesim, equiv, rtl,
+   bench, coverage, mutants (2 survivors): pass
+
+This is the first whole run of the top that ends OPEN rather than FAIL: every miss stands
+under an open-item row. The IR maps runs/dsu_top_ir_vdd.png and runs/dsu_top_ir_vss.png are
+drawn from this run by ``make ir-map-dsu_top``.

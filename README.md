@@ -14,7 +14,8 @@ ends at SIGNOFF OPEN: setup misses by 88.7 ps at the slow corner on 30 endpoints
 the slew limit at the slow corner only (431 in the fourth pass), one clock's slew misses its
 limit, and VSS drops 0.526% against 0.4%. Every other check passes, among them hold, DRC,
 LVS, equivalence and the bench on gates. The top's fourth pass runs the top flow of 43eef16
-on the fifth slice pass's views. What stays open at the top is two routing markers at the
+on the fifth slice pass's views, and its whole sign-off run also ends at SIGNOFF OPEN, with
+every miss listed. What stays open at the top is two routing markers at the
 hier-Z SRAMs' read data pins, setup -53.5 ps at the slow corner on 6 endpoints (mostly clock
 gate enables, the worst from rsp_ready), and 365 pins over the slew limit. Hold, DRC, LVS
 and the clock checks pass, and the top reads 1.47% of IR drop on VDD and 1.53% on VSS
