@@ -95,7 +95,9 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
   scratch copy of the bench, to change nothing at the unit's ports (the metadata word reload, a tracker state bit
   after a write-back, the reducer's last flag and the flush write-back flag, whose range
-  updates the top drops during a flush).
+  updates the top drops during a flush). For the tracker bit, a bounded model check of the
+  slice in a scratch copy was stopped at depth 25 without a counterexample, which is too
+  shallow to prove it, since a dirty victim needs all 16 entries taken first.
 - Both levels are far above the cell estimates (see Sizing of the slice and Top placement).
 - The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle: the slices
   fill plane tiles about one every 12 cycles across the unit, below the full rate that the
