@@ -34,3 +34,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: a 1.3:1 rectangle at 54% starting utilization
+# (128.448 x 166.320 um, 21,363 um2), identical for all four copies
+[[goal]]
+figure = "die_area_um2"
+max = 21400

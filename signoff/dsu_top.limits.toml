@@ -82,3 +82,9 @@ max = 11
 [[goal]]
 figure = "bench_resident_rate_pct"
 min = 100
+
+# Unit outline at RTL freeze: four slice outlines, the spine and channels of
+# at most 12 um (336.906 x 339.120 um, 114,252 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 114300
