@@ -41,10 +41,10 @@ proc eco_vt_drives_clock {sta_inst} {
 }
 
 # Instances on the failing paths of one kind, worst paths first
-proc eco_vt_path_cells {kind scene path_count} {
+proc eco_vt_path_cells {kind scene path_count target_ps} {
     set cells [dict create]
     foreach path_end [find_timing_paths -path_delay $kind -scenes $scene -group_path_count $path_count \
-            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+            -endpoint_path_count 1 -slack_max $target_ps -sort_by_slack] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} {
@@ -60,15 +60,16 @@ proc eco_vt_path_cells {kind scene path_count} {
     return [dict values $cells]
 }
 
-# Rounds of swaps on the worst paths; each swap must keep the cell's pins at
-# least margin_ps of slack in the other check, and is undone otherwise
-proc eco_vt_repair {kind scene other_scene margin_ps rounds path_count} {
+# Rounds of swaps on the paths below target_ps; each swap must keep the
+# cell's pins at least margin_ps of slack in the other check, and is undone
+# otherwise
+proc eco_vt_repair {kind scene other_scene margin_ps rounds path_count {target_ps 0}} {
     set direction [expr {$kind eq "max" ? "faster" : "slower"}]
     set other [expr {$kind eq "max" ? "min" : "max"}]
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
         set changed 0
-        foreach inst [eco_vt_path_cells $kind $scene $path_count] {
+        foreach inst [eco_vt_path_cells $kind $scene $path_count $target_ps] {
             set master [get_property $inst ref_name]
             set parts [eco_vt_parts $master]
             if {$parts eq {}} {

@@ -4,7 +4,7 @@ SLICE_BUILD := $(BUILD)/dsu_slice
 SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC := constraints/dsu_slice_func.sdc
 SLICE_SDC_ALL := $(SLICE_SDC) constraints/dsu_slice_common.sdc
-SLICE_SCRIPTS := flow/platform.tcl flow/slice/settings.tcl flow/slice/regions.tcl flow/slice/report.tcl
+SLICE_SCRIPTS := flow/platform.tcl flow/slice/settings.tcl flow/slice/regions.tcl flow/slice/straps.tcl flow/slice/report.tcl
 SLICE_VIEWS := $(addprefix $(SLICE_BUILD)/views/,dsu_slice.lef dsu_slice_slow.lib dsu_slice_fast.lib dsu_slice_typical.lib)
 
 # Detailed routing runs alone (about 27 GB), on more threads; the result

@@ -229,3 +229,73 @@ proc clock_balance_leaves {} {
         puts "clock balance round $round: $inserted delay buffers, floor [format %.1f $floor] ps"
     }
 }
+
+# Long leaves
+#
+# A leaf buffer at one end of a long row of registers drives a long wire:
+# on the fifth pass the decompressor's output leaf spread 53 um and read
+# 85.6 ps of clock slew at TT, against 60 ps. A leaf whose registers span
+# more than this many um gets a second buffer of the same size, fed from the
+# same net, and each buffer takes one half of the registers and moves to
+# their middle.
+set slice_clock_leaf_span 40
+
+proc clock_sink_middle {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc clock_split_long_leaves {} {
+    set block [ord::get_db_block]
+    set span_limit [expr {$::slice_clock_leaf_span * [$block getDbUnitsPerMicron]}]
+    set split 0
+    dict for {net arrivals} [clock_leaf_arrivals] {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+                lappend registers [list $iterm {*}[[$iterm getInst] getLocation]]
+            }
+        }
+        if {[llength $registers] < 4} {
+            continue
+        }
+        set xs [lmap register $registers {lindex $register 1}]
+        set ys [lmap register $registers {lindex $register 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $span_limit} {
+            continue
+        }
+
+        set axis [expr {$width > $height ? 1 : 2}]
+        set registers [lsort -integer -index $axis $registers]
+        set half [expr {[llength $registers] / 2}]
+        set first [lmap register [lrange $registers 0 [expr {$half - 1}]] {lindex $register 0}]
+        set second [lmap register [lrange $registers $half end] {lindex $register 0}]
+
+        set buffer [$driver getInst]
+        set twin [clock_new_buffer "clksplit_[incr split]" [[$buffer getMaster] getName] \
+            {*}[clock_sink_middle $second]]
+        [$twin findITerm A] connect [[clock_input $buffer] getNet]
+        set twin_net [[$twin findITerm Y] getNet]
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        $buffer setLocation {*}[clock_sink_middle $first]
+    }
+    estimate_parasitics -placement
+    puts "clock leaves split in two: $split"
+}

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 set_thread_count $::env(THREADS)
 
 platform_read_lefs
@@ -43,6 +44,9 @@ clock_tree_synthesis -root_buf $slice_tree_root_buffer -buf_list $slice_tree_buf
     -sink_clustering_enable -balance_levels -repair_clock_nets
 estimate_parasitics -placement
 clock_report_arrivals "tree as built"
+
+clock_split_long_leaves
+clock_report_arrivals "long leaves split"
 
 # Early leaves get delay buffers in front of their drivers
 clock_balance_leaves
@@ -90,6 +94,45 @@ slice_legalize
 check_placement -verbose
 estimate_parasitics -placement
 clock_report_arrivals "repaired"
+
+# Straps at the upper tree
+#
+# The register tree's upper buffers switch every cycle into the largest
+# loads, and the routed fifth pass dropped 0.53% of VSS at one of them
+# (clkbuf_4_1__f_clk_regs), against the 0.4% share. Each gets a short M5
+# pair midway between the core straps, which halves its rails' run to a
+# strap. Gated branches switch less and are left on the core grid.
+set strap_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUFx* $master] || $master eq $slice_clock_delay_buffer} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![clock_ungated $net]} {
+        continue
+    }
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+            set drives_tree 1
+        }
+    }
+    if {$drives_tree} {
+        set box [$inst getBBox]
+        incr strap_count [add_strap_pair_near [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] 5400]
+    }
+}
+puts "local straps at the upper clock tree: $strap_count"
+pdngen -reset
+define_pdn_grid -name local -existing
+add_pdn_connect -grid local -layers {M2 M5}
+add_pdn_connect -grid local -layers {M5 M6}
+pdngen
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 write_db $slice_build/cts.odb
 write_verilog $slice_build/cts.v

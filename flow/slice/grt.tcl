@@ -37,6 +37,18 @@ slice_legalize
 global_route -end_incremental -congestion_report_file $slice_build/grt.incremental.rpt
 check_placement -verbose
 
+# Slew once more on the new routes. On the lead-0 trial of f2fe9c7 a
+# placement repair buffer (BUFx2) drove 23 of the tile buffer's write-data
+# multiplexers and read 298 ps at their pins after legalization and the
+# incremental route, above the margin that repair had left; routed, the same
+# net read 334 ps against the 320 ps limit.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slice_grt_slew_margin
+slice_legalize
+global_route -end_incremental -congestion_report_file $slice_build/grt.final.rpt
+check_placement -verbose
+
 write_db $slice_build/grt.odb
 write_guides $slice_build/grt.guide
 

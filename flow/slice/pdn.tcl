@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 set_thread_count $::env(THREADS)
 
 platform_read_lefs
@@ -70,66 +71,6 @@ pdngen
 # by drawing a strap pair midway between each pair of core straps, then let
 # pdngen drop via arrays wherever the new straps cross the rails and the
 # straps of the other layer.
-proc strap_pairs {layer} {
-    set pairs {}
-    foreach net {VDD VSS} {
-        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] ne "STRIPE"} {
-                    continue
-                }
-                if {$layer eq "M5"} {
-                    dict set pairs $net [list [$box xMin] [$box xMax]] 1
-                } else {
-                    dict set pairs $net [list [$box yMin] [$box yMax]] 1
-                }
-            }
-        }
-    }
-    set vdd [lsort -integer -index 0 [dict keys [dict get $pairs VDD]]]
-    set vss [lsort -integer -index 0 [dict keys [dict get $pairs VSS]]]
-    return [list $vdd $vss]
-}
-
-proc track_snap {layer coordinate} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    if {$layer eq "M5"} {
-        lassign [$grid getGridPatternX 0] start count pitch
-    } else {
-        lassign [$grid getGridPatternY 0] start count pitch
-    }
-    return [expr {$start + round(double($coordinate - $start) / $pitch) * $pitch}]
-}
-
-proc add_local_straps {layer region} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [lmap value $region {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    lassign [strap_pairs $layer] vdd vss
-    set offset [expr {[lindex $vss 0 0] - [lindex $vdd 0 0]}]
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set added 0
-    for {set index 0} {$index + 1 < [llength $vdd]} {incr index} {
-        lassign [lindex $vdd $index] low high
-        set width [expr {$high - $low}]
-        set middle [track_snap $layer [expr {($low + [lindex $vdd $index+1 0]) / 2}]]
-        foreach {net start} [list VDD $middle VSS [expr {$middle + $offset}]] {
-            set lower [expr {$layer eq "M5" ? $x0 : $y0}]
-            set upper [expr {$layer eq "M5" ? $x1 : $y1}]
-            if {$start < $lower || $start + $width > $upper} {
-                continue
-            }
-            set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
-            if {$layer eq "M5"} {
-                odb::dbSBox_create $swire $tech_layer $start $y0 [expr {$start + $width}] $y1 STRIPE
-            } else {
-                odb::dbSBox_create $swire $tech_layer $x0 $start $x1 [expr {$start + $width}] STRIPE
-            }
-            incr added
-        }
-    }
-    return $added
-}
-
 foreach name {tile_buffer lanes} {
     set region [slice_fence_box $name]
     set count 0

@@ -105,7 +105,7 @@ proc scan_output_net {inst} {
     return $net
 }
 
-set chain_file [open $slice_build/scan_chains.txt w]
+set chain_file [open $slice_build/scan_chains_place.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_bterm [lindex $scan_inputs $chain]
     set out_bterm [lindex $scan_outputs $chain]
@@ -147,4 +147,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 close $chain_file
+file copy -force $slice_build/scan_chains_place.txt $slice_build/scan_chains.txt
 odb::dbBoolProperty_create $block scan_stitched 1

@@ -6,7 +6,6 @@
 # in the order in which the placement walk first met each leaf.
 
 set block [ord::get_db_block]
-set chain_file $slice_build/scan_chains.txt
 
 proc scan_read_chains {path} {
     set chains {}
@@ -72,8 +71,8 @@ proc scan_drop_unloaded {net} {
     }
 }
 
-set chains [scan_read_chains $chain_file]
-set handle [open $chain_file w]
+set chains [scan_read_chains $slice_build/scan_chains_place.txt]
+set handle [open $slice_build/scan_chains.txt w]
 set hops_before 0
 set hops_after 0
 foreach chain $chains {
