@@ -268,8 +268,12 @@ proc run {} {
             -path_delay min -through $pins -format full_clock_expanded]
         set inside [report_paths "Worst hold endpoints inside $instance" \
             -path_delay min -from $own -to $own -group_path_count $path_count -format end]
-        report_line "$instance: setup across [least $setup] ps, hold across [least $hold] ps, hold inside [least $inside] ps"
-        if {$setup eq "" || $hold eq "" || $inside eq ""} {
+        report_paths "Worst hold path inside $instance" -path_delay min -from $own -to $own -format full_clock_expanded
+        set inside_setup [report_paths "Worst setup endpoints inside $instance" \
+            -path_delay max -from $own -to $own -group_path_count $path_count -format end]
+        report_paths "Worst setup path inside $instance" -path_delay max -from $own -to $own -format full_clock_expanded
+        report_line "$instance: setup across [least $setup] ps, hold across [least $hold] ps, setup inside [least $inside_setup] ps, hold inside [least $inside] ps"
+        if {$setup eq "" || $hold eq "" || $inside eq "" || $inside_setup eq ""} {
             fail "$instance: no timed path across its boundary or between its registers"
         }
         lappend across_setup {*}$setup
@@ -280,6 +284,122 @@ proc run {} {
     lset ::figures 4 [least $across_setup]
     lset ::figures 5 [least $across_hold]
     lset ::figures 6 [least $inside_hold]
+
+    # Failing endpoints by region, and the clock that each copy and the top see
+    report_regions $instances max $setup_tns
+    report_regions $instances min $hold_tns
+    report_clocks $instances
+}
+
+proc owner {name instances} {
+    foreach instance $instances {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return top
+}
+
+# Each failing endpoint counts once, in the region of its worst path: inside a
+# copy, across a copy's boundary, or in the top only. The sum must give the TNS.
+proc report_regions {instances side tns} {
+    sta::redirect_string_begin
+    report_checks -path_delay $side -format summary -group_path_count 10000000 -slack_max 0 -digits 1
+    set text [sta::redirect_string_end]
+    set worst [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> start end slack] || $slack >= 0} {
+            continue
+        }
+        if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+            dict set worst $end [list $slack $start]
+        }
+    }
+    set regions [list "top only"]
+    foreach instance $instances {
+        lappend regions "inside $instance" "across $instance"
+    }
+    set count [dict create]
+    set total [dict create]
+    foreach region $regions {
+        dict set count $region 0
+        dict set total $region 0.0
+    }
+    dict for {end found} $worst {
+        lassign $found slack start
+        set to [owner $end $instances]
+        set from [owner $start $instances]
+        if {$to eq "top" && $from eq "top"} {
+            set region "top only"
+        } elseif {$to eq $from} {
+            set region "inside $to"
+        } else {
+            set region "across [expr {$to eq "top" ? $from : $to}]"
+        }
+        dict incr count $region
+        dict set total $region [expr {[dict get $total $region] + $slack}]
+    }
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    set sum 0.0
+    foreach region $regions {
+        report_line [format "%s failing endpoints %s: %d, %.1f ps" $kind $region [dict get $count $region] [dict get $total $region]]
+        set sum [expr {$sum + [dict get $total $region]}]
+    }
+    if {abs($sum - $tns) > 0.05 * [dict size $worst] + 0.1} {
+        fail "$kind endpoints by region add up to [format %.1f $sum] ps, not the TNS of $tns ps"
+    }
+}
+
+# Arrival at each copy's clock pin net, early and late, with its slew, and the
+# mean arrival at the flip-flops of each level. The top's port budgets count
+# from a register at the mean of all the registers that the session sees, the
+# copies' included, where the top's own sign-off sees only the top's registers.
+proc report_clocks {instances} {
+    set block_clock [expr {[info exists ::env(FLAT_BLOCK_CLOCK)] ? $::env(FLAT_BLOCK_CLOCK) : "clk"}]
+    foreach instance $instances {
+        set outer [get_nets -of_objects [get_pins $instance/$block_clock]]
+        set inner [get_nets $instance/$block_clock]
+        foreach pin [concat [get_pins -of_objects $outer] [get_pins -of_objects $inner]] {
+            if {[get_property $pin is_hierarchical]} {
+                continue
+            }
+            report_line [format "clock at %s: %s early %.1f late %.1f slew %.1f ps" $instance [get_full_name $pin] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+        }
+    }
+    set sum [dict create]
+    set count [dict create]
+    set unclocked 0
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $cell] || $cell in $::platform_macros} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            incr unclocked
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            incr unclocked
+            continue
+        }
+        set key "[owner [get_full_name $pin] $instances] [get_name [lindex $clocks 0]]"
+        dict set sum $key [expr {([dict exists $sum $key] ? [dict get $sum $key] : 0.0) + ($early + $late) / 2}]
+        dict incr count $key
+    }
+    foreach key [lsort [dict keys $sum]] {
+        report_line [format "flip-flop clock arrival %s: mean %.1f ps over %d" $key \
+            [expr {[dict get $sum $key] / [dict get $count $key]}] [dict get $count $key]]
+    }
+    report_line "flip-flops without a clock arrival: $unclocked"
+    if {[info commands mean_clock_arrival] ne ""} {
+        foreach clock [all_clocks] {
+            report_line [format "port budget reference %s: %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+        }
+    }
 }
 
 set figures {- - - - - - -}
