@@ -509,3 +509,13 @@ named in the last column.
      - 2 markers
      - 9,346
      - Top routing
+   * - unit
+     - flat timing: fourth top pass with four copies of the fifth slice pass
+     - flat timing
+     - -98.9
+     - -9,993
+     - -4.4 (FF)
+     -
+     -
+     -
+     - Flat timing

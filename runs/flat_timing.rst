@@ -1,0 +1,303 @@
+Flat timing
+===========
+
+``make flat-timing`` times the fourth top pass with the four copies of the fifth slice pass
+read as netlists with their own parasitics. It fails setup at the slow corner by 98.9 ps
+(TNS -9,993 ps) in func and bist, and hold at the fast corner by 4.4 ps across the boundary of
+u_slice1 and by 3.7 ps inside it. The slice's own sign-off reads -88.7 ps of setup (TNS
+-578.1 ps on 30 endpoints) and +0.7 ps of hold, and the top's reads -53.5 ps (TNS -109.8 ps on
+6 endpoints) with hold met. We compared the same endpoints in the flat run and in each
+level's own timing to find out where the difference comes from.
+
+Where the failing endpoints are
+-------------------------------
+
+The flat script now counts each failing endpoint once, by where its worst path starts and
+ends (``make flat-timing`` with the reports described at the end, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Setup, slow corner
+     - Hold, fast corner
+   * - top only
+     - 305 endpoints, -7,494.8 ps
+     - 0
+   * - inside u_slice0
+     - 32, -655.5 ps
+     - 10, -15.6 ps
+   * - inside u_slice1
+     - 32, -676.4 ps
+     - 11, -22.4 ps
+   * - inside u_slice2
+     - 28, -585.5 ps
+     - 2, -0.8 ps
+   * - inside u_slice3
+     - 27, -580.0 ps
+     - 2, -0.6 ps
+   * - across u_slice1
+     - 0
+     - 47, -89.1 ps
+   * - across u_slice0, u_slice2, u_slice3
+     - 0
+     - 0
+
+Bist gives the same figures as func. No setup path across a slice boundary fails (the worst
+reads +33.6 ps, into u_slice2), so the setup TNS does not come from the clock at the slice
+pins. Three quarters of it is in the top only, where all but one of the 305 endpoints are fed
+from input ports (l2_rsp_data 221, l2_rsp_valid 44, req_data 32). The rest is four copies of
+the slice's own misses, 185 ps more than four times the slice's own TNS.
+
+Setup at the top's input ports
+------------------------------
+
+The top's port budgets count from the register nearest the mean clock arrival (the
+specification's Port budgets). The top's sign-off times the slices by their Liberty view and
+so takes the mean over the top's own registers. The flat session sees the 44,484 flip-flops
+of the four copies as well, and their clock arrives later than the top's:
+
+.. code-block:: text
+
+   flip-flop clock arrival top clk: mean 485.7 ps over 12912
+   flip-flop clock arrival u_slice0 clk: mean 546.6 ps over 11121
+   flip-flop clock arrival u_slice1 clk: mean 552.1 ps over 11121
+   flip-flop clock arrival u_slice2 clk: mean 536.0 ps over 11121
+   flip-flop clock arrival u_slice3 clk: mean 534.6 ps over 11121
+   port budget reference clk: 529.6 ps
+
+The reference register moves from u_table.bound_width[30] to a flop in u_slice2, and every
+input budget at the slow corner starts 45.4 ps later. The worst path is the same as in the
+top's sign-off (rsp_ready into the return window's output clock gate), 45.4 ps worse. The
+top's sign-off (ns):
+
+.. code-block:: text
+
+   0.0175    0.0022    0.5240 ^ u_table.bound_width[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+             0.3800    0.9040 v input external delay
+                      -0.0535   slack (VIOLATED)
+
+The flat run (ps):
+
+.. code-block:: text
+
+   17.7    1.5  569.4 ^ u_slice2/u_fill.g_slot[2].stored[99]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+          380.0  949.4 v input external delay
+                 -98.9   slack (VIOLATED)
+
+We read the flat design again with a copy of the top's constraints in which both references
+name the pins that the top's sign-off chose, and nothing else changed. The top-only region
+then reads 6 endpoints, -109.9 ps, worst -53.5 ps, which is the top's sign-off exactly, and
+the whole flat run reads -93.8 ps with a TNS of -2,607.9 ps. Hold does not change.
+
+Setup and hold inside a slice
+-----------------------------
+
+The slice's worst setup paths write bank 0 and bank 1 of the tile buffer. The fifth pass's tree
+clocks the SRAMs ahead of the registers, so bank 0's clock pin is reached 84.8 ps before the
+launching select register in the slice alone. Every copy keeps the data delay within
+0.1 ps, and only the clock differs:
+
+.. list-table:: take_read_depth[4] to bank 0 wd_in[158], slow corner (ps)
+   :header-rows: 1
+
+   * - Timed as
+     - Launch clock
+     - Capture clock
+     - Pessimism removed
+     - SRAM lead
+     - Data
+     - Slack
+   * - slice alone
+     - 345.1
+     - 260.3
+     - 0
+     - 84.8
+     - 866.9
+     - -88.7
+   * - u_slice0
+     - 598.9
+     - 482.9
+     - 26.9
+     - 89.1
+     - 866.9
+     - -92.9
+   * - u_slice1
+     - 604.8
+     - 488.0
+     - 26.9
+     - 89.9
+     - 866.9
+     - -93.8
+   * - u_slice2
+     - 587.6
+     - 473.0
+     - 28.7
+     - 85.9
+     - 866.8
+     - -89.7
+   * - u_slice3
+     - 586.0
+     - 471.7
+     - 28.7
+     - 85.6
+     - 866.9
+     - -89.4
+
+The hold miss inside is the same endpoint as the slice's own worst, u_response.fifo[996] from
+push_tag[4], with a data delay of 55.5 ps in every copy. The capture clock leads the launch
+clock, after pessimism removal, by 39.9 ps in the slice alone and by 43.5, 44.1, 41.1 and
+40.9 ps in u_slice0 to u_slice3, which turns +0.7 ps into -3.0, -3.7, -0.5 and -0.4 ps.
+
+Both paths run between the slice's two clock branches. Its clock pin drives two buffers,
+delaybuf_10_clk for the registers and clkbuf_0_clk for the clock gates and SRAMs. In the slice
+alone the pin is driven by the SDC's BUFx4 at the pin itself. In the flat design the trunk's
+branch buffer drives 1.2 to 1.4 kOhm of top wire to two slices (21.4 fF on the net to u_slice0
+and u_slice1, 14.7 fF to u_slice2 and u_slice3), then the slice's own stubs of 0.4 kOhm to
+delaybuf_10_clk and 1.5 kOhm to clkbuf_0_clk, so the edge arrives slow:
+
+.. code-block:: text
+
+   clock at u_slice1: clktrunk_branch2/Y early 194.8 late 221.7 slew 31.4 ps
+   clock at u_slice1: u_slice1/delaybuf_10_clk/A early 234.6 late 268.2 slew 143.7 ps
+   clock at u_slice1: u_slice1/clkbuf_0_clk/A early 239.7 late 274.2 slew 159.7 ps
+   clock at u_slice2: clktrunk_branch1/Y early 206.9 late 235.6 slew 39.9 ps
+   clock at u_slice2: u_slice2/delaybuf_10_clk/A early 227.5 late 260.0 slew 83.5 ps
+
+The slice alone sees 57 and 65 ps of slew there at the slow corner, and 32 and 45 ps at the
+fast corner, where the flat run reads 129 to 160 ps in u_slice0 and u_slice1 and 74 to 98 ps in
+u_slice2 and u_slice3. The branch buffer's output is the last pin that the two branches share,
+so pessimism removal stops there. The 36 to 53 ps of wire behind it in u_slice0 and u_slice1 is
+taken early on one branch and late on the other, and the first two buffers are slowed by the
+edge. In u_slice1 this first stage adds 4.3 ps between the branches at the fast corner (3.9 ps
+of it in the wire), nearly all of the hold shift, and 4.8 ps at the slow corner, out of the 5.1 ps
+setup shift. The net to u_slice2 and u_slice3 carries less capacitance, and they lose about
+1 ps.
+
+Over the endpoints inside the copies that read under 20 ps of setup or 10 ps of hold in the
+flat run, setup moves by up to -5.1 ps and hold by up to -7.2 ps against the slice's own
+sign-off (u_slice1, head_depth[171] from +17.1 to +9.9 ps). Some paths that run the other way
+between the branches gain up to 8 ps.
+
+Hold across the boundary
+------------------------
+
+All 47 failing hold endpoints across a boundary are u_slice1's input registers, fed by the
+crossbar's output registers. The worst, u_crossbar.out_depth[56] to u_queue.entry[856], reads
+three ways at the fast corner:
+
+.. list-table:: out_depth[56] to u_slice1 u_queue.entry[856], fast corner (ps)
+   :header-rows: 1
+
+   * - Timed as
+     - Data at the slice pin
+     - Slice clock
+     - Slack
+   * - slice alone, input 20 ps after its mean register
+     - 198.0
+     - 211.1 at entry[856]
+     - +30.9
+   * - top sign-off, slice by its Liberty view
+     - 353.5
+     - 195.5 at the pin, hold 135.1 from the view
+     - +15.5
+   * - flat
+     - 353.5
+     - 407.7 at entry[856]
+     - -4.4
+
+The slice's constraints put the data at its pin 13.1 ps before the capturing clock. In the
+flat design it comes 54.2 ps before, 41.1 ps earlier. The top's registers that launch it are
+clocked ahead of the slice's flops, by 48.9 to 66.4 ps on average at the slow corner and
+37.9 to 53.8 ps at the fast corner, where the slice's minimum input delay assumes a top
+register clocked at the slice's own mean (the specification's Clock tree balances them to
+it). The slice's Liberty view does not show this either. Its hold constraints are scalar
+values, and with the 128.8 ps edge that reaches u_slice1's pin the clock needs 212.2 ps from
+the pin to entry[856], so the flat path asks for 155.2 ps after the pin's clock where the
+view gives 135.1 ps. Over the 534 input endpoints of the copies that read under 10 ps in the
+flat run, hold is 9.6 to 39.4 ps below the slice's own figure for the same endpoint.
+
+What each level needs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Own sign-off
+     - Flat
+     - Needed for flat timing to pass
+   * - slice, setup inside (slow)
+     - -88.7 ps, 30 endpoints
+     - -93.8 ps, 119 endpoints
+     - its own 88.7 ps, then 5.1 ps of setup slack at the slow corner in its own sign-off
+   * - slice, hold inside (fast)
+     - +0.7 ps
+     - -3.7 ps, 25 endpoints
+     - 4.4 ps of hold slack at the fast corner in its own sign-off for today's failing
+       endpoints, 7.2 ps to cover every shift seen
+   * - slice and top, hold across (fast)
+     - slice +30.9 ps, top +15.5 ps at out_depth[56]
+     - -4.4 ps, 47 endpoints
+     - 4.4 ps more delay on u_slice1's inputs today; constraints that match the flat clocks
+       need a slice minimum input delay near -21 ps instead of +20 ps
+   * - top, setup (slow)
+     - -53.5 ps, 6 endpoints
+     - -98.9 ps, 305 endpoints
+     - nothing beyond its own 53.5 ps when the budgets count from the top's registers, or
+       45.4 ps more on every input port path when they count from all of the unit's
+   * - setup across
+     - met
+     - +33.6 ps
+     - nothing
+
+The shifts inside the slices and across their boundaries share one cause. The slices' clock
+arrives behind a long top wire with a slow edge, which neither the slice's sign-off (a BUFx4
+at its pin) nor its Liberty view (scalar constraints) sees. The top's registers then run
+ahead of the slices' flops by more than the 34.0 ps that the top's clock check reads with
+the slices' latency taken from their view. The top's setup misses have another cause, the
+reference of its port budgets.
+
+Weaknesses and what was not checked
+-----------------------------------
+
+- The flat run's port budgets count from a register of the whole unit, while the top's
+  sign-off counts from the top's own. Which one the budgets mean is not settled in the
+  specification, and the flat figure of -98.9 ps rests on the first. The script was left as
+  it is, and it now reports both means.
+- Shift is timed on a quarter of the flip-flops. With the kit's sequential Liberty, whose
+  clock gate arcs keep their ``when`` conditions, the shift sessions leave 44,088 of the
+  57,601 flip-flops without a clock arrival and time only the rest, so shift's PASS is not a
+  pass. The slice alone read the same way leaves 8,807 of its 11,125 registers unclocked in
+  shift, and none with the sign-off's copy of that Liberty, which drops those conditions. The
+  func and bist sessions clock every flip-flop. The script reports the count but does not yet
+  fail on it.
+- No copy is read without parasitics. Every loaded net is annotated, and all four copies read
+  the slice's one SPEF, which fits because they are one layout (u_slice1 and u_slice3 are
+  mirrored). Each session reads one Liberty corner and the kit's one RC set, as sign-off does.
+  The slice alone read the same way in OpenSTA reproduces its sign-off (-88.7 ps, TNS
+  -578.1 ps, hold +0.7 ps), so the reading adds nothing.
+- The per-path comparisons were made in func only. The slice-alone and top-alone sessions
+  and the copy of the top's constraints were scratch runs outside the repository.
+- The slice flow from f2fe9c7 (no SRAM lead) was not timed flat, since it has not been
+  routed.
+
+How the figures were made
+-------------------------
+
+The region counts, the clock lines and the per-copy paths come from ``make flat-timing`` on
+the fifth slice pass and the fourth top pass (summary unchanged from the earlier run,
+runs/excerpts/flat_timing.txt). The slice alone and the top alone with the slice's Liberty
+view were read in OpenSTA with the same netlists, parasitics, constraints and SRAM derates as
+their sign-off, in scratch sessions that reported the same endpoints. The slice-alone figure
+for every endpoint comes from the slice's whole sign-off run (fifth pass).
+
+Reporting added to the script
+-----------------------------
+
+scripts/flat_timing.tcl only reported hold inside each copy, so a copy's own setup miss was
+visible only in the whole-design list. It now also reports the worst setup endpoints and paths
+inside each copy, the failing endpoints by region for setup and hold (checked against the
+session's TNS), the clock's arrival and slew at each copy's pin net, the mean flip-flop clock
+arrival of each level, and the port budget reference. The summary table is unchanged. A
+session takes about 10 minutes instead of 6.
