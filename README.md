@@ -81,7 +81,12 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   the router could not take up changed nets (DRT-1231). Hold passes.
 - Flat timing across the hierarchy fails on the fourth top pass: -98.9 ps of setup at the
   slow corner (+33.6 ps across the slice boundaries) and -4.4 ps of hold at the fast corner
-  (-4.4 ps across a slice boundary, -3.7 ps inside a slice). Shift passes.
+  (-4.4 ps across a slice boundary, -3.7 ps inside a slice). The flat run counts the top's
+  port budgets from the mean of every register, the slices' included, 45.4 ps later than the
+  top's sign-off does. The slow clock edge at the slice pins costs up to 5.1 ps of setup and
+  7.2 ps of hold inside the slices against the slice's own sign-off, and up to 39.4 ps of
+  hold at the slices' inputs (see Flat timing). Shift passes, but with the kit's Liberty it
+  clocks only 13,513 of the 57,601 flip-flops.
 - openroad has exited with status 1 after writing a routed database, with no error in the
   log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
