@@ -67,9 +67,10 @@ set slice_hold_margin 10
 # The routed database's repair swaps cells between flavours only, on up to
 # this many failing paths a round
 set slice_eco_rounds 4
-# Hold in flat timing of the whole unit read 3.7 ps worse inside a slice than
-# the slice alone (fourth top pass), so the routed slice keeps this much
-set slice_eco_hold_target 6
+# Flat timing of the whole unit read hold up to 7.2 ps worse inside a slice
+# than the slice alone (fourth top pass), from the top's wire ahead of the
+# slice's two first clock buffers, so the routed slice keeps this much
+set slice_eco_hold_target 8
 set slice_eco_paths 1000
 set slice_max_utilization 75
 
