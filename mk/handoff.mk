@@ -52,3 +52,17 @@ $(HANDOFF_TOP)/dsu_top.v $(HANDOFF_TOP)/dsu_top.spef: $(HANDOFF_TOP)/dsu_top.%: 
 $(HANDOFF_TOP)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Layout pictures for the README, drawn from the final DEFs. The picture
+# goes to runs/ by hand, with the caption naming the run.
+.PHONY: unit-picture slice-picture
+
+unit-picture: $(TOP_BUILD)/unit.png
+slice-picture: $(SLICE_BUILD)/slice.png
+
+$(TOP_BUILD)/unit.png: scripts/layout_picture.py $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
+	python3 scripts/layout_picture.py unit $@ --top-def $(TOP_BUILD)/final.def \
+		--slice-def $(SLICE_BUILD)/final.def --lef $(SLICE_LEFS)
+
+$(SLICE_BUILD)/slice.png: scripts/layout_picture.py $(SLICE_BUILD)/final.odb
+	python3 scripts/layout_picture.py slice $@ --slice-def $(SLICE_BUILD)/final.def --lef $(SLICE_LEFS)
