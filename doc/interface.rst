@@ -538,6 +538,18 @@ BIST overwrites every SRAM while the valid bits of the caches are flops, so the 
 idle (every response received) before ``bist_mode`` rises, and the core must be reset after
 BIST before functional traffic resumes.
 
+A run ends early when ``bist_mode`` falls before ``bist_done`` rises. Let N be the number of
+cycles from the clock edge that first samples ``bist_start`` high to the edge that first
+samples ``bist_mode`` low. Every controller then makes operations 0 to N - 2 of its sequence,
+counted over its memories in turn, and stops without making operation N - 1. ``bist_done``
+stays low. If operation N - 1 is a read, it is still checked against the data that its memory
+read last, so the controller's bit of ``bist_fail`` is set when that data differs from the
+expected background, even in a good memory. This is the case at the first read of up(r1, w0),
+down(r0, w1), down(r1, w0) and up(r0), whose background differs from that of the read before
+them. At the first read of up(r0, w1) it depends on what the memory read before the run. A bit
+set earlier in the run stays set as well. ``bist_fail`` keeps its bits with ``bist_mode`` low
+until the next run starts or a core reset, so after an aborted run it is not a test result.
+
 Slice ports
 -----------
 

@@ -715,6 +715,21 @@ A BIST run overwrites every SRAM, while the valid bits of the metadata and hier-
 flip-flops that it leaves alone. The unit must therefore be idle when ``bist_mode`` rises, and
 the core must be reset before it is used again.
 
+A slice's controller tests depth bank 0, depth bank 1, the stencil array and the metadata
+array in this order, and the top's tests its two hier-Z ways. ``bist_mode`` and ``bist_start``
+reach each controller and the multiplexers of its memories through the same number of
+registers, one in the top and two for a slice. When ``bist_mode`` falls in mid-run, the
+controller's operation in the first cycle in which it sees the mode low therefore no longer
+reaches the memory. The controller is still running in that cycle, so it records a read for
+the check two cycles later, while the memory's output register still holds its previous read.
+This gives the rule for an aborted run in *Heather-DSU interface*, section *Test ports*. For
+example, depth bank 0 has 64 words, so operations 0 to 63 are up(w0), 64 to 191 are
+up(r0, w1), and operation 192 is the first read of up(r1, w0), which finds the r0 background
+that operation 190 read. An abort with N = 193 therefore sets bits 0 to 3 of ``bist_fail``. The
+top's first way has 256 words, so N = 769 sets bit 4 alone. At N = 101 the skipped operation
+is a read in the middle of up(r0, w1), and no bit is set. ``test=bist`` runs these three aborts
+before its complete run, which must then report no failure.
+
 Floorplan
 ---------
 
@@ -1065,7 +1080,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=evict``
      - In every slice: misses back to back (the first right after reset), a hit on a recent tile followed by a miss, dirty tiles evicted and read again at once with reads returned after 1 to 60 cycles, a tile waiting for a dirty victim's write-back stored to twice (the pending key), clean tiles through entries that just wrote back, and runs of hits on hot tiles with misses among them
    * - ``+test=flush``
-     - A flush while L2 withholds credits, which is not answered before its writes are sent, two flushes back to back, and another agent rewriting a tile in L2 between two flushes after an eviction gave the tile a range, which must not come back
+     - A flush while L2 withholds credits, which is not answered before its writes are sent, two flushes back to back, and another agent rewriting a tile in L2 between two flushes after an eviction gave the tile a range, which must not come back.
    * - ``+test=range``
      - A store meeting the range update of its own tile, swept over 32 arrival cycles, ranges in all 256 hier-Z sets in all four slices, and error stores (out of bounds or with a reserved bit) that change neither the tile nor its range. In eight rounds two dirty tiles of one hier-Z set, in different slices, are then evicted one after the other with nothing else in flight, and both range queries must hit, because no drop case applies and the second update takes the way that the first left invalid. In eight more rounds a slice with every entry dirty evicts one or two tiles while ``rsp_ready`` is held low and its output FIFO is full, so that each range update waits for the response stream, and every range query must hit
    * - ``+test=commit``
@@ -1075,7 +1090,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=ahb_reset``
      - ``hrst_n`` alone while core traffic runs, once with no commit and once during a commit that must complete with the staged descriptor, each followed by a transfer in the first cycle after the reset
    * - ``+test=bist``
-     - BIST mode entered with ``bist_start`` already high, which starts nothing and keeps the tiles, then all five controllers with the unit idle, no request accepted meanwhile, ``bist_done`` held until ``bist_start`` falls, and traffic after a core reset
+     - BIST mode entered with ``bist_start`` already high, which starts nothing and keeps the tiles, three runs aborted by ``bist_mode`` falling (see `Test`_), then all five controllers with the unit idle, no request accepted meanwhile, ``bist_done`` held until ``bist_start`` falls, and traffic after a core reset
    * - ``+test=plane``
      - Plane tiles in every slice with both planes in every binade, clamping at 0 and 1, the worked examples of `Decompressor`_ and masks that give every lane both planes, then partial stores into expanded tiles, which come back raw after a flush
    * - ``+test=workload``

@@ -1542,6 +1542,44 @@ module dsu_tb;
     flush_and_check();
   endtask
 
+  // Runs cut short by bist_mode falling, each started afresh, which clears bist_fail. When
+  // bist_mode is first sampled low N cycles after bist_start, every controller skips its
+  // operation N - 1 and stops, but a skipped read is still checked against the memory's last
+  // read data. At the first read of the third element, up(r1,w0), that data is the r0
+  // background, so the controller fails. In the middle of an element it passes.
+  task automatic aborted_bist_cases();
+    int slice_words = 64;
+    int top_words = 256;
+    aborted_bist(3 * slice_words + 1, 5'b01111);
+    aborted_bist(3 * top_words + 1, 5'b10000);
+    aborted_bist(slice_words + 37, 5'b00000);
+  endtask
+
+  task automatic aborted_bist(input int edges, input logic [4:0] expected_fail);
+    bit reported = 0;
+    @(negedge clk);
+    bist_mode = 1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    bist_start = 1;
+    repeat (edges) @(negedge clk);
+    bist_mode = 0;
+    repeat (8) @(posedge clk);
+
+    // Status holds in functional mode, before and after bist_start falls
+    for (int edge_count = 0; edge_count < 40; edge_count++) begin
+      @(negedge clk);
+      if (edge_count == 20)
+        bist_start = 0;
+      if (!reported && (bist_done || bist_fail != expected_fail)) begin
+        fail($sformatf("BIST aborted after %0d cycles: bist_done %b, bist_fail %b, expected 0 and %b", edges,
+                       bist_done, bist_fail, expected_fail));
+        reported = 1;
+      end
+    end
+    $display("BIST aborted after %0d cycles: bist_fail %b", edges, bist_fail);
+  endtask
+
   task automatic test_bist();
     int slots [$] = '{0, 1};
     place_t tiles [$];
@@ -1583,6 +1621,7 @@ module dsu_tb;
           put(tile_request(OP_LOAD, 0, tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, row));
     end
     flush_and_check();
+    aborted_bist_cases();
 
     // Memory BIST with the unit idle; a request offered meanwhile waits
     accepted_before = accepted_count;
