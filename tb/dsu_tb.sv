@@ -842,6 +842,45 @@ module dsu_tb;
     flush_and_check();
   endtask
 
+  // One dirty tile written back by a flush, once from the first tracker entry and once from
+  // the last. A flush visits the entries in turn, a write-back taking the place of its entry's
+  // visit, so both flushes are answered after the same number of cycles.
+  task automatic flush_time_by_entry(input int slice);
+    place_t tiles [$];
+    place_t target;
+    int released_pct = rsp_ready_pct;
+    int latency [2];
+
+    slice_tiles(0, slice, tiles);
+    target = tiles[0];
+    rsp_ready_pct = 100;
+    for (int last = 0; last < 2; last++) begin
+      flush_and_check();
+      if (!last) begin
+        put(full_store(0, target.layer, target.tile_y, target.tile_x, 3, depth_row(-1, 0)));
+        drain();
+      end
+      for (int k = 1; k < 16; k++) begin
+        put(tile_request(OP_LOAD, 0, tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, k % 8));
+        drain();
+      end
+      if (last) begin
+        put(full_store(0, target.layer, target.tile_y, target.tile_x, 3, depth_row(-1, 0)));
+        drain();
+      end
+      repeat (30) @(posedge clk);
+      put(flush_request());
+      drain();
+      latency[last] = last_latency;
+    end
+    rsp_ready_pct = released_pct;
+    if (latency[0] != latency[1])
+      fail($sformatf("slice %0d: a flush writing back the first entry took %0d cycles, the last entry %0d", slice,
+                     latency[0], latency[1]));
+    $display("flush of one dirty tile in slice %0d: %0d cycles from the first entry, %0d from the last", slice,
+             latency[0], latency[1]);
+  endtask
+
   task automatic test_flush();
     place_t tiles [$];
     place_t target;
@@ -905,6 +944,8 @@ module dsu_tb;
       drain();
     end
     flush_and_check();
+    for (int slice = 0; slice < 4; slice++)
+      flush_time_by_entry(slice);
     flush_review_cases();
   endtask
 
