@@ -1141,6 +1141,20 @@ stale range after another agent's write. It also found that a range from a flush
 write-back can outlive that flush (see `Write-back and range`_). Each of these counterexamples
 is kept as a trace in ``tests/cases``.
 
+``make prove`` proves by induction over the whole slice, with no bound, that the tracker
+never reports a write-back for an entry without a pending key while that entry is free, in
+write-back, or taken as a dirty victim in the same cycle. In every other case bit 1 of the
+entry's state is already set, so the value that the state update takes behind
+``if (pending_valid[index])`` when no key is pending cannot change it. The proof resets the
+slice in its first two cycles, holds ``scan_en`` and ``test_mode`` at 0 and lets the top send a
+request only with one of its eight credits. Every other input is free in every cycle, and so is
+the read data of every SRAM. Induction closes at depth 2 with 21 helper invariants on the input
+queue, the execute stage, the tracker and the miss sequencer. Among them, a flush waits at the
+tracker pointer with nothing left to execute, and every looked-up request other than a flush
+refers to an entry in use. The same script then runs the proof on a copy of the RTL whose
+dirty-victim allocation sets no pending key (the patch is kept in ``tests/cases``), and it
+fails unless the proof fails there. Both runs take about 10 s, and CI runs them.
+
 Sign-off is ``signoff`` on the levels ``dsu_slice`` and ``dsu_top`` in the modes ``func``,
 ``shift`` and ``bist``. Our own scripts add a scan shift simulation through every chain, a
 four-state simulation after reset, flat timing across the hierarchy and a check of the placed

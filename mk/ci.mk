@@ -11,7 +11,8 @@ ci:
 	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow
 	$(MAKE) --no-print-directory xcheck
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory prove
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function-slice:
 	signoff run signoff/dsu_slice.toml --only $(CI_FUNCTION) --out $(CI_DIR)/slice_function > $(CI_DIR)/slice_function.log 2>&1; \

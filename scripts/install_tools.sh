@@ -3,7 +3,7 @@
 set -euo pipefail
 
 missing=()
-for tool in yosys openroad sta verilator iverilog klayout signoff bc; do
+for tool in yosys openroad sta verilator iverilog klayout signoff sby yices-smt2 bc; do
     command -v "$tool" > /dev/null || missing+=("$tool")
 done
 

@@ -125,6 +125,7 @@ measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.90
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers and BIST, `slice/`, `top/`, `models/` SRAM models |
+| `formal/` | the tracker's induction proof and its formal models of the clock gate and SRAMs |
 | `tb/` | self-checking top-level testbench and the four-state reset check |
 | `model/` | Python reference model and the generator of `tests/cases/plane_vectors.hex` |
 | `murphi/` | message and pipeline models of the tile protocol |
@@ -139,17 +140,19 @@ measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.90
 The build runs on the installed tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
-`make model` also needs `rumur` (`apt-get install rumur`). Python tests use pytest, which
+`make model` also needs `rumur` (`apt-get install rumur`), and `make prove` SymbiYosys with
+Yices. Python tests use pytest, which
 `scripts/install_tools.sh` installs.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check and the reset X check |
+| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the tracker proof |
 | `make bench` | the bench's twelve runs on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | four-state reset check in Icarus |
+| `make prove` | induction proof of the tracker's write-back state, and its failing run on a broken copy |
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
 | `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks |
 | `make flat-timing` | the top with the four slices as netlists in OpenSTA, each mode and corner |
