@@ -104,7 +104,7 @@ reviewed in the same way.
      - A tile that replaces a dirty victim cannot be found while the victim is written back. A second request to it allocates it again, and a store to one of the two copies is lost.
      - serious
      - Each entry keeps a pending key for the replacing tile, compared together with the current key. A match takes a reference and waits for the tile.
-     - slice pipeline model, ``test=evict`` (a second store to the replacing tile while the dirty victim's ten beats go out, in all four slices)
+     - slice pipeline model, ``test=evict`` (a second store to the replacing tile while the dirty victim's ten beats go out, in all four slices), ``make prove`` (induction over the whole slice: the tracker never reports a write-back for an entry without a pending key that is free, in write-back or a dirty victim in the same cycle)
    * - R2-2
      - After a flush, hier-Z ranges stay valid although another agent has since changed the surface in L2.
      - serious

@@ -1141,19 +1141,31 @@ stale range after another agent's write. It also found that a range from a flush
 write-back can outlive that flush (see `Write-back and range`_). Each of these counterexamples
 is kept as a trace in ``tests/cases``.
 
-``make prove`` proves by induction over the whole slice, with no bound, that the tracker
-never reports a write-back for an entry without a pending key while that entry is free, in
-write-back, or taken as a dirty victim in the same cycle. In every other case bit 1 of the
-entry's state is already set, so the value that the state update takes behind
-``if (pending_valid[index])`` when no key is pending cannot change it. The proof resets the
-slice in its first two cycles, holds ``scan_en`` and ``test_mode`` at 0 and lets the top send a
-request only with one of its eight credits. Every other input is free in every cycle, and so is
-the read data of every SRAM. Induction closes at depth 2 with 21 helper invariants on the input
-queue, the execute stage, the tracker and the miss sequencer. Among them, a flush waits at the
-tracker pointer with nothing left to execute, and every looked-up request other than a flush
-refers to an entry in use. The same script then runs the proof on a copy of the RTL whose
-dirty-victim allocation sets no pending key (the patch is kept in ``tests/cases``), and it
-fails unless the proof fails there. Both runs take about 10 s, and CI runs them.
+``make prove`` runs an induction proof over the whole slice, with no bound
+(``formal/slice_proof.sv``), for three mutants of the slice's draw that sign-off's own search
+leaves undecided. The slice is reset in its first two cycles, ``scan_en``, ``test_mode`` and
+``bist_mode`` are held at 0, and the top sends a request only with one of its eight credits.
+Every other input is free in every cycle, and an SRAM returns any word on a read and holds it
+until the next read. With 30 helper invariants on the input queue, the execute stage, the
+tracker, the miss sequencer and the write-back engine, induction closes at depth 4. It proves
+these facts:
+
+- The tracker never reports a write-back for an entry without a pending key while that entry
+  is free, in write-back, or taken as a dirty victim in the same cycle. Bit 1 of the state that
+  the update starts from is then set, so holding bit 1 of the value behind
+  ``if (pending_valid[index])`` at 1 changes nothing.
+- The write-back engine offers a range only once it is known. The last depth row has passed the
+  reducer well before the two stencil beats are sent, so a last flag held at 1, which only makes
+  the range known earlier, changes nothing.
+- Wherever the metadata cache reads its word register, the register equals the SRAM's read data
+  of that cycle and of the cycle before, so reloading it in every cycle (the ``FLUSH_CAPTURE``
+  match held at 1) changes nothing.
+
+The same script then runs the proof on three broken copies of the RTL, whose patches are kept
+in ``tests/cases``, and fails unless the proof fails on each. They are a dirty-victim
+allocation that sets no pending key, a range phase that begins after depth beat 7, and a
+metadata SRAM read during an eviction, and each breaks the fact that one of the mutants rests
+on. The four runs take about 40 s, and CI runs them.
 
 Sign-off is ``signoff`` on the levels ``dsu_slice`` and ``dsu_top`` in the modes ``func``,
 ``shift`` and ``bist``. Our own scripts add a scan shift simulation through every chain, a

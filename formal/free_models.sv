@@ -1,4 +1,4 @@
-// Formal models: the clock gate cell, and SRAMs whose read data is free
+// Formal models: the clock gate cell, and SRAMs that return any word on a read
 
 // Latch and AND, which formalff -declockgate turns into clock enables
 module ICGx1_ASAP7_75t_R (
@@ -20,7 +20,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// Read data left undriven, so that the proof takes any value in every cycle
+// Any word on a read, held until the next read
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -31,7 +31,12 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] free_data;
-  assign rd_out = free_data;
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= free_data;
+    end
+  end
 
 endmodule
 
@@ -45,7 +50,12 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] free_data;
-  assign rd_out = free_data;
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= free_data;
+    end
+  end
 
 endmodule
 
@@ -59,6 +69,11 @@ module fakeram_256x64 (
 );
 
   logic [63:0] free_data;
-  assign rd_out = free_data;
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= free_data;
+    end
+  end
 
 endmodule

@@ -1,6 +1,6 @@
-# Induction proof of the tracker's write-back state, and its run on a broken copy
+# Induction proofs over the slice, and their runs on broken copies
 
 .PHONY: prove
 
 prove:
-	scripts/prove_tracker.sh $(BUILD)/formal
+	scripts/prove_slice.sh $(BUILD)/formal

@@ -1,5 +1,5 @@
-// Induction proof of the tracker state on a write-back with no pending key
-module tracker_pending_proof (
+// Induction proofs over the whole slice for three mutants of the slice draw
+module slice_proof (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         req_valid,
@@ -105,6 +105,7 @@ module tracker_pending_proof (
     if (req_valid) begin
       assume (credits != 4'd0);
     end
+    assume (!bist_mode);
   end
 
   localparam logic [1:0] FREE = 2'd0;
@@ -232,12 +233,97 @@ module tracker_pending_proof (
   logic [1:0] state_before;
   assign written = dut.u_tracker.writeback_entry;
   assign state_before = dut.u_tracker.allocate && dut.u_tracker.victim == written
-                  ? (dut.u_tracker.victim_dirty ? 2'd1 : 2'd2)
-                  : dut.u_tracker.state[written];
+                        ? (dut.u_tracker.victim_dirty ? 2'd1 : 2'd2)
+                        : dut.u_tracker.state[written];
 
   always_comb begin
     if (checking && dut.u_tracker.writeback_done && !dut.u_tracker.pending_valid[written]) begin
       assert (state_before[1]);
+    end
+  end
+
+  // Write-back engine and its reducer
+  logic       active;
+  logic [4:0] read_index;
+  logic       read_pending;
+  logic [3:0] read_row;
+  logic       beat_valid;
+  logic [3:0] beat;
+  logic       depth_captured;
+  logic       range_phase;
+  logic       range_known;
+  logic       reduced_valid;
+  logic       reduced_last;
+  logic       reduced_range;
+  assign active = dut.u_writeback.active;
+  assign read_index = dut.u_writeback.read_index;
+  assign read_pending = dut.u_writeback.read_pending;
+  assign read_row = dut.u_writeback.read_row;
+  assign beat_valid = dut.u_writeback.beat_valid;
+  assign beat = dut.u_writeback.beat;
+  assign depth_captured = dut.u_writeback.depth_captured;
+  assign range_phase = dut.u_writeback.range_phase;
+  assign range_known = dut.u_writeback.range_known;
+  assign reduced_valid = dut.u_writeback.u_reducer.reduced_valid;
+  assign reduced_last = dut.u_writeback.u_reducer.reduced_last;
+  assign reduced_range = dut.u_writeback.u_reducer.range_valid;
+
+  always_comb begin
+    if (checking) begin
+      assert (active == (dut.u_sequencer.phase == 4'd2));
+    end
+    if (checking && !active) begin
+      assert (!beat_valid && !range_phase && !read_pending);
+    end
+    if (checking && active) begin
+      if (read_pending) begin
+        assert (read_index != 5'd0 && {1'b0, read_row} == read_index - 5'd1);
+      end
+      if (depth_captured) begin
+        assert (!read_pending && {1'b0, beat} + 5'd1 == read_index);
+      end
+      if (range_phase) begin
+        assert (read_index == 5'd16 && !read_pending && !beat_valid);
+      end
+      if (beat_valid && beat == 4'd9) begin
+        assert (read_index == 5'd16);
+      end
+      if (read_index >= 5'd9 || (read_index == 5'd8 && !read_pending)) begin
+        assert (range_known || reduced_range || (reduced_valid && reduced_last) || (depth_captured && beat == 4'd7));
+      end
+      if (read_index >= 5'd10) begin
+        assert (range_known || reduced_range);
+      end
+      if (read_index >= 5'd11) begin
+        assert (range_known);
+      end
+    end
+  end
+
+  // A write-back's range is known before it is offered, whatever the last flag did earlier
+  always_comb begin
+    if (checking && range_phase && !dut.u_writeback.flush_writeback) begin
+      assert (range_known);
+    end
+  end
+
+  // Metadata word: wherever it is read, it equals the SRAM's read data now and a cycle ago
+  logic [3:0]  meta_phase;
+  logic [63:0] read_data;
+  logic [63:0] read_data_before;
+  assign meta_phase = dut.u_metadata.phase;
+  assign read_data = dut.u_metadata.sram_rdata;
+
+  always_ff @(posedge clk) begin
+    read_data_before <= read_data;
+  end
+
+  always_comb begin
+    if (checking) begin
+      if (meta_phase == 4'd3 || meta_phase == 4'd4 || meta_phase == 4'd5 || meta_phase == 4'd11) begin
+        assert (dut.u_metadata.word == read_data_before);
+        assert (dut.u_metadata.word == read_data);
+      end
     end
   end
 

@@ -125,7 +125,7 @@ measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.90
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers and BIST, `slice/`, `top/`, `models/` SRAM models |
-| `formal/` | the tracker's induction proof and its formal models of the clock gate and SRAMs |
+| `formal/` | the slice's induction proof and its formal models of the clock gate and SRAMs |
 | `tb/` | self-checking top-level testbench and the four-state reset check |
 | `model/` | Python reference model and the generator of `tests/cases/plane_vectors.hex` |
 | `murphi/` | message and pipeline models of the tile protocol |
@@ -148,11 +148,11 @@ Yices. Python tests use pytest, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the tracker proof |
+| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the slice proof |
 | `make bench` | the bench's twelve runs on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | four-state reset check in Icarus |
-| `make prove` | induction proof of the tracker's write-back state, and its failing run on a broken copy |
+| `make prove` | induction proof over the slice for three mutants of its draw, and its failing runs on three broken copies |
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
 | `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks |
 | `make flat-timing` | the top with the four slices as netlists in OpenSTA, each mode and corner |
