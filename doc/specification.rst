@@ -1167,6 +1167,37 @@ allocation that sets no pending key, a range phase that begins after depth beat 
 metadata SRAM read during an eviction, and each breaks the fact that one of the mutants rests
 on. The four runs take about 40 s, and CI runs them.
 
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each
+level, and CI runs it together with coverage. On commit 0b4a159,
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage`` gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all
+     - Caught, control
+     - Lines
+     - Branches
+   * - ``dsu_slice``
+     - 29 of 30
+     - 17 of 20
+     - 99.6%
+     - 99.3%
+   * - ``dsu_top``
+     - 30 of 30
+     - 20 of 20
+     - 99.7%
+     - 99.4%
+
+On 0b6c376, before the aborted BIST runs of ``test=bist`` and the flush timing check of
+``test=flush``, the top caught 29 and 19, missing ``fail_seen[0]`` of ``top_bist`` held at 0
+and the miss sequencer's ``meta_done`` match held at 0 in ``UPDATE_WAIT``. The slice's four
+survivors change no port of the unit. ``make prove`` settles three of them, as above. The
+fourth holds the write-back engine's flush flag at 0, so the slice sends a range update for
+each write-back of a flush, and the top drops every range update while a flush is in flight
+(see `Write-back and range`_). No slice-level test sees it.
+
 Sign-off is ``signoff`` on the levels ``dsu_slice`` and ``dsu_top`` in the modes ``func``,
 ``shift`` and ``bist``. Our own scripts add a scan shift simulation through every chain, a
 four-state simulation after reset, flat timing across the hierarchy and a check of the placed

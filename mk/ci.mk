@@ -2,7 +2,7 @@
 # placement, early sign-off of both levels and the project's own checks
 
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-slice ci-function-top ci-flow
 

@@ -43,8 +43,8 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
-| Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fifth pass), top 99.6% / 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; the slice's 4 survivors change no unit port, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
+| Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
@@ -85,19 +85,19 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - openroad has exited with status 1 after writing a routed database, with no error in the
   log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
-- Two mutants of the top's draw survive (`make ci` on 7bd2716). top_bist's fail_seen[0]
-  stuck at 0 shows only on an aborted BIST run, a case that the specification leaves open.
-  The miss sequencer's meta_done match stuck at 0 looks equivalent, which has not been
-  proven. The write-back engine's flush flag inverted, a third survivor on 0fdcc39, is now
-  caught by test=range, which holds rsp_ready low while dirty victims are written back. The
-  hier-Z cache's victim update and the descriptor table's slot_meta_base bit, survivors of
-  an earlier draw, have tests too (test=range and test=commit).
-- Four mutants of the slice's draw survive: each was shown, by reasoning and by probes in a
-  scratch copy of the bench, to change nothing at the unit's ports (the metadata word reload, a tracker state bit
-  after a write-back, the reducer's last flag and the flush write-back flag, whose range
-  updates the top drops during a flush). For the tracker bit, a bounded model check of the
-  slice in a scratch copy was stopped at depth 25 without a counterexample, which is too
-  shallow to prove it, since a dirty victim needs all 16 entries taken first.
+- Four mutants of the slice's draw survive in the function sign-off on 0b4a159
+  (`signoff run signoff/dsu_slice.toml --only lock,design,bench,mutants,coverage`), as before.
+  Three are proven by `make prove` to change no output of the slice: the tracker's state bit
+  after a write-back with no pending key, the reducer's last flag and the metadata word reload.
+  The proof takes the slice from reset with the scan and BIST pins low and at most eight
+  requests queued, and leaves every other input free. Sign-off's own search stops undecided on
+  them, so they still count as survivors there. The fourth holds the write-back engine's flush
+  flag at 0. The slice then sends range updates for a flush's write-backs, which the top drops
+  while a flush is in flight, so no unit port shows it and no test sees it.
+- The top's draw has no survivor on 0b4a159. top_bist's fail_seen[0] stuck at 0 is caught by
+  the aborted BIST runs of test=bist, whose outcome the interface now specifies, and the miss
+  sequencer's meta_done match stuck at 0 by test=flush, which checks that a flush writing back
+  one tile takes as long from the first tracker entry as from the last.
 - Both levels are far above the cell estimates (see Sizing of the slice and Top placement).
 - The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle: the slices
   fill plane tiles about one every 12 cycles across the unit, below the full rate that the
@@ -148,7 +148,7 @@ Yices. Python tests use pytest, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the slice proof |
+| `make ci` | the landing check: function sign-off (lock, design, bench, mutants, coverage) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the slice proof |
 | `make bench` | the bench's twelve runs on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | four-state reset check in Icarus |
