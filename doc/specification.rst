@@ -1192,11 +1192,12 @@ level, and CI runs it together with coverage. On commit 0b4a159,
 
 On 0b6c376, before the aborted BIST runs of ``test=bist`` and the flush timing check of
 ``test=flush``, the top caught 29 and 19, missing ``fail_seen[0]`` of ``top_bist`` held at 0
-and the miss sequencer's ``meta_done`` match held at 0 in ``UPDATE_WAIT``. The slice's four
-survivors change no port of the unit. ``make prove`` settles three of them, as above. The
-fourth holds the write-back engine's flush flag at 0, so the slice sends a range update for
-each write-back of a flush, and the top drops every range update while a flush is in flight
-(see `Write-back and range`_). No slice-level test sees it.
+and the miss sequencer's ``meta_done`` match held at 0 in ``UPDATE_WAIT``. None of the
+slice's four survivors shows at the unit's ports. ``make prove`` settles three of them, as
+above. The fourth holds the write-back engine's flush flag at 0, so the slice sends a range
+update for each write-back of a flush, and the top drops every range update while a flush is in
+flight (see `Write-back and range`_). This is read from the RTL and not proven, and no test
+sees it.
 
 Sign-off is ``signoff`` on the levels ``dsu_slice`` and ``dsu_top`` in the modes ``func``,
 ``shift`` and ``bist``. Our own scripts add a scan shift simulation through every chain, a

@@ -509,3 +509,13 @@ named in the last column.
      - 2 markers
      - 9,346
      - Top routing
+   * - both
+     - function sign-off with coverage, bench of 0b4a159
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutant draws

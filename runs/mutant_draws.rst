@@ -1,0 +1,102 @@
+Mutant draws
+============
+
+The function sign-off on 0b6c376 passed at both levels but left survivors in both draws. The
+top's two were ``fail_seen[0]`` of ``top_bist`` held at 0 and the miss sequencer's
+``meta_done`` match held at 0 in ``UPDATE_WAIT`` (slice 3). The first shows only when a BIST
+run is cut short, which the interface left open. The second skips the entry increment after a
+flush's write-back, so the sequencer visits that entry once more and the flush ends a cycle
+later for every write-back from entries 0 to 14. A scratch copy with that change answered a
+flush of one dirty tile in 343 cycles from entry 0 and in 342 from entry 15, against 342 for
+both on the RTL. The slice's four survivors had been read as unobservable at the unit's ports,
+with a bounded check for the tracker bit that decided nothing.
+
+We settled the aborted run in *Heather-DSU interface*, section *Test ports*, from the RTL's
+behaviour, and ``test=bist`` now aborts three runs and checks ``bist_fail`` (01111 at N = 193,
+10000 at N = 769, 00000 at N = 101). ``test=flush`` checks in every slice that a flush writing
+back one tile takes as long from the first tracker entry as from the last. A scratch build
+with both mutants, the sequencer change in all four slices, failed both runs:
+
+.. code-block:: text
+
+   MISMATCH at cycle 4248: BIST aborted after 193 cycles: bist_done 0, bist_fail 01110, expected 0 and 01111
+   MISMATCH at cycle 16343: slice 0: a flush writing back the first entry took 343 cycles, the last entry 342
+
+``make prove`` (``formal/slice_proof.sv``) proves three of the slice's survivors unable to
+change an output by induction over the whole slice. It passes in 8 s and fails on each of the
+three broken copies in ``tests/cases``, by induction on the main assertion for the range and
+metadata copies and on a helper invariant for the tracker copy.
+
+.. code-block:: text
+
+   design: [slice_proof] DONE (PASS, rc=0)
+   tracker_no_pending: [slice_proof] DONE (UNKNOWN, rc=4)
+   range_before_stencil: [slice_proof] DONE (UNKNOWN, rc=4)
+   meta_read_in_evict: [slice_proof] DONE (UNKNOWN, rc=4)
+   prove_slice: proved on the RTL, and failed on each broken copy
+
+Both levels were then run again with ``signoff run signoff/NAME.toml -j 2 --only
+lock,design,bench,mutants,coverage``, the function part of CI with coverage added, from a
+clean clone of each commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Caught, all
+     - Caught, control
+     - Survivors
+     - Lines / branches
+     - Wall time, -j 2
+   * - slice
+     - 0b6c376
+     - 29 of 30
+     - 17 of 20
+     - 10, 90, 102, 109
+     - 99.3% / 99.1%
+     - 9:14
+   * - slice
+     - 0b4a159
+     - 29 of 30
+     - 17 of 20
+     - 10, 90, 102, 109 (10, 90, 102 proven)
+     - 99.6% / 99.3%
+     - 8:18
+   * - top
+     - 0b6c376
+     - 29 of 30
+     - 19 of 20
+     - 21, 99
+     - 99.6% / 99.2%
+     - 19:44
+   * - top
+     - 0b4a159
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 99.7% / 99.4%
+     - 16:20
+
+.. code-block:: text
+
+   dsu_top on 0b4a159
+   PASS  coverage     3 of 3 items passed, 177 s
+   PASS  mutants      2 of 2 items passed, 977 s
+   mutants all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+   mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The same runs without coverage took 8:11 for the slice and 15:55 for the top on 0b4a159, 7 s and 25 s less.
+Coverage runs beside the bench, so it adds little wall time. Alone at one core it takes 85 s
+for the slice and 92 s for the top.
+
+What stays open or was not checked. The slice's survivor 109 (the write-back engine's flush
+flag held at 0) makes the slice send range updates for a flush's write-backs, which the top
+drops while a flush is in flight, so no unit port shows it and no test sees it. Sign-off's own
+proof stops undecided on the three survivors that ``make prove`` settles, so they still count
+as survivors in its draw. The proof holds ``scan_en``, ``test_mode`` and ``bist_mode`` at 0,
+resets the slice only at the start and keeps at most eight requests queued, as the top's
+credits do, and it says nothing outside these inputs. No cover run shows its deep states reached: a
+bounded cover search of the tracker harness was stopped at depth 30. All times were taken at
+-j 2 on a shared machine. CI's own core count and the time of the whole ``make ci`` were not
+measured here.

@@ -43,7 +43,7 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; the slice's 4 survivors change no unit port, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
@@ -93,7 +93,8 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   requests queued, and leaves every other input free. Sign-off's own search stops undecided on
   them, so they still count as survivors there. The fourth holds the write-back engine's flush
   flag at 0. The slice then sends range updates for a flush's write-backs, which the top drops
-  while a flush is in flight, so no unit port shows it and no test sees it.
+  while a flush is in flight, so no unit port shows it and no test sees it. This is read from
+  the RTL and not proven.
 - The top's draw has no survivor on 0b4a159. top_bist's fail_seen[0] stuck at 0 is caught by
   the aborted BIST runs of test=bist, whose outcome the interface now specifies, and the miss
   sequencer's meta_done match stuck at 0 by test=flush, which checks that a flush writing back
