@@ -86,9 +86,9 @@ clean clone of each commit.
    mutants all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-The same runs without coverage took 8:11 for the slice and 15:55 for the top on 0b4a159, 7 s and 25 s less.
-Coverage runs beside the bench, so it adds little wall time. Alone at one core it takes 85 s
-for the slice and 92 s for the top.
+The same runs without coverage took 8:11 for the slice and 15:55 for the top on 0b4a159, 7 s
+and 25 s less. Coverage runs beside the bench, so it adds little wall time. Alone at one core
+it takes 85 s for the slice and 92 s for the top.
 
 What stays open or was not checked. The slice's survivor 109 (the write-back engine's flush
 flag held at 0) makes the slice send range updates for a flush's write-backs, which the top
