@@ -359,6 +359,12 @@ marker (``l2_req_kind`` 5) into its L2 stream behind the last write. The slice s
 response for a flush. The top answers it once every slice's marker has reached issue in the
 arbiter (see `Return`_).
 
+The sequencer visits the 16 tracker entries in order, one per cycle, and the write-back of a
+dirty entry follows its visit, so the next visit comes in the cycle after that entry's metadata
+update. A flush therefore takes as long for a dirty tile in entry 0 as for one in entry 15,
+and its time depends only on how many tiles it writes back. ``test=flush`` checks this in each
+slice with L2 granting a credit every cycle.
+
 Top
 ---
 
@@ -715,6 +721,21 @@ A BIST run overwrites every SRAM, while the valid bits of the metadata and hier-
 flip-flops that it leaves alone. The unit must therefore be idle when ``bist_mode`` rises, and
 the core must be reset before it is used again.
 
+A slice's controller tests depth bank 0, depth bank 1, the stencil array and the metadata
+array in this order, and the top's tests its two hier-Z ways. ``bist_mode`` and ``bist_start``
+reach each controller and the multiplexers of its memories through the same number of
+registers, one in the top and two for a slice. When ``bist_mode`` falls in mid-run, the
+controller's operation in the first cycle in which it sees the mode low therefore no longer
+reaches the memory. The controller is still running in that cycle, so it records a read for
+the check two cycles later, while the memory's output register still holds its previous read.
+This gives the rule for an aborted run in *Heather-DSU interface*, section *Test ports*. For
+example, depth bank 0 has 64 words, so operations 0 to 63 are up(w0), 64 to 191 are
+up(r0, w1), and operation 192 is the first read of up(r1, w0), which finds the r0 background
+that operation 190 read. An abort with N = 193 therefore sets bits 0 to 3 of ``bist_fail``. The
+top's first way has 256 words, so N = 769 sets bit 4 alone. At N = 101 the skipped operation
+is a read in the middle of up(r0, w1), and no bit is set. ``test=bist`` runs these three aborts
+before its complete run, which must then report no failure.
+
 Floorplan
 ---------
 
@@ -1065,7 +1086,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=evict``
      - In every slice: misses back to back (the first right after reset), a hit on a recent tile followed by a miss, dirty tiles evicted and read again at once with reads returned after 1 to 60 cycles, a tile waiting for a dirty victim's write-back stored to twice (the pending key), clean tiles through entries that just wrote back, and runs of hits on hot tiles with misses among them
    * - ``+test=flush``
-     - A flush while L2 withholds credits, which is not answered before its writes are sent, two flushes back to back, and another agent rewriting a tile in L2 between two flushes after an eviction gave the tile a range, which must not come back
+     - A flush while L2 withholds credits, which is not answered before its writes are sent, two flushes back to back, and another agent rewriting a tile in L2 between two flushes after an eviction gave the tile a range, which must not come back. In each slice a flush then writes back one dirty tile from the first tracker entry and once more from the last, and both must be answered after the same number of cycles
    * - ``+test=range``
      - A store meeting the range update of its own tile, swept over 32 arrival cycles, ranges in all 256 hier-Z sets in all four slices, and error stores (out of bounds or with a reserved bit) that change neither the tile nor its range. In eight rounds two dirty tiles of one hier-Z set, in different slices, are then evicted one after the other with nothing else in flight, and both range queries must hit, because no drop case applies and the second update takes the way that the first left invalid. In eight more rounds a slice with every entry dirty evicts one or two tiles while ``rsp_ready`` is held low and its output FIFO is full, so that each range update waits for the response stream, and every range query must hit
    * - ``+test=commit``
@@ -1075,7 +1096,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=ahb_reset``
      - ``hrst_n`` alone while core traffic runs, once with no commit and once during a commit that must complete with the staged descriptor, each followed by a transfer in the first cycle after the reset
    * - ``+test=bist``
-     - BIST mode entered with ``bist_start`` already high, which starts nothing and keeps the tiles, then all five controllers with the unit idle, no request accepted meanwhile, ``bist_done`` held until ``bist_start`` falls, and traffic after a core reset
+     - BIST mode entered with ``bist_start`` already high, which starts nothing and keeps the tiles, three runs aborted by ``bist_mode`` falling (see `Test`_), then all five controllers with the unit idle, no request accepted meanwhile, ``bist_done`` held until ``bist_start`` falls, and traffic after a core reset
    * - ``+test=plane``
      - Plane tiles in every slice with both planes in every binade, clamping at 0 and 1, the worked examples of `Decompressor`_ and masks that give every lane both planes, then partial stores into expanded tiles, which come back raw after a flush
    * - ``+test=workload``
@@ -1119,6 +1140,64 @@ allocated to two entries. Run without the hier-Z clear at a flush, the message m
 stale range after another agent's write. It also found that a range from a flush's own
 write-back can outlive that flush (see `Write-back and range`_). Each of these counterexamples
 is kept as a trace in ``tests/cases``.
+
+``make prove`` runs an induction proof over the whole slice, with no bound
+(``formal/slice_proof.sv``), for three mutants of the slice's draw that sign-off's own search
+leaves undecided. The slice is reset in its first two cycles, ``scan_en``, ``test_mode`` and
+``bist_mode`` are held at 0, and the top sends a request only with one of its eight credits.
+Every other input is free in every cycle, and an SRAM returns any word on a read and holds it
+until the next read. With 30 helper invariants on the input queue, the execute stage, the
+tracker, the miss sequencer and the write-back engine, induction closes at depth 4. It proves
+these facts:
+
+- The tracker never reports a write-back for an entry without a pending key while that entry
+  is free, in write-back, or taken as a dirty victim in the same cycle. Bit 1 of the state that
+  the update starts from is then set, so holding bit 1 of the value behind
+  ``if (pending_valid[index])`` at 1 changes nothing.
+- The write-back engine offers a range only once it is known. The last depth row has passed the
+  reducer well before the two stencil beats are sent, so a last flag held at 1, which only makes
+  the range known earlier, changes nothing.
+- Wherever the metadata cache reads its word register, the register equals the SRAM's read data
+  of that cycle and of the cycle before, so reloading it in every cycle (the ``FLUSH_CAPTURE``
+  match held at 1) changes nothing.
+
+The same script then runs the proof on three broken copies of the RTL, whose patches are kept
+in ``tests/cases``, and fails unless the proof fails on each. They are a dirty-victim
+allocation that sets no pending key, a range phase that begins after depth beat 7, and a
+metadata SRAM read during an eviction, and each breaks the fact that one of the mutants rests
+on. The four runs take about 40 s, and CI runs them.
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each
+level, and CI runs it together with coverage. On commit 0b4a159,
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage`` gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all
+     - Caught, control
+     - Lines
+     - Branches
+   * - ``dsu_slice``
+     - 29 of 30
+     - 17 of 20
+     - 99.6%
+     - 99.3%
+   * - ``dsu_top``
+     - 30 of 30
+     - 20 of 20
+     - 99.7%
+     - 99.4%
+
+On 0b6c376, before the aborted BIST runs of ``test=bist`` and the flush timing check of
+``test=flush``, the top caught 29 and 19, missing ``fail_seen[0]`` of ``top_bist`` held at 0
+and the miss sequencer's ``meta_done`` match held at 0 in ``UPDATE_WAIT``. None of the
+slice's four survivors shows at the unit's ports. ``make prove`` settles three of them, as
+above. The fourth holds the write-back engine's flush flag at 0, so the slice sends a range
+update for each write-back of a flush, and the top drops every range update while a flush is in
+flight (see `Write-back and range`_). This is read from the RTL and not proven, and no test
+sees it.
 
 Sign-off is ``signoff`` on the levels ``dsu_slice`` and ``dsu_top`` in the modes ``func``,
 ``shift`` and ``bist``. Our own scripts add a scan shift simulation through every chain, a

@@ -519,3 +519,13 @@ named in the last column.
      -
      -
      - Flat timing
+   * - both
+     - function sign-off with coverage, bench of 0b4a159
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutant draws
