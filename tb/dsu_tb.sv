@@ -1680,56 +1680,185 @@ module dsu_tb;
     flush_and_check();
   endtask
 
-  // Power virus, every slice expanding two-plane tiles back to back while write-backs use the L2 port
-  task automatic test_workload();
-    int tiles = 2048;
-    logic [255:0] beat;
-    logic [255:0] pattern [2];
-    longint start;
-    int answered_before;
-    int beats_before;
-    int tile_x;
-    int tile_y;
+  // Power virus figures, counted at the ports between the window markers. Each plane beat
+  // read for a slice stands for one expansion of 64 / LANES = 16 cycles at LANES = 4.
+  localparam int EXPAND_CYCLES = 16;
 
-    void'($value$plusargs("tiles=%d", tiles));
+  bit measuring = 0;
+  longint window_cycles = 0;
+  longint window_l2_beats = 0;
+  longint window_l2_writes = 0;
+  longint window_responses = 0;
+  longint window_plane_reads [4] = '{0, 0, 0, 0};
+
+  // A read of beat 0 of a tile of the virus surface brings a plane beat, since no tile of it
+  // is read again after its write-back
+  function automatic bit plane_read(logic [39:0] address);
+    longint unsigned offset = longint'(address) - longint'(surface_virus.data_base);
+    return address >= surface_virus.data_base && offset < 320 * surface_virus.width * surface_virus.height
+           && offset % 320 == 0;
+  endfunction
+
+  always @(posedge clk)
+    if (measuring) begin
+      window_cycles++;
+      if (rsp_valid && rsp_ready)
+        window_responses++;
+      if (l2_req_valid) begin
+        window_l2_beats++;
+        if (l2_req_write)
+          window_l2_writes++;
+        else if (plane_read(l2_req_addr))
+          window_plane_reads[l2_req_tag[7:6]]++;
+      end
+    end
+
+  // Power virus. Every slice expands two-plane tiles back to back, and every few tiles it
+  // loads and stores a new tile, which a later miss writes back. Each slice cycles through a
+  // clean set of tiles whose metadata stays cached, and a warm-up before the window brings
+  // every tile's metadata into the cache. The knobs change the mix for the measurements that
+  // the specification derives the power virus from.
+  task automatic test_workload();
+    int clean = 210;
+    int dirty_every = 36;
+    int rows = 2;
+    int queries = 0;
+    int raw_stencil = 0;
+    int l2_latest = 1;
+    int steps;
+    place_t tiles [4][$];
+    int schedule [4][$];
+    int pattern_of [4][int];
+    logic [255:0] pattern [2];
+    logic [255:0] beat;
+    logic [255:0] store_depth [2];
+    logic [63:0] store_stencil [2];
+    request_t request;
+    place_t place;
+    int number;
+    int parity;
+
+    void'($value$plusargs("clean=%d", clean));
+    void'($value$plusargs("dirty_every=%d", dirty_every));
+    void'($value$plusargs("rows=%d", rows));
+    void'($value$plusargs("queries=%d", queries));
+    void'($value$plusargs("raw_stencil=%d", raw_stencil));
+    void'($value$plusargs("l2_latest=%d", l2_latest));
+
+    // Tiles of each slice: sixteen to park in the tracker, the clean set, then the new tiles
+    // that take one store each. The 64 x 16 tiles give each slice 256, one per metadata set.
+    for (int slice = 0; slice < 4; slice++)
+      for (int tile_y = 0; tile_y < surface_virus.height; tile_y++)
+        for (int tile_x = 0; tile_x < surface_virus.width; tile_x++)
+          if (slice_of(10'(tile_x), 10'(tile_y), 8'd0) == 2'(slice)) begin
+            place.slot = 0;
+            place.layer = 0;
+            place.tile_y = tile_y;
+            place.tile_x = tile_x;
+            tiles[slice].push_back(place);
+          end
+    steps = (tiles[0].size() - 16 - clean) * dirty_every;
+
+    // Window order of each slice. A tile's pattern is the parity of its first step, which
+    // alternates from one expansion to the next when clean is a multiple of dirty_every - 1
+    // and dirty_every is even.
+    for (int slice = 0; slice < 4; slice++) begin
+      number = 0;
+      for (int step = 0; step < steps; step++) begin
+        if (step % dirty_every == dirty_every - 1) begin
+          schedule[slice].push_back(16 + clean + step / dirty_every);
+        end else begin
+          schedule[slice].push_back(16 + number % clean);
+          number++;
+        end
+        if (!pattern_of[slice].exists(schedule[slice][step]))
+          pattern_of[slice][schedule[slice][step]] = step % 2;
+      end
+      for (int k = 0; k < tiles[slice].size(); k++)
+        if (!pattern_of[slice].exists(k))
+          pattern_of[slice][k] = k % 2;
+    end
+
+    // Alternating data
     pattern[0] = {64'h5555_5555_5555_5555, 32'h0000_5555, 32'h0005_5555, 32'h0955_5555,
                   32'hFFFF_AAAA, 32'h0003_5555, 32'h0155_5555};
     pattern[1] = {64'hAAAA_AAAA_AAAA_AAAA, 32'hFFFF_AAAA, 32'hFFFA_AAAA, 32'h06AA_AAAA,
                   32'h0000_5555, 32'hFFFC_AAAA, 32'h0EAA_AAAA};
-    for (int index = 0; index < surface_virus.width * surface_virus.height; index++) begin
-      tile_x = index % surface_virus.width;
-      tile_y = index / surface_virus.width;
-      beat = pattern[index % 2];
-      beat[27:20] = 8'(index);
-      l2_write(data_address(surface_virus, 0, tile_y, tile_x, 0), beat, '1);
-      l2_write_byte(meta_address(surface_virus, 0, tile_y, tile_x), 8'h01);
-    end
+    store_depth[0] = {8{32'h3E55_5555}};
+    store_depth[1] = {8{32'h3F2A_AAAA}};
+    store_stencil[0] = 64'h5555_5555_5555_5555;
+    store_stencil[1] = 64'hAAAA_AAAA_AAAA_AAAA;
+
+    // Two-plane depth with a clear stencil (8'h01), or a raw one (8'h05) on every
+    // raw_stencil-th tile
+    for (int slice = 0; slice < 4; slice++)
+      foreach (tiles[slice][k]) begin
+        place = tiles[slice][k];
+        beat = pattern[pattern_of[slice][k]];
+        beat[27:20] = 8'(k);
+        l2_write(data_address(surface_virus, 0, place.tile_y, place.tile_x, 0), beat, '1);
+        if (raw_stencil > 0 && k % raw_stencil == 0) begin
+          l2_write_byte(meta_address(surface_virus, 0, place.tile_y, place.tile_x), 8'h05);
+          for (int stencil_beat = 8; stencil_beat < 10; stencil_beat++)
+            l2_write(data_address(surface_virus, 0, place.tile_y, place.tile_x, stencil_beat),
+                     {4{store_stencil[pattern_of[slice][k]]}}, '1);
+        end else begin
+          l2_write_byte(meta_address(surface_virus, 0, place.tile_y, place.tile_x), 8'h01);
+        end
+      end
     commit(0, surface_virus);
     l2_delay_min = 1;
-    l2_delay_max = 4;
+    l2_delay_max = l2_latest;
 
-    @(posedge clk);
-    start = cycle;
-    answered_before = answered_count;
-    beats_before = u_l2.reads_seen + u_l2.writes_seen;
-    $display("FIGURE virus_start_ns %0d", longint'($realtime));
-    // Tiles in index order, so that consecutive tiles fall in consecutive slices; every
-    // eighth tile also takes a store and is written back when it is evicted
-    for (int index = 0; index < tiles; index++) begin
-      tile_x = index % surface_virus.width;
-      tile_y = (index / surface_virus.width) % surface_virus.height;
-      put(tile_request(OP_LOAD, 0, 0, tile_y, tile_x, index % 8));
-      if (index % 8 == 5)
-        put(full_store(0, 0, tile_y, tile_x, (index + 3) % 8, {8{index % 2 ? 32'h3F2A_AAAA : 32'h3E55_5555}}));
-      else
-        put(tile_request(OP_LOAD, 0, 0, tile_y, tile_x, (index + 4) % 8));
-    end
+    // Warm-up: one load of every tile, the parked ones first
+    for (int k = 0; k < tiles[0].size(); k++)
+      for (int slice = 0; slice < 4; slice++)
+        put(tile_request(OP_LOAD, 0, 0, tiles[slice][k].tile_y, tiles[slice][k].tile_x, k % 8));
     drain();
+
+    // Window: one step of every slice in turn, rows requests to each tile, the last of them a
+    // full-row store on a new tile
+    @(posedge clk);
+    measuring = 1;
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    for (int step = 0; step < steps; step++)
+      for (int slice = 0; slice < 4; slice++) begin
+        number = schedule[slice][step];
+        place = tiles[slice][number];
+        parity = pattern_of[slice][number];
+        for (int row = 0; row < rows; row++) begin
+          if (row == rows - 1 && number >= 16 + clean) begin
+            request = full_store(0, 0, place.tile_y, place.tile_x, (step + 2 * row) % 8, store_depth[parity]);
+            request.stencil = store_stencil[parity];
+          end else begin
+            request = tile_request(OP_LOAD, 0, 0, place.tile_y, place.tile_x, (step + 2 * row + parity) % 8);
+          end
+          put(request);
+        end
+        for (int k = 0; k < queries; k++)
+          put(tile_request(OP_RANGE, 0, 0, place.tile_y, place.tile_x, 0));
+      end
+    measuring = 0;
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    $display("FIGURE cycles %0d", cycle - start);
-    $display("virus: %0d tiles, %0d responses and %0d L2 beats in %0d cycles", tiles, answered_count - answered_before,
-             u_l2.reads_seen + u_l2.writes_seen - beats_before, cycle - start);
+
+    drain();
+    $display("virus: %0d tiles in %0d window cycles, %0d responses, %0d L2 beats of which %0d writes, plane reads %0d %0d %0d %0d",
+             4 * steps, window_cycles, window_responses, window_l2_beats, window_l2_writes, window_plane_reads[0],
+             window_plane_reads[1], window_plane_reads[2], window_plane_reads[3]);
+    report_virus();
     flush_and_check();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic report_virus();
+    longint lowest = window_plane_reads[0];
+    for (int slice = 1; slice < 4; slice++)
+      if (window_plane_reads[slice] < lowest)
+        lowest = window_plane_reads[slice];
+    $display("FIGURE virus_expand_pct %0d", EXPAND_CYCLES * lowest * 100 / window_cycles);
+    $display("FIGURE virus_l2_pct %0d", window_l2_beats * 100 / window_cycles);
+    $display("FIGURE virus_writeback_pct %0d", window_l2_beats > 0 ? window_l2_writes * 100 / window_l2_beats : 0);
+    $display("FIGURE virus_response_pct %0d", window_responses * 100 / window_cycles);
   endtask
 
   initial begin
@@ -1747,7 +1876,7 @@ module dsu_tb;
     surface_wrap = make_surface(40'hFF_FFFF_F000, 40'h00_0100_0000, 6, 36, 6, 6, 2, 32'h3F00_0000, 8'hC3);
     surface_rebound = make_surface(40'h20_0000_0000, 40'h20_8000_0007, 5, 20, 5, 4, 1, 32'h3F40_0000, 8'h81);
     surface_late = make_surface(40'h30_0000_0040, 40'h30_8000_0000, 9, 40, 8, 4, 2, 32'h0000_0000, 8'h00);
-    surface_virus = make_surface(40'h40_0000_0000, 40'h40_8000_0000, 128, 2048, 128, 16, 1, 32'h3F80_0000, 8'h00);
+    surface_virus = make_surface(40'h40_0000_0000, 40'h40_8000_0000, 64, 1024, 64, 16, 1, 32'h3F80_0000, 8'h00);
     surface_plane = make_surface(40'h50_0000_0000, 40'h50_8000_0000, 16, 256, 16, 16, 1, 32'h3F80_0000, 8'h3C);
     surface_sweep = make_surface(40'h60_0000_0000, 40'h60_8000_0000, 16, 256, 16, 16, 2, 32'h3E00_0000, 8'h77);
     surface_held = make_surface(40'h71_2345_6780, 40'h72_8000_0123, 7, 50, 7, 6, 3, 32'h3F11_1111, 8'hA5);
