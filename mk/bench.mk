@@ -13,7 +13,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_R
 BENCH_SOURCES := $(shell python3 -c 'import glob, json; d = json.load(open("$(BENCH_DESIGN)")); \
 	print(" ".join([f for p in d["files"] for f in sorted(glob.glob(p))] + d["bench"]["files"]))')
 
-.PHONY: bench bench-build bench-run bench-model
+.PHONY: bench bench-build bench-run bench-model virus-check
 
 $(BENCH_PROGRAM): $(BENCH_SOURCES) $(wildcard rtl/models/*.sv) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
@@ -47,3 +47,7 @@ bench-run: $(BENCH_PROGRAM)
 
 bench-model:
 	python3 -m pytest -q tests/test_model.py
+
+# Power-virus figures of the last make bench against the specification's targets
+virus-check:
+	python3 scripts/virus_check.py --pending signoff/pending $(BENCH_DIR)/run.test=workload.log

@@ -1,5 +1,6 @@
 # Landing check: function sign-off at both levels, the slice flow through
-# placement, early sign-off of both levels and the project's own checks
+# placement, early sign-off of both levels and the project's own checks.
+# The power-virus check reads the workload log of the top's bench run.
 
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants
@@ -10,8 +11,9 @@ ci:
 	@mkdir -p $(CI_DIR)
 	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow
+	python3 scripts/virus_check.py --pending signoff/pending "$(CI_DIR)/top_function/bench/run.test=workload.log"
 	$(MAKE) --no-print-directory xcheck
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function-slice:
 	signoff run signoff/dsu_slice.toml --only $(CI_FUNCTION) --out $(CI_DIR)/slice_function > $(CI_DIR)/slice_function.log 2>&1; \
