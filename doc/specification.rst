@@ -952,6 +952,177 @@ the top, 56 mW in all. A 50 um array centred on the unit has ceil(276 / 50) x ce
 6 x 6 = 36 bump sites, 18 for each rail. An early IR run on the placed top checks the
 split before RTL freeze.
 
+Power virus
+~~~~~~~~~~~
+
+IR sign-off takes its activity from the bench run ``+test=workload`` between its markers
+``virus_start_ns`` and ``virus_end_ns``. The requirements ask for all four slices expanding
+two-plane tiles back to back while the return path and the L2 write-backs run at full rate.
+Here we derive how much of that the design carries at once and choose the request mix. The
+run counts its figures at the unit's ports over the window.
+
+.. list-table:: Power-virus figures
+   :header-rows: 1
+
+   * - Figure
+     - Counted as
+     - Target
+   * - ``virus_expand_pct``
+     - plane beats read for a slice times 16 cycles, over the window, for the slice with fewest
+     - at least 90
+   * - ``virus_l2_pct``
+     - cycles with ``l2_req_valid``, over the window
+     - at least 90
+   * - ``virus_writeback_pct``
+     - write beats, over all L2 beats of the window
+     - above 50
+   * - ``virus_response_pct``
+     - responses taken (``rsp_valid`` and ``rsp_ready``), over the window
+     - 45 to 55, within 10% of the 50 derived below
+   * - ``cycles``
+     - the whole run
+     - below 50,000
+
+**Expansion.** At ``LANES`` = 4 a slice expands a tile in 16 cycles, so back to back the unit
+needs four plane beats every 16 cycles. A tile with plane depth and a clear stencil (metadata
+8'h01) costs one L2 beat and a clear-value read. A raw stencil (8'h05) costs two more beats and
+takes three of the fill engine's four slots, so we use clear stencils. A metadata miss puts an
+L2 read and its round trip into the miss sequencer ahead of the data read. The former workload
+missed on every tile and filled one tile in about 49 cycles of each slice (32% expansion). The
+run therefore reads every tile once before the window, and no metadata lookup in the window
+misses. The cycle counts inside the slice below come from a trace of the run in a scratch copy
+of the bench, since the bench itself reads only the ports.
+
+**L2 port.** The arbiter picks one request a cycle, and a clear-value read takes a pick though
+it sends no beat. In 16 cycles four clear-stencil fills take 8 of the 16 picks, which leaves 8
+beats, or 0.8 dirty victims of ten beats, for write-backs. The port then carries 4 + 8 = 12
+beats in 16 cycles, 75%, two thirds of them write-backs. With the decompressors at 90%, no mix
+of clear and raw stencils gives 90% of the port with write-backs in the majority: 3.6 fills in
+16 cycles leave at most 1.6 picks for clear-value reads, so at least 2 fills read a raw stencil,
+and reads take 7.6 of the 14.4 beats. The arbiter also holds one clear-value read at a time,
+from its pick to the cycle it is delivered, at least four cycles. One clear-stencil fill every
+four cycles across the unit is therefore both the most it takes and exactly what four
+decompressors need.
+
+**Write-back.** A dirty victim's write-back holds its slice's miss sequencer until the last beat
+is queued and the metadata word is updated. The write-back engine reads one row at a time, two
+cycles for a depth beat and eight for a stencil beat of four rows, which is at least 32 cycles,
+and its beats go ahead of fill reads in the slice's L2 stream. In the run the sequencer spends
+49 cycles on a write-back and 5 on the metadata update, and only the plane beat already in a
+fill slot keeps the decompressor going meanwhile. The mixes below fit a cost of about 45 cycles
+of expansion for each write-back on top of 99% without any. For 90% a slice can write back one
+tile in every G = 28 it fills, since 16 G / 0.9 = 16 G / 0.99 + 45 at G = 27.8. The port then
+carries (28 + 10) beats in 16 x 28 / 0.9 = 498 cycles of each slice, 4 x 38 / 498 = 31%, a
+quarter of them write-backs. With every tile dirty the four sequencers bring the port to 66%.
+
+**Responses.** Loads and stores execute in order, so the input queue's eight entries hold every
+request from the tile being expanded to the last tile looked up. A lookup must lead its tile's
+expansion by about 27 cycles: 7 in the miss sequencer with a metadata hit, 12 for the fill
+read's round trip with L2 answering in one cycle, about 6 from an executed request through the
+credit to the next request's lookup, and 2 until the entry is resident. That is more than one
+tile's 16 cycles, so while a slice expands one tile, the tile two ahead must already be looked
+up. Its queue then holds three tiles' requests, at most 8 / 3 each, so two requests a tile. The
+crossbar sends requests in their order, and a slice without room holds every other slice's next
+request behind its own. With three requests a tile that happens in every round, and slices
+wait with six requests queued and two credits left while their decompressors run dry. Two
+requests a tile give 8 responses in 16 cycles, 50% of the return path at full expansion. The
+window of 8 numbers covers one tile of each slice at that mix, so it binds only when a slice
+stops for a write-back and holds the others within eight responses of its own. Range queries are
+answered by the top without a slice queue, but the crossbar holds a query until its number is
+inside the window, which cuts every slice's look-ahead to the window.
+
+**Mix.** Each slice parks 16 tiles in the tracker and cycles through a clean set of 210 tiles
+with two loads each. Every 36th step it loads and stores a new tile instead, which a later miss
+writes back (2.8% of the fills). L2 answers every read one cycle later, ``rsp_ready`` stays
+high, and coefficients, masks and store data alternate between 0101 and 1010 patterns from one
+tile to the next in each slice. The run meets the expansion and response targets. The L2 port
+and the write-back majority are out of reach together with expansion, and stand in
+``signoff/pending``. Reaching them would need the clear value kept in the slice or answered
+beside the arbiter's picks, and a write-back that leaves the miss sequencer free, both changes
+to the frozen RTL.
+
+.. list-table:: Workload mixes, ``+test=workload`` with the knobs given (commit badfe0c)
+   :header-rows: 1
+
+   * - Knobs
+     - Expansion
+     - L2 port
+     - Write-backs
+     - Responses
+     - Cycles
+   * - none (the run)
+     - 92
+     - 28
+     - 19
+     - 46
+     - 25,706
+   * - ``+dirty_every=1000 +clean=223``, no write-back in the window
+     - 99
+     - 25
+     - 0
+     - 49
+     - 279,698
+   * - ``+dirty_every=24 +clean=207``
+     - 88
+     - 30
+     - 26
+     - 44
+     - 21,266
+   * - ``+dirty_every=12 +clean=209``
+     - 79
+     - 34
+     - 42
+     - 40
+     - 14,434
+   * - ``+dirty_every=8 +clean=217``
+     - 73
+     - 37
+     - 51
+     - 36
+     - 10,976
+   * - ``+dirty_every=4 +clean=222``
+     - 59
+     - 44
+     - 65
+     - 30
+     - 8,882
+   * - ``+dirty_every=1 +clean=0``, every tile dirty
+     - 24
+     - 66
+     - 90
+     - 12
+     - 23,547
+   * - ``+rows=1``
+     - 89
+     - 28
+     - 21
+     - 22
+     - 26,122
+   * - ``+rows=3``
+     - 58
+     - 18
+     - 18
+     - 44
+     - 36,330
+   * - ``+queries=1``, a range query after each tile
+     - 19
+     - 5
+     - 17
+     - 14
+     - 95,662
+   * - ``+raw_stencil=2``, every second tile with raw stencil
+     - 63
+     - 35
+     - 10
+     - 31
+     - 33,913
+   * - ``+l2_latest=4``, L2 answering after 1 to 4 cycles
+     - 86
+     - 26
+     - 19
+     - 43
+     - 27,226
+
 Tile-buffer read path
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1079,7 +1250,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=plane``
      - Plane tiles in every slice with both planes in every binade, clamping at 0 and 1, the worked examples of `Decompressor`_ and masks that give every lane both planes, then partial stores into expanded tiles, which come back raw after a flush
    * - ``+test=workload``
-     - The power virus. 2,048 two-plane tiles with alternating data are loaded in index order, so that all four slices expand back to back, and every eighth tile takes a store and is written back when it is evicted. L2 answers after 1 to 4 cycles and ``rsp_ready`` stays high. The run takes about 25,000 cycles and gives the activity for IR.
+     - The power virus (see `Power virus`_). After a warm-up that reads all 1,024 plane tiles once, each slice expands a clean set of tiles with two loads each, and every 36th tile takes a store and is written back when it is evicted. L2 answers after one cycle and ``rsp_ready`` stays high. It prints the window's figures, runs 25,706 cycles and gives the activity for IR.
 
 ``make model`` runs two Murphi models outside CI, at the smallest size at which requests
 collide. Both check ownership, data, order and deadlock.

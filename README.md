@@ -39,6 +39,7 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
 | Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
+| Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
@@ -99,9 +100,12 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   slice in a scratch copy was stopped at depth 25 without a counterexample, which is too
   shallow to prove it, since a dirty victim needs all 16 entries taken first.
 - Both levels are far above the cell estimates (see Sizing of the slice and Top placement).
-- The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle: the slices
-  fill plane tiles about one every 12 cycles across the unit, below the full rate that the
-  requirements describe.
+- The power-virus run (test=workload) keeps every slice's decompressor evaluating 92% of its
+  window and the return path busy 46% of it, against 50% derived. The L2 port carries only 28%,
+  19% of it write-backs, against 90% with write-backs in the majority. A clear-value read takes
+  an arbiter pick without a beat, and a write-back holds its slice's miss sequencer for about
+  50 cycles and costs about 45 cycles of expansion, so no request mix carries both on the frozen
+  RTL (specification, Power virus). The miss stands in signoff/pending under virus_check.
 - Range queries hit rarely in random traffic, so range checks rest mostly on the directed
   sweep of the range run.
 - The Murphi models are cut to the smallest colliding size (see the specification's
@@ -146,8 +150,9 @@ Verilator, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scrip
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check and the reset X check |
+| `make ci` | the landing check: function sign-off (lock, design, bench, mutants) at both levels, the slice flow through placement, early sign-off of both levels, the power-virus check, the floorplan check and the reset X check |
 | `make bench` | the bench's twelve runs on the RTL in Verilator |
+| `make virus-check` | the power-virus figures of the last `make bench` against their targets |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | four-state reset check in Icarus |
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
