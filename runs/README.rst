@@ -509,3 +509,13 @@ named in the last column.
      - 2 markers
      - 9,346
      - Top routing
+   * - slice
+     - power and IR on the power virus of badfe0c, fifth pass's layout
+     - sign-off power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power virus

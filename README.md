@@ -37,11 +37,11 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -53.5 ps at SS on 6 endpoints, TT and FF met; hold met at every corner (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
-| Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.396%, VSS 0.527% (sign-off power and IR on the power virus of badfe0c, fifth pass; 0.392% and 0.526% on the former workload) | Slice routing, fifth pass; Power virus |
+| Slice power at the virus workload | | 42.2 mW on the workload of badfe0c, 36.7 mW on the former one (SRAMs from Liberty only) | sign-off, fifth pass; Power virus |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass, on the former workload; not rerun on the new one) | Top routing, fourth pass; Power virus |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
@@ -68,7 +68,8 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps), in the
   tile buffer's write-data multiplexers. TT and FF pass.
 - Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
-  since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
+  since the M5 pairs beside the metadata and stencil arrays. On the power virus of badfe0c the
+  same layout reads 0.527% and 0.396% at 42.2 mW (Power virus); the top was not rerun on it. Three flops behind the
   decompressor's output clock gate see 85.58 ps of clock slew at TT (60 ps allowed).
 - The top's fourth pass routed to two markers, M4 spacings at the hier-Z SRAMs' read data
   pins (mem_rdata[0] and [128]) against their obstructions, which every pass has left. Its
