@@ -97,6 +97,13 @@ its bench, whose window ran to the end of the drain. Its run cycles come from si
 note (25,098.4 ns). The slice's worst points are the same clock tree buffers as before, and VDD
 now lies 0.004% under the slice's share.
 
+The function checks were run again at both levels on the new bench (``signoff run ... --only
+lock,design,bench,mutants`` and ``--only coverage``, each with ``-j 2``). Every bench run passes,
+the mutant draws leave the same survivors as before (two in the top's, four in the slice's),
+and coverage is unchanged at 99.6% of lines and 99.2% of branches in the top and 99.3% and
+99.1% in the slice. The check reads the top's workload log where sign-off writes it
+(``bench/run.test=workload.log`` under the run's folder) and reports it open.
+
 The top's power and IR were not run. ``signoff/dsu_top.toml`` names the top's layout as
 ``build/dsu_top/final.odb`` (and its netlist and GDS) under the project's root with no entry in
 ``[vars]``, and ``-D`` sets only ``[vars]``, so from another folder the run stops at once:

@@ -69,8 +69,9 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   tile buffer's write-data multiplexers. TT and FF pass.
 - Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
   since the M5 pairs beside the metadata and stencil arrays. On the power virus of badfe0c the
-  same layout reads 0.527% and 0.396% at 42.2 mW (Power virus); the top was not rerun on it. Three flops behind the
-  decompressor's output clock gate see 85.58 ps of clock slew at TT (60 ps allowed).
+  same layout reads 0.527% and 0.396% at 42.2 mW (Power virus), and the top was not rerun on
+  it. Three flops behind the decompressor's output clock gate see 85.58 ps of clock slew at TT
+  (60 ps allowed).
 - The top's fourth pass routed to two markers, M4 spacings at the hier-Z SRAMs' read data
   pins (mem_rdata[0] and [128]) against their obstructions, which every pass has left. Its
   route fix stage was stopped in its first iteration for time, so the routed database went
