@@ -20,13 +20,13 @@ def pending(tmp_path, rows):
 
 
 def test_met_log_passes():
-    result = run(CASES / "virus_met.log")
+    result = run(CASES / "virus_workload_met.txt")
     assert result.returncode == 0, result.stdout
     assert "virus check: PASS" in result.stdout
 
 
 def test_low_figures_fail():
-    result = run(CASES / "virus_low.log")
+    result = run(CASES / "virus_workload_low.txt")
     assert result.returncode == 1
     assert "virus_l2_pct" in result.stdout and "MISSED" in result.stdout
     assert "virus check: FAIL, 2 of 5 figures missed" in result.stdout
@@ -34,7 +34,7 @@ def test_low_figures_fail():
 
 def test_missing_figure_line_fails(tmp_path):
     log = tmp_path / "workload.log"
-    lines = (CASES / "virus_met.log").read_text().splitlines(keepends=True)
+    lines = (CASES / "virus_workload_met.txt").read_text().splitlines(keepends=True)
     log.write_text("".join(line for line in lines if "virus_response_pct" not in line))
     result = run(log, "--pending", pending(tmp_path, "virus_check  listed\n"))
     assert result.returncode == 1
@@ -42,7 +42,7 @@ def test_missing_figure_line_fails(tmp_path):
 
 
 def test_unreadable_figure_and_failed_run_fail(tmp_path):
-    text = (CASES / "virus_met.log").read_text()
+    text = (CASES / "virus_workload_met.txt").read_text()
     log = tmp_path / "workload.log"
     log.write_text(text.replace("virus_l2_pct 91", "virus_l2_pct 91.5"))
     assert run(log).returncode == 1
@@ -55,12 +55,12 @@ def test_unreadable_figure_and_failed_run_fail(tmp_path):
 
 def test_listed_miss_stays_open(tmp_path):
     rows = "dsu_top:slack  other item\nvirus_check  L2 port below 90%\n"
-    result = run(CASES / "virus_low.log", "--pending", pending(tmp_path, rows))
+    result = run(CASES / "virus_workload_low.txt", "--pending", pending(tmp_path, rows))
     assert result.returncode == 0, result.stdout
     assert "virus check: OPEN, 2 of 5 figures missed" in result.stdout
 
 
 def test_listed_row_without_miss_fails(tmp_path):
-    result = run(CASES / "virus_met.log", "--pending", pending(tmp_path, "virus_check  L2 port below 90%\n"))
+    result = run(CASES / "virus_workload_met.txt", "--pending", pending(tmp_path, "virus_check  L2 port below 90%\n"))
     assert result.returncode == 1
     assert "must leave" in result.stdout
