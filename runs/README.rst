@@ -529,3 +529,13 @@ named in the last column.
      -
      -
      - Mutant draws
+   * - slice
+     - power and IR on the power virus of badfe0c, fifth pass's layout
+     - sign-off power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power virus

@@ -37,10 +37,11 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -53.5 ps at SS on 6 endpoints, TT and FF met; hold met at every corner (sign-off, fourth top pass) | Top routing, fourth pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
-| Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.396%, VSS 0.527% (sign-off power and IR on the power virus of badfe0c, fifth pass; 0.392% and 0.526% on the former workload) | Slice routing, fifth pass; Power virus |
+| Slice power at the virus workload | | 42.2 mW on the workload of badfe0c, 36.7 mW on the former one (SRAMs from Liberty only) | sign-off, fifth pass; Power virus |
+| Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass, on the former workload; not rerun on the new one) | Top routing, fourth pass; Power virus |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
@@ -67,8 +68,10 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps), in the
   tile buffer's write-data multiplexers. TT and FF pass.
 - Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
-  since the M5 pairs beside the metadata and stencil arrays. Three flops behind the
-  decompressor's output clock gate see 85.58 ps of clock slew at TT (60 ps allowed).
+  since the M5 pairs beside the metadata and stencil arrays. On the power virus of badfe0c the
+  same layout reads 0.527% and 0.396% at 42.2 mW (Power virus), and the top was not rerun on
+  it. Three flops behind the decompressor's output clock gate see 85.58 ps of clock slew at TT
+  (60 ps allowed).
 - The top's fourth pass routed to two markers, M4 spacings at the hier-Z SRAMs' read data
   pins (mem_rdata[0] and [128]) against their obstructions, which every pass has left. Its
   route fix stage was stopped in its first iteration for time, so the routed database went
@@ -105,9 +108,12 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   sequencer's meta_done match stuck at 0 by test=flush, which checks that a flush writing back
   one tile takes as long from the first tracker entry as from the last.
 - Both levels are far above the cell estimates (see Sizing of the slice and Top placement).
-- The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle: the slices
-  fill plane tiles about one every 12 cycles across the unit, below the full rate that the
-  requirements describe.
+- The power-virus run (test=workload) keeps every slice's decompressor evaluating 92% of its
+  window and the return path busy 46% of it, against 50% derived. The L2 port carries only 28%,
+  19% of it write-backs, against 90% with write-backs in the majority. A clear-value read takes
+  an arbiter pick without a beat, and a write-back holds its slice's miss sequencer for about
+  50 cycles and costs about 45 cycles of expansion, so no request mix carries both on the frozen
+  RTL (specification, Power virus). The miss stands in signoff/pending under virus_check.
 - Range queries hit rarely in random traffic, so range checks rest mostly on the directed
   sweep of the range run.
 - The Murphi models are cut to the smallest colliding size (see the specification's
@@ -154,8 +160,9 @@ Yices. Python tests use pytest, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: function sign-off (lock, design, bench, mutants, coverage) at both levels, the slice flow through placement, early sign-off of both levels, the floorplan check, the reset X check and the slice proof |
+| `make ci` | the landing check: function sign-off (lock, design, bench, mutants, coverage) at both levels, the slice flow through placement, early sign-off of both levels, the power-virus check, the floorplan check, the reset X check and the slice proof |
 | `make bench` | the bench's twelve runs on the RTL in Verilator |
+| `make virus-check` | the power-virus figures of the last `make bench` against their targets |
 | `make model` | both Murphi models (outside CI) |
 | `make xcheck` | four-state reset check in Icarus |
 | `make prove` | induction proof over the slice for three mutants of its draw, and its failing runs on three broken copies |
