@@ -2,10 +2,11 @@
 include = ["signoff/dsu_top.limits.toml", "signoff/dsu_top.bumps.toml"]
 design = "designs/dsu_top.json"
 
-# Where the slice's layout and views come from: the slice flow's folder, or a
-# kept copy of an earlier slice layout (signoff run ... -D slice_build=FOLDER)
+# Where each level's layout comes from: the flow's folders, or kept copies of
+# earlier layouts (signoff run ... -D slice_build=FOLDER -D top_build=FOLDER)
 [vars]
 slice_build = "build/dsu_slice"
+top_build = "build/dsu_top"
 
 # SRAM macros, simulated by our own models
 [[macro]]
@@ -67,9 +68,9 @@ from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
 [files]
-synth = "build/dsu_top/synth/dsu_top.v"
-odb = "build/dsu_top/final.odb"
-gds = "build/dsu_top/final.gds"
+synth = "$top_build/synth/dsu_top.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
