@@ -31,17 +31,3 @@ signoff: layouts
 	done; \
 	echo "$$results" | tr ';' '\n' | column -t; \
 	case "$$results" in *FAILED*) exit 1 ;; esac
-
-# IR drop maps for runs/, drawn from a level's whole sign-off run (VDD and
-# VSS at 0.7 V; the scale tops at the level's share of the drop). A kept run
-# elsewhere is named by IR_RUN, e.g. make ir-map-dsu_slice IR_RUN=build/signoff_slice_p4
-IR_SHARE_dsu_slice := 0.4
-IR_SHARE_dsu_top := 2.0
-
-.PHONY: $(SIGNOFF_LEVELS:%=ir-map-%)
-
-$(SIGNOFF_LEVELS:%=ir-map-%): ir-map-%:
-	python3 scripts/ir_map.py $(or $(IR_RUN),$(BUILD)/signoff/$*)/ir/VDD.voltage.csv runs/$*_ir_vdd.png \
-		--supply 0.7 --limit-pct $(IR_SHARE_$*) --bin-um $(if $(filter dsu_top,$*),2,0.5)
-	python3 scripts/ir_map.py $(or $(IR_RUN),$(BUILD)/signoff/$*)/ir/VSS.voltage.csv runs/$*_ir_vss.png \
-		--supply 0.7 --ground --limit-pct $(IR_SHARE_$*) --bin-um $(if $(filter dsu_top,$*),2,0.5)

@@ -17,6 +17,11 @@ if ! python3 -c 'import pytest' 2> /dev/null; then
     python3 -m pip install --quiet pytest
 fi
 
+# The IR drop maps
+if ! python3 -c 'import matplotlib' 2> /dev/null; then
+    python3 -m pip install --quiet matplotlib
+fi
+
 for tool in "${missing[@]}"; do
     if [ -n "$tool" ]; then
         echo "install_tools: $tool is not installed" >&2
