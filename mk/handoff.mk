@@ -1,54 +1,42 @@
-# Hand-off views of both levels, collected under build/handoff/LEVEL
+# Hand-off to chip integration, built from the final databases and sign-off
+# runs that make signoff leaves (make handoff after make signoff)
 
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SLICE := $(HANDOFF_DIR)/dsu_slice
-HANDOFF_TOP := $(HANDOFF_DIR)/dsu_top
+HANDOFF_THREADS ?= 2
 
-# The top's flow writes no abstract or timing model of its own, so the top
-# hands over layout, netlist, parasitics and constraints only
-HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,dsu_slice.gds dsu_slice.lef dsu_slice_slow.lib dsu_slice_fast.lib \
-	dsu_slice.v dsu_slice.spef) $(patsubst constraints/%,$(HANDOFF_SLICE)/%,$(wildcard constraints/dsu_slice_*.sdc))
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,dsu_top.gds dsu_top.v dsu_top.spef) \
-	$(patsubst constraints/%,$(HANDOFF_TOP)/%,$(wildcard constraints/dsu_top_*.sdc))
+# The runs that made the layouts, named in the hand-off's figures
+HANDOFF_SLICE_RUN ?= slice flow of $(shell git rev-parse --short HEAD)
+HANDOFF_TOP_RUN ?= top flow of $(shell git rev-parse --short HEAD)
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-ir handoff-tables handoff-readback handoff-model-check
 
-handoff: layouts
-	$(MAKE) --no-print-directory handoff-files
-	@ls -l $(HANDOFF_SLICE) $(HANDOFF_TOP)
+# The hand-off has a make file of its own, in which the final databases are
+# plain files, so that nothing here starts the flow again
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f mk/handoff/views.mk BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SLICE_RUN="$(HANDOFF_SLICE_RUN)" HANDOFF_TOP_RUN="$(HANDOFF_TOP_RUN)"
 
-handoff-files: $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES)
+handoff:
+	$(HANDOFF_MAKE) all
 
-# Slice
-$(HANDOFF_SLICE)/dsu_slice.gds: $(SLICE_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-ir:
+	$(HANDOFF_MAKE) ir
 
-$(HANDOFF_SLICE)/dsu_slice.lef: $(SLICE_BUILD)/views/dsu_slice.lef
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-tables:
+	$(HANDOFF_MAKE) tables
 
-$(HANDOFF_SLICE)/dsu_slice_%.lib: $(SLICE_BUILD)/views/dsu_slice_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-readback:
+	$(HANDOFF_MAKE) readback
 
-$(HANDOFF_SLICE)/dsu_slice.v $(HANDOFF_SLICE)/dsu_slice.spef: $(HANDOFF_SLICE)/dsu_slice.%: $(SLICE_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(SLICE_BUILD)/final.$* $@
+handoff-model-check:
+	$(HANDOFF_MAKE) model-check
 
-$(HANDOFF_SLICE)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The maps and tables of a release run, copied where the documents show them
+.PHONY: handoff-docs
 
-# Top
-$(HANDOFF_TOP)/dsu_top.gds: $(TOP_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_TOP)/dsu_top.v $(HANDOFF_TOP)/dsu_top.spef: $(HANDOFF_TOP)/dsu_top.%: $(TOP_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.$* $@
-
-$(HANDOFF_TOP)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-docs: handoff-tables handoff-model-check
+	for level in dsu_slice dsu_top unit; do \
+		for net in vdd vss; do cp $(HANDOFF_DIR)/ir/$${level}_$$net.png runs/$${level}_ir_$$net.png; done; \
+	done
+	cp $(HANDOFF_DIR)/handoff_tables.rst doc/handoff_tables.rst
+	cp $(HANDOFF_DIR)/port_timing.rst doc/port_timing.rst
+	cp $(HANDOFF_DIR)/handoff_tables.md runs/handoff_tables.md

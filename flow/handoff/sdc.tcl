@@ -1,0 +1,117 @@
+# Hand-off constraints of one level, one file a mode that stands without the
+# sign-off command: the clock reference of the port budgets is measured on
+# the final layout and written in as a register's clock pin
+
+source [file join [file dirname [info script]] .. platform.tcl]
+set_thread_count $::env(HANDOFF_THREADS)
+
+set level $::env(HANDOFF_LEVEL)
+set out $::env(HANDOFF_OUT)
+set slice_out $::env(HANDOFF_SLICE_OUT)
+set corners {slow typical fast}
+
+platform_read_lefs
+if {$level eq "dsu_top"} {
+    read_lef $slice_out/dsu_slice.lef
+}
+platform_read_libs $corners
+if {$level eq "dsu_top"} {
+    foreach corner $corners {
+        read_liberty -corner $corner $slice_out/dsu_slice_$corner.lib
+    }
+}
+read_db $::env(HANDOFF_DB)
+foreach corner $corners {
+    read_spef -corner $corner $::env(HANDOFF_SPEF)
+}
+
+# The reference pin is the register nearest the clock's mean arrival at all
+# three corners together. Sign-off picks it at each corner alone, so its pin
+# may differ by the spread of the arrivals around the mean.
+set ::clock_tree_built 1
+source constraints/${level}_func.sdc
+set references {}
+set reference_pins {}
+foreach name [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $name ,] 0]
+    set pin $::clock_arrival::chosen($name)
+    # Brackets in a flop's name are escaped, so that they read as part of the name
+    dict set references $clock [string map {[ \\[ ] \\]} [get_full_name $pin]]
+    dict set reference_pins $clock $pin
+}
+if {![dict size $references]} {
+    error "the functional constraints measured no clock reference"
+}
+set arrivals {}
+set pin_arrivals {}
+foreach clock [dict keys $references] {
+    foreach corner $corners {
+        dict set arrivals $clock $corner [format %.1f [mean_clock_arrival $clock $corner]]
+    }
+
+    # The constraints read after the measurement left the arrivals stale
+    sta::worst_slack_cmd max
+    set pin [dict get $reference_pins $clock]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner $corners {
+        dict set pin_arrivals $clock $corner [format %.1f [sta::time_sta_ui [dict get $rising $clock $corner]]]
+    }
+}
+
+# Rewrites one constraints file: a sourced file of the project is written in
+# place, the helper's source line goes, and each measured reference becomes
+# its clock and pin
+proc standalone {path references arrivals} {
+    set text ""
+    set names {}
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> file]} {
+            append text [standalone [file join [file dirname $path] $file] $references $arrivals]
+            continue
+        }
+        if {[regexp {^source /opt/signoff/sdc.tcl$} $line]} {
+            continue
+        }
+        if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+            if {![dict exists $references $clock]} {
+                error "$path: no measured reference for $clock"
+            }
+            dict set names $name $clock
+            set means [lmap {corner value} [dict get $arrivals $clock] {format "%s %s ps" $corner $value}]
+            append text "# $clock reaches its registers at a mean of [join $means {, }] on the final layout.\n"
+            append text "# Budgets of $clock count from the register nearest that mean.\n"
+            continue
+        }
+        dict for {name clock} $names {
+            set words "-clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]"
+            set line [string map [list "\{*\}\$$name" $words] $line]
+        }
+        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $line]} {
+            error "$path: line left that needs the sign-off helper: $line"
+        }
+        append text $line \n
+    }
+    return $text
+}
+
+foreach mode {func shift bist} {
+    set source constraints/${level}_$mode.sdc
+    set text [standalone $source $references $arrivals]
+    set handle [open $out/${level}_$mode.sdc w]
+    puts $handle "# $level, mode $mode, for integration: $source with the files it sources,\n# written by flow/handoff/sdc.tcl from the final layout\n"
+    puts -nonewline $handle [string trimright $text \n]
+    puts $handle "\n\n# The layout's clock tree is built\nset_propagated_clock \[all_clocks\]"
+    close $handle
+}
+
+set handle [open $out/${level}_clock_reference.txt w]
+puts $handle "clock corner mean_arrival_ps reference_arrival_ps reference_pin"
+dict for {clock pin} $references {
+    foreach corner $corners {
+        puts $handle "$clock $corner [dict get $arrivals $clock $corner] [dict get $pin_arrivals $clock $corner] $pin"
+    }
+}
+close $handle
