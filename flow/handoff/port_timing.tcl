@@ -55,15 +55,16 @@ if {$source eq "model"} {
 }
 
 # The hand-off constraints. On the model, whose clock pin is the unit's, each
-# budget's reference pin becomes its arrival at this corner: inputs arrive
-# that much later and outputs are due that much later. The model already
-# holds the derates of the unit's own paths.
+# budget's reference pin becomes its arrival at this corner, late for the
+# latest input and the earliest output and early for the others, as the
+# timer takes a reference pin. The model already holds the derates of the
+# unit's own paths.
 set references {}
 set handle [open $out/dsu_top_clock_reference.txt]
 foreach line [lrange [split [read $handle] \n] 1 end] {
-    if {[llength $line] == 5} {
-        lassign $line clock row_corner mean arrival pin
-        dict set references $clock $row_corner $arrival
+    if {[llength $line] == 7} {
+        lassign $line clock row_corner mean arrival early late pin
+        dict set references $clock $row_corner [list $early $late]
     }
 }
 close $handle
@@ -80,7 +81,8 @@ if {$source eq "model"} {
             lappend words [string range $constraints {*}$item]
         }
         lassign $words command direction clock side value
-        set arrival [dict get $references $clock $corner]
+        lassign [dict get $references $clock $corner] early late
+        set arrival [expr {($direction eq "input") == ($side eq "-max") ? $late : $early}]
         set sign [expr {$direction eq "input" ? "+" : "-"}]
         append rewritten [string range $constraints $start [expr {[lindex $range 0] - 1}]]
         append rewritten "$command -clock $clock $side \[expr {($value) $sign $arrival}\]"

@@ -52,9 +52,14 @@ foreach clock [dict keys $references] {
     # The constraints read after the measurement left the arrivals stale
     sta::worst_slack_cmd max
     set pin [dict get $reference_pins $clock]
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set vertex [lindex [$pin vertices] 0]
+    set rising [::clock_arrival::at_vertex $vertex rise 1]
     foreach corner $corners {
-        dict set pin_arrivals $clock $corner [format %.1f [sta::time_sta_ui [dict get $rising $clock $corner]]]
+        set times [list [dict get $rising $clock $corner]]
+        foreach side {min max} {
+            lappend times [dict get [::clock_arrival::edges $vertex rise $side] [list $clock $corner rise]]
+        }
+        dict set pin_arrivals $clock $corner [lmap time $times {format %.1f [sta::time_sta_ui $time]}]
     }
 }
 
@@ -108,7 +113,7 @@ foreach mode {func shift bist} {
 }
 
 set handle [open $out/${level}_clock_reference.txt w]
-puts $handle "clock corner mean_arrival_ps reference_arrival_ps reference_pin"
+puts $handle "clock corner mean_arrival_ps reference_arrival_ps reference_early_ps reference_late_ps reference_pin"
 dict for {clock pin} $references {
     foreach corner $corners {
         puts $handle "$clock $corner [dict get $arrivals $clock $corner] [dict get $pin_arrivals $clock $corner] $pin"
