@@ -9,6 +9,8 @@ import shutil
 import subprocess
 import sys
 
+from scan_shift_check import cell_models
+
 LEVELS = {
     "dsu_top": {"header": "top/dsu_top.sv", "slice": 0, "dirs": ["models", "common", "slice", "top"]},
     "dsu_slice": {"header": "slice/dsu_slice.sv", "slice": 1, "dirs": ["models", "common", "slice"]},
@@ -48,12 +50,12 @@ def output_ports(header, module):
     return ports
 
 
-def run(command, log, cwd=None):
+def run(command, log, cwd=None, timeout=TIMEOUT_S):
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=TIMEOUT_S)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
     except subprocess.TimeoutExpired:
-        return f"time-out after {TIMEOUT_S} s"
+        return f"time-out after {timeout} s"
     if result.returncode != 0:
         return f"exit code {result.returncode}"
     return None
@@ -145,7 +147,14 @@ def main():
     parser.add_argument("--bench", default="tb/reset_xcheck_tb.sv")
     parser.add_argument("--rtl", default="rtl", help="RTL root with models, common, slice and top")
     parser.add_argument("--level", choices=sorted(LEVELS), action="append", help="default: both")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
+                        help="check this final netlist in place of the level's RTL")
+    parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="seconds for each compile and run")
     args = parser.parse_args()
+    netlists = dict(item.split("=", 1) for item in args.netlist)
+    unknown = sorted(set(netlists) - set(LEVELS))
+    if unknown:
+        parser.error(f"no level {unknown}")
 
     # Icarus 12 leaves the delayed timing-check nets of the kit's clock gate undriven,
     # so every gated register would stay unknown. We require 13 or later.
@@ -174,8 +183,27 @@ def main():
     for level in args.level or ["dsu_top", "dsu_slice"]:
         setup = LEVELS[level]
         sources = []
-        for folder in setup["dirs"]:
-            sources += sorted(glob.glob(os.path.join(args.rtl, folder, "*.sv")))
+        if level in netlists:
+            # Cells from Liberty and the SRAM models around the final netlists; the
+            # top's netlist places the slice's
+            files = [netlists[level]] + ([netlists["dsu_slice"]] if level == "dsu_top" else [])
+            missing = [path for path in files if not os.path.isfile(path)]
+            if missing or (level == "dsu_top" and "dsu_slice" not in netlists):
+                print(f"{level}: netlists missing: {missing or 'the slice netlist that the top places'}")
+                failed = True
+                continue
+            masters = set()
+            for path in files:
+                with open(path) as handle:
+                    masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", handle.read(), re.M))
+            cell_work = os.path.join(args.build, f"{level}_cells")
+            os.makedirs(cell_work, exist_ok=True)
+            sources = [cell_models(cell_work, masters)] + sorted(glob.glob(os.path.join(args.rtl, "models", "*.sv")))
+            sources += files
+            print(f"{level}: final netlists {' '.join(files)}")
+        else:
+            for folder in setup["dirs"]:
+                sources += sorted(glob.glob(os.path.join(args.rtl, folder, "*.sv")))
         program = os.path.join(args.build, f"{level}.vvp")
         dump = os.path.join(args.build, f"{level}.vcd")
         compile_log = os.path.join(args.build, f"{level}.compile.log")
@@ -185,8 +213,9 @@ def main():
                 os.remove(stale)
 
         # Build
+        kit_models = [] if level in netlists else [icg_model]
         error = run([iverilog, "-g2012", "-s", "reset_xcheck_tb", "-P", f"reset_xcheck_tb.SLICE={setup['slice']}",
-                     "-o", program, icg_model] + sources + [args.bench], compile_log)
+                     "-o", program] + kit_models + sources + [args.bench], compile_log, timeout=args.timeout)
         if error:
             print(f"{level}: compile failed ({error}), see {compile_log}")
             with open(compile_log) as handle:
@@ -196,7 +225,7 @@ def main():
             continue
 
         # Run
-        error = run([vvp, "-n", program, f"+vcd={dump}"], run_log)
+        error = run([vvp, "-n", program, f"+vcd={dump}"], run_log, timeout=args.timeout)
         with open(run_log) as handle:
             log = handle.read()
         window = re.search(r"^XCHECK WINDOW (\d+)", log, re.MULTILINE)

@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the stitching step")
     parser.add_argument("--top", default="dsu_slice")
     parser.add_argument("--models", nargs="*", default=[], help="Verilog models of the macros")
+    parser.add_argument("--blocks", nargs="*", default=[], help="netlists of hardened blocks that the top places")
     parser.add_argument("--work", required=True, help="folder for the simulation")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--clocks", nargs="+", default=["clk"], help="clock ports, all driven by the shift clock")
@@ -149,9 +150,17 @@ def main():
     chains = read_chains(args.chains)
     failures = []
 
-    # Every scan flop of the netlist lies on one of the listed chains
+    # Every scan flop of the netlist, and of each copy of a block, lies on one of the listed chains
     masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M))
     flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
+    for block in args.blocks:
+        with open(block) as handle:
+            block_text = handle.read()
+        module = re.search(r"^module\s+(\w+)", block_text, re.M).group(1)
+        copies = len(re.findall(r"^\s*" + module + r"\s+\S+\s*\(", text, re.M))
+        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", block_text, re.M))
+        flops += copies * len(re.findall(r"^\s*SDFH\w+\s", block_text, re.M))
+        print(f"{block}: {copies} copies of {module}")
     listed = sum(chain["length"] for chain in chains)
     if not chains or listed != flops or "scan_in" not in ports or "scan_out" not in ports:
         failures.append("chains")
@@ -166,7 +175,7 @@ def main():
     bench, stimulus = testbench(args.work, args.top, ports, chains, cycles, args.seed, args.clocks)
 
     simulator = os.path.join(args.work, "scan_shift.vvp")
-    build = subprocess.run(["iverilog", "-g2012", "-o", simulator, bench, models, args.netlist, *args.models],
+    build = subprocess.run(["iverilog", "-g2012", "-o", simulator, bench, models, args.netlist, *args.blocks, *args.models],
                            capture_output=True, text=True)
     if build.returncode != 0:
         sys.exit(f"iverilog failed:\n{build.stdout[-2000:]}{build.stderr[-2000:]}")
