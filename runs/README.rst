@@ -509,3 +509,13 @@ named in the last column.
      - 2 markers
      - 9,346
      - Top routing
+   * - unit
+     - hand-off of the fourth top pass and fifth slice pass, constraints read back
+     - hand-off
+     - -47.7 (top), -88.7 (slice)
+     -
+     - 0.1 (FF)
+     -
+     -
+     -
+     - Hand-off

@@ -143,7 +143,7 @@ def draw(args, geometry, points, title, worst, blocks=(), bumps=()):
     axes.set_xlabel("x (um)", fontsize=8)
     axes.set_ylabel("y (um)", fontsize=8)
     axes.tick_params(labelsize=7)
-    axes.set_title(title, fontsize=8.5)
+    axes.set_title(title.replace("\\n", "\n"), fontsize=8)
 
     legend = [f"x worst {drop * 1e3:.2f} mV ({100 * drop / args.supply:.3f}%) at {name} ({x:.1f}, {y:.1f})",
               "black boxes SRAMs, white dashed boxes local M5/M6 straps"]
@@ -274,7 +274,7 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0, help="unit: the limit at that load")
     parser.add_argument("--bin-um", type=float, default=1.0, help="bin size in um")
     parser.add_argument("--dpi", type=int, default=110)
-    parser.add_argument("--title", default="")
+    parser.add_argument("--title", default="", help="title over the map; \\n starts a second line")
     parser.add_argument("--summary", help="JSON file for the figures")
     args = parser.parse_args()
 

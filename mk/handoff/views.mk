@@ -136,12 +136,12 @@ upper = $(subst vdd,VDD,$(subst vss,VSS,$(1)))
 $(IR_OUT)/dsu_slice_%.png: scripts/ir_map.py $(SIGNOFF_RUNS)/dsu_slice/report.json $(IR_OUT)/dsu_slice_geometry.json
 	$(call IR_MAP,$*) level $(SIGNOFF_RUNS)/dsu_slice/ir/$(call upper,$*).voltage.csv $@ \
 		--geometry $(IR_OUT)/dsu_slice_geometry.json --scale-pct 0.6 --bin-um 1.08 --summary $(@:.png=.json) \
-		--title "dsu_slice $(call upper,$*) drop at the power-virus load, $(HANDOFF_SLICE_RUN)"
+		--title "dsu_slice $(call upper,$*) drop at the power-virus load\n$(HANDOFF_SLICE_RUN)"
 
 $(IR_OUT)/dsu_top_%.png: scripts/ir_map.py $(SIGNOFF_RUNS)/dsu_top/report.json $(IR_OUT)/dsu_top_geometry.json
 	$(call IR_MAP,$*) level $(SIGNOFF_RUNS)/dsu_top/ir/$(call upper,$*).voltage.csv $@ \
 		--geometry $(IR_OUT)/dsu_top_geometry.json --bumps $(IR_OUT)/dsu_top_bumps.csv --scale-pct 2.4 --bin-um 2 \
-		--summary $(@:.png=.json) --title "dsu_top $(call upper,$*) drop at the power-virus load, $(HANDOFF_TOP_RUN)"
+		--summary $(@:.png=.json) --title "dsu_top $(call upper,$*) drop at the power-virus load\n$(HANDOFF_TOP_RUN)"
 
 $(IR_OUT)/unit_%.png: scripts/ir_map.py $(SIGNOFF_RUNS)/dsu_slice/report.json $(SIGNOFF_RUNS)/dsu_top/report.json \
 		$(IR_OUT)/dsu_slice_geometry.json $(IR_OUT)/dsu_top_geometry.json
@@ -149,7 +149,7 @@ $(IR_OUT)/unit_%.png: scripts/ir_map.py $(SIGNOFF_RUNS)/dsu_slice/report.json $(
 		--slice-table $(SIGNOFF_RUNS)/dsu_slice/ir/$(call upper,$*).voltage.csv \
 		--geometry $(IR_OUT)/dsu_top_geometry.json --slice-geometry $(IR_OUT)/dsu_slice_geometry.json \
 		--bumps $(IR_OUT)/dsu_top_bumps.csv --scale-pct 2.4 --bin-um 1.5 --summary $(@:.png=.json) \
-		--title "Unit $(call upper,$*) drop, both levels added"
+		--title "Unit $(call upper,$*) drop at the power-virus load, both levels added\n$(HANDOFF_TOP_RUN), $(HANDOFF_SLICE_RUN)"
 
 # Power and IR tables, in the hand-off and in the documents
 tables: $(IR_MAPS) scripts/handoff_tables.py

@@ -38,9 +38,11 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.392%, VSS 0.526% (sign-off, fifth pass) | Slice routing, fifth pass |
-| Slice power at the virus workload | | 36.7 mW (SRAMs from Liberty only) | sign-off, fifth pass |
+| Slice power at the virus workload | | 36.7 mW, 24.0 mW of it in the SRAMs (estimate: their Liberty power and the specification's access figure) | sign-off, fifth pass |
+| Unit power at the virus workload | | 176.3 mW (estimate, table in the integration notes) | sign-off, fourth top pass |
 | SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass) | Top routing, fourth pass |
+| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.33%, VSS 2.57% (1.86% and 2.06% at virus power; estimate) | `make handoff`, integration notes |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
@@ -107,7 +109,21 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - The Murphi models are cut to the smallest colliding size (see the specification's
   verification section for what they leave out); the pipeline model checked 3 tracker entries
   with a queue of 2, not the full 16 and 8.
-- The constraints source sign-off's own `sdc.tcl`, which an integrator without that tool lacks.
+- The constraints source sign-off's own `sdc.tcl` for the clock reference of the port
+  budgets. The hand-off writes each mode's SDC with that reference measured on the final
+  layout, so an integrator's copy stands alone. Its reference at the top is taken at all
+  three corners at once and reads the top's worst setup at SS 5.8 ps better than sign-off
+  (-47.7 against -53.5 ps, runs/handoff.rst).
+- The unit's Liberty model is up to 39.5 ps optimistic in setup and 22.0 ps in hold at its
+  inputs against flat timing, and up to 18.3 ps pessimistic at its outputs (integration
+  notes, Liberty model against flat timing). The cause has not been traced.
+- `make flat-timing` measures the port reference among all registers of the flat unit,
+  slices included, which is about 45 ps later than the top's own, so its -98.9 ps at
+  `rsp_ready` is -47.7 ps against the budgets' reference.
+- In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
+  SDC read back in OpenROAD shows 6.3 ps of slice hold at FF where sign-off shows 0.7 ps.
+- The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
+  that slice's pins, so the spread of the top's drop along a slice's pins is left out.
 
 ## RTL freeze
 
@@ -153,7 +169,8 @@ Verilator, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scrip
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
 | `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks |
 | `make flat-timing` | the top with the four slices as netlists in OpenSTA, each mode and corner |
-| `make ir-map-dsu_slice`, `make ir-map-dsu_top` | IR drop maps in `runs/` from a level's whole sign-off run |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff/` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, bump map, IR maps and power tables under `build/handoff/`, each view read back |
+| `make handoff-docs` | the hand-off's IR maps and tables copied into `runs/` and `doc/` |
+| `make netlist-sims` | on the final netlists: memory BIST, the same with a broken depth bank (must fail), the bench, a shift through the unit's 21 chains and the four-state reset check |
 
 `.ci/run` installs what is missing and calls `make ci`.
