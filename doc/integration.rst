@@ -379,6 +379,10 @@ Modes and test pins
      - ignored
      - result
 
+``scan_out`` is driven by each chain's last flip-flop, and most of those have no reset, so
+it is unknown after reset until the chains are shifted. The chip must ignore it outside
+``shift``.
+
 Scan chains
 -----------
 

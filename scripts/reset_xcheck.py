@@ -26,6 +26,12 @@ FIELDS = {
     "dsu_slice": [],
 }
 
+# On a netlist, scan_out is the last flop of each chain, and most of those
+# flops hold data and have no reset. The chip ignores scan_out outside shift
+# (integration notes, mode table), so its unknown value after reset is no fault.
+NETLIST_WAIVED = {"scan_out": "on the netlist it is each chain's last flop, which has no reset, and the chip "
+                              "ignores it outside shift"}
+
 ICG_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 CLOCK_PS = 943
 TIMEOUT_S = 300
@@ -105,8 +111,8 @@ def unknown(value):
     return value is None or any(bit in "xz" for bit in value)
 
 
-def check(level, signals, window_ps, end_ps, ports):
-    checked = sorted(name for name, width in ports.items() if width < DATA_BUS_BITS)
+def check(level, signals, window_ps, end_ps, ports, waived=()):
+    checked = sorted(name for name, width in ports.items() if width < DATA_BUS_BITS and name not in waived)
     excluded = sorted(name for name, width in ports.items() if width >= DATA_BUS_BITS)
     failures = []
     for name in checked + [field[0] for field in FIELDS[level]] + [field[3] for field in FIELDS[level]]:
@@ -242,7 +248,10 @@ def main():
         # Check
         ports = output_ports(os.path.join(args.rtl, setup["header"]), level)
         window_ps, end_ps = int(window.group(1)), int(end.group(1))
-        checked, excluded, failures = check(level, read_vcd(dump), window_ps, end_ps, ports)
+        waived = NETLIST_WAIVED if level in netlists else {}
+        checked, excluded, failures = check(level, read_vcd(dump), window_ps, end_ps, ports, waived)
+        for name, reason in waived.items():
+            print(f"{level}: {name} not checked: {reason}")
         fields = "".join(f", {bus}[{msb}:{lsb}] while {valid}" for bus, msb, lsb, valid in FIELDS[level])
         print(f"{level}: {len(checked)} control outputs{fields} from {window_ps / 1000:.3f} ns to {end_ps / 1000:.3f} ns")
         print(f"{level}: checked: {' '.join(checked)}")
