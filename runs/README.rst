@@ -519,3 +519,13 @@ named in the last column.
      -
      -
      - Hand-off
+   * - unit
+     - bench, memory BIST, shift through 21 chains and reset check on the final netlists
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - Netlist simulations

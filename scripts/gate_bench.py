@@ -15,9 +15,7 @@ from scan_shift_check import cell_models
 # Fill, decap and tap instances have no pins; leaving them out saves half the parse
 PHYSICAL_INSTANCE = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);\s*$")
 
-# In a run with --fault, reads of this model's last word return bit 0
-# inverted. The bench's tiles never reach that word before the memory test,
-# so only the test can find the fault.
+# In a run with --fault, reads of this model's last word return bit 0 inverted
 FAULT_MODEL = "fakeram7_64x256"
 FAULT_LINE = re.compile(r"^(\s*rd_out\s*<=\s*mem\[addr_in\])\s*;", re.M)
 

@@ -1,0 +1,92 @@
+Netlist simulations
+===================
+
+We ran the project's own simulations on the final netlists of the fifth slice pass (RTL
+13dcf5f, slice flow of 1bccbe1) and the fourth top pass (top flow of 43eef16), both levels
+together where the unit is simulated, on one thread each:
+
+.. code-block:: text
+
+   make gate-build gate-bist gate-bist-fault gate-bench unit-scan-check xcheck-netlist \
+       BUILD=... NETLIST_THREADS=1
+
+``make netlist-sims`` runs the same steps in a row and keeps going after a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What runs
+     - Result
+     - Time
+   * - ``gate-build``
+     - the bench in Verilator on both netlists, cells from Liberty, random start of every register
+     - built
+     - 855 s
+   * - ``gate-bist``
+     - the bench's BIST test: the four slice controllers and the top's, March C- over every SRAM
+     - pass, 5,129 cycles (the same as on RTL), ``bist_fail`` 00000
+     - 2.7 s
+   * - ``gate-bist-fault``
+     - the same with bit 0 of every depth bank's last word read inverted
+     - fails as it must: ``memory BIST failed: bist_fail 01111``
+     - 1.3 s
+   * - ``gate-bench``
+     - all 12 runs of the bench
+     - 12 passed, 0 failed
+     - 89 s
+   * - ``unit-scan-check``
+     - a random sequence shifted through all 21 chains from the unit's ports, in Icarus
+     - 21 of 21 chains pass, 57,601 flops
+     - 1,549 s
+   * - ``xcheck-netlist``
+     - the four-state reset check of both levels on their netlists, in Icarus
+     - pass, ``scan_out`` left out (below)
+     - 130 s
+
+.. code-block:: text
+
+   test=bist                                              2.7 s  BENCH PASS (exit 0)
+       memory BIST took 5129 cycles
+   test=bist                                              1.3 s  BENCH FAIL: 10 mismatches in test bist (exit 0)
+   MISMATCH at cycle 9169: memory BIST failed: bist_fail 01111
+   21 chains listed with 57601 flops; the netlist has 57601 scan flops
+   pass  scan_in[3] to scan_out[3]: 2781 flops, 648 of 648 bits through
+   pass  scan_in[20] to scan_out[20]: 205 flops, 3224 of 3224 bits through
+
+Build
+-----
+
+The first build of the unit's bench used the compiler's default -Os and spent about four
+minutes on each of some 180 files. With -O1 the whole build took 855 to 955 s on one thread.
+The bench then runs the whole unit at gate level at about 5 us of simulated time a second.
+
+The fault run keeps the build. A copy of the depth bank's model in the work folder inverts
+bit 0 of its last word under ``+memory_fault``. The bench's data checks see the fault first,
+at cycle 4,033, in a tile written back to L2. The memory test then flags it in every slice
+(``bist_fail`` bits 3 to 0), and the top's controller, whose SRAMs are whole, passes.
+
+Scan and reset
+--------------
+
+The unit's chain list is traced through the top's netlist by ``scripts/unit_chains.py``,
+which found each slice's chain j on ``scan_in[4k+j]`` and ``scan_out[4k+j]`` through buffers
+only. The shift check counts 11,121 scan flops in each of the four slices and 13,117 in the
+top, and every one lies on a listed chain.
+
+The first four-state run on the netlists failed on ``scan_out`` alone (``11xx`` on the slice
+at clk cycle 16, mostly unknown on the unit). On a netlist, ``scan_out`` is each chain's last
+flop, and most of those hold data and have no reset. The chip ignores ``scan_out`` outside
+shift, so the netlist check now leaves it out and prints why. Every other control output of
+both levels was known from cycle 16 to the end, with a load answered and the status read.
+The RTL check still holds ``scan_out``.
+
+What went unchecked
+-------------------
+
+- The gate-level runs use cells from Liberty without delays, so they show function, not
+  timing.
+- The bench ran once on the netlists, from one random start (seed 1). Sign-off's own gate
+  simulation runs each level's netlist from three random starts and from all ones.
+- The reset check and the scan check ran in Icarus, the bench in Verilator. The reset
+  check's traffic is short (one load and a status read).

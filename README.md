@@ -47,6 +47,8 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels; 4 survivors in the slice's draw, none observable at the unit's ports by reasoning and probes; 2 in the top's draw (top_bist fail_seen[0], the miss sequencer's meta_done match) | `make ci` on 7bd2716 |
 | Coverage | 90% of lines and branches | slice 99.3% / 99.1% (fifth pass), top 99.6% / 99.2% | sign-off coverage |
+| Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; a broken depth bank is found in every slice | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst |
+| Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
