@@ -25,7 +25,7 @@ flow again. The files lie in ``build/handoff``.
    * - File
      - Content
    * - ``dsu_top/dsu_top.gds``
-     - The routed unit, with the four slices merged in. The SRAMs are abstracts.
+     - The routed unit, with the four slices merged in. The SRAMs are empty cells, since the kit ships no layout for them.
    * - ``dsu_slice/dsu_slice.gds``
      - The routed slice alone
    * - ``dsu_top/dsu_top.lef``, ``dsu_slice/dsu_slice.lef``
@@ -84,8 +84,8 @@ the test pins. The unit routes signals on M1 to M7 over its whole outline, and M
 carry its power mesh, so the chip routes nothing across it. Inside the unit the slices stand
 two on each side of an 80 um spine, slices 0 and 2 on the left in R0, and 1 and 3 on the
 right mirrored about the y axis, with a 6.5 um channel between the upper and lower slice of
-each side. The GDS top cell reads 18 nm taller than the outline, from shapes that the
-streaming left on its upper edge. We have not traced them.
+each side. The M9 supply straps reach 9 nm past the outline at the lower and upper edges
+(-0.009 to 339.129 um in the abstract), so the GDS is 18 nm taller than the outline.
 
 Clocks
 ------
@@ -177,7 +177,9 @@ one domain*, gives what each does. Two points matter to the chip:
 Ports and budgets
 -----------------
 
-Every functional port of the unit is registered right at the unit's edge. The budgets below
+Every functional port of the unit is registered right at the unit's edge, except that
+``rsp_ready`` also enables the return window's output clock gate through a few gates. The
+budgets below
 are the time allowed outside the unit, from the mean clock arrival at the unit's port
 registers. The inside figure is the period less the outside budget and 30 ps of setup
 uncertainty. The hold budget is zero at every port, so a neighbour's output may change no
@@ -264,9 +266,11 @@ at 1, so registers behind clock gates go untimed there. The read-back of the sli
 ``shift`` constraints reads 6.3 ps of hold at FF, where sign-off, which times those registers,
 reads 0.7 ps. A tool that times the ``shift`` constraints must be checked for this.
 
-A tool that times the unit by its Liberty model has no register pins, so there each input
-delay grows by the reference pin's arrival at that corner and each output delay shrinks by
-it. ``flow/handoff/port_timing.tcl`` does exactly that.
+A tool that times the unit by its Liberty model has no register pins. There each input
+delay grows by the reference register's arrival at that corner, its late arrival for the
+latest input and its early one for the earliest, and each output delay shrinks by it, early
+for the latest output and late for the earliest. The clock reference files give both, and
+``flow/handoff/port_timing.tcl`` does exactly that.
 
 Liberty model against flat timing
 ---------------------------------
@@ -286,10 +290,10 @@ error may sit at the slice boundaries. Flat timing reads the paths across them d
 
 The project's own flat timing (``make flat-timing``) sources the constraints with the
 sign-off helper in a flat session, where the mean arrival takes in the slices' registers
-too. Its reference register is then a slice register reached at 569.4 ps at SS, about 45 ps
-after the top's own, and its -98.9 ps at ``rsp_ready`` is -47.7 ps against the reference that
-the budgets define. Its other misses, bank 0's write data in every slice (about -94 ps), do
-not depend on the reference.
+too. Its reference register is then a slice register reached at 569.4 ps at SS, about 50 ps
+after the top's own, and its -98.9 ps at ``rsp_ready`` is -47.7 ps against the hand-off's
+reference (-53.5 ps against sign-off's). Its other misses, bank 0's write data in every
+slice (about -94 ps), do not depend on the reference.
 
 Obligations of the neighbours
 -----------------------------
@@ -433,9 +437,10 @@ Power comes from bumps on a 50 um array over the whole unit, VDD and VSS in turn
 centres its array on its outline. Along each side there are ceil(length / 50) sites, and the
 first lies (length - 50 x (sites - 1)) / 2 from the edge. For 336.906 x 339.120 um that is 7 x
 7 sites, the first at (18.453, 19.560) um, with VDD where the column and row numbers add up to
-an even number, so 25 bumps of VDD and 24 of VSS. Each 16 um pad sits over three 1.6 um M9
-straps of its own net, VDD on the left half of the pad and VSS on the right, and the sign-off
-runs feed each bump at 15 points on those straps. The chip must place its bump array on these
+an even number, so 25 bumps of VDD and 24 of VSS. Under every bump column three 1.6 um M9
+straps of VDD run on the left of the pads' centre line and three of VSS on the right, so
+each 16 um pad lands on three straps of its own net. The sign-off runs feed each bump at 15
+points on those straps. The chip must place its bump array on these
 sites (``ir/dsu_top_bumps.csv``).
 
 The specification's IR-drop limit is 3% at 1.25 times power-virus power, measured from the

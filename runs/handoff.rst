@@ -83,6 +83,14 @@ output, and at SS on the top the late one is 33 ps after the mean. The check now
 same. With the mean the
 shader inputs read 17.9 ps of setup on the model, and -15.0 ps with the late arrival.
 
+Each of the hand-off's own checks was seen to fail once on a bad input. The read-back of the
+slice's ``func`` constraints with the reference register renamed stopped with
+``[WARNING STA-0363] pin 'u_queue.entry\[9999\]$_DFF_P_/CLK' not found`` and ``READBACK FAIL
+dsu_slice func``. The table script, given 3 mW instead of 4 mW for each depth bank, stopped
+with ``slice SRAMs: the run reports 23.956 mW, the SRAM and slice rows add up to 21.956``. The
+chain tracer, given a slice chain list whose first chain lists fewer flops than its length,
+stopped with ``chain scan_in[0] lists 2779 flops for a length of 2781``. The IR map script's failures are in its tests.
+
 The unit's model against flat timing
 ------------------------------------
 
@@ -118,7 +126,9 @@ What failed or went unchecked
 - The top's stand-alone constraints read its worst setup 5.8 ps better than sign-off at SS.
 - The model's port check covers mode ``func`` at SS and FF only.
 - The SPEF of each corner is one extraction, since ASAP7 has one set of rules.
-- The unit's GDS reads 18 nm taller than its outline. We have not traced the shapes.
+- The unit's GDS is 18 nm taller than its outline, because the M9 supply straps reach 9 nm
+  past its lower and upper edges. Sign-off's DRC passed with them. We have not asked whether
+  the chip's floorplan allows the overhang.
 - No chip-level tool has read the views. The read-back used OpenROAD, OpenSTA and KLayout
   alone.
 - The power-virus figures of the workload run were not in its log, so the power table

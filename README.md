@@ -120,8 +120,8 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   inputs against flat timing, and up to 18.3 ps pessimistic at its outputs (integration
   notes, Liberty model against flat timing). The cause has not been traced.
 - `make flat-timing` measures the port reference among all registers of the flat unit,
-  slices included, which is about 45 ps later than the top's own, so its -98.9 ps at
-  `rsp_ready` is -47.7 ps against the budgets' reference.
+  slices included, which is about 50 ps later than the top's own, so its -98.9 ps at
+  `rsp_ready` is -47.7 ps against the hand-off's reference (-53.5 ps against sign-off's).
 - In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
   SDC read back in OpenROAD shows 6.3 ps of slice hold at FF where sign-off shows 0.7 ps.
 - The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
