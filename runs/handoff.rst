@@ -12,9 +12,10 @@ of each level, in a build folder of our own:
        HANDOFF_TOP_RUN="top pass 4 (top flow 43eef16)"
    make handoff-docs BUILD=... (same names)
 
-Every view was written and read back. The Liberty models, abstracts, constraints and maps
-took about 20 minutes on one thread, and the read-back about 40 minutes more on a busy
-machine.
+Every view was written and read back, with all ten read-back parts passing and no warning
+beyond those that the make file allows with its reason. A whole ``make handoff`` from an
+empty hand-off folder took 1,551 s on one thread on a busy machine. Its tables and maps
+equal the ones committed here.
 
 Read-back against sign-off
 --------------------------

@@ -58,7 +58,9 @@ with the registers instead of 40 ps ahead of them, which has been measured to gl
 only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL
 did not change since) and its fourth pass: the top flow of 43eef16 on the fifth slice pass's
 views and GDS, with the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
+runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics. The hand-off's
+power and IR tables are in doc/handoff_tables.rst, with a Markdown excerpt in
+runs/handoff_tables.md, and the integration notes give the unit's figures for the chip.
 
 ## Open items and known weaknesses
 
@@ -157,8 +159,8 @@ measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.90
 The build runs on the installed tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
-`make model` also needs `rumur` (`apt-get install rumur`). Python tests use pytest, which
-`scripts/install_tools.sh` installs.
+`make model` also needs `rumur` (`apt-get install rumur`). Python tests use pytest, and the
+IR maps matplotlib, which `scripts/install_tools.sh` installs.
 
 ## Use
 
