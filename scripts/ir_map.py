@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop maps from the voltage tables of sign-off IR runs.
-
-A level's map shows the largest drop in each bin of the layout on a scale in
-mV and in percent of the supply, with the worst point, the SRAMs, the local
-straps, and the bumps (top) or the supply pins (slice). The unit's map adds
-each slice's own drop to the top's drop at that slice's supply pins, since
-the levels' drops add. Each run prints its worst drop and fails on a table or
-layout file that it cannot read.
-"""
+"""Static IR drop maps of a level or of the whole unit, from the voltage tables of sign-off IR runs."""
 
 import argparse
 import csv
@@ -210,6 +202,7 @@ def level_map(args):
 
 
 def unit_map(args):
+    # The levels' drops add: each slice's own drop on top of the top's drop at its pins
     top_points = read_table(args.table, args.supply, args.ground)
     slice_points = read_table(args.slice_table, args.supply, args.ground)
     geometry = read_geometry(args.geometry)

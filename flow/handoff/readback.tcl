@@ -1,7 +1,4 @@
-# Hand-off files of one level read back in a fresh session. Part "views"
-# reads the abstracts and the timing models, and a mode's part links the
-# netlist, reads its parasitics and that mode's constraints. The session
-# fails on an error, on a missing object, and on any warning in its log.
+# Hand-off files of one level, read back in a fresh session
 
 source [file join [file dirname [info script]] .. platform.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
@@ -13,6 +10,7 @@ set slice_out $::env(HANDOFF_SLICE_OUT)
 set corners {slow typical fast}
 set failures {}
 
+# An error or a missing object fails here, and make fails any warning in the log
 proc fail {reason} {
     lappend ::failures $reason
     puts "FAIL: $reason"
