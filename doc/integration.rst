@@ -481,8 +481,9 @@ runs named in the tables.
 Open items
 ----------
 
-These stand open on the layouts that the hand-off comes from. ``signoff/pending`` holds each
-with its figure.
+These stand open on the layouts that the hand-off comes from. The first seven stand in
+``signoff/pending`` with their figures, and the rest are weaknesses of the hand-off and of
+the workload.
 
 - Slice setup misses by 88.7 ps at the slow corner on 30 endpoints, from the partial-store
   merge's select registers to bank 0's write data, where the tree clocks bank 0 about 85 ps
@@ -499,7 +500,7 @@ with its figure.
   slow corner.
 - Flat timing of both levels fails: -98.9 ps of setup at the slow corner and -4.4 ps of hold
   at the fast corner, across a slice boundary, in ``func`` and ``bist``. The setup figure is
-  -47.7 ps at the ports against the budgets' own reference, and about -94 ps inside the
+  -47.7 ps at the ports against the hand-off's reference, and about -94 ps inside the
   slices (see Liberty model against flat timing).
 - The unit's Liberty model is up to 39.5 ps optimistic at the inputs against flat timing.
 - The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle, below the
