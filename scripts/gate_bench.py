@@ -117,6 +117,10 @@ def main():
     if args.reuse:
         if not os.access(program, os.X_OK):
             sys.exit(f"no program {program} to reuse")
+        stale = [path for path in (args.top_netlist, args.slice_netlist)
+                 if os.path.getmtime(path) > os.path.getmtime(program)]
+        if stale:
+            sys.exit(f"{' and '.join(stale)} changed after {program} was built: build it again")
     elif not build(args, bench, program):
         print("GATE BENCH FAIL")
         return 1
