@@ -539,3 +539,23 @@ named in the last column.
      -
      -
      - Power virus
+   * - unit
+     - hand-off of the fourth top pass and fifth slice pass, constraints read back
+     - hand-off
+     - -47.7 (top), -88.7 (slice)
+     -
+     - 0.1 (FF)
+     -
+     -
+     -
+     - Hand-off
+   * - unit
+     - bench, memory BIST, shift through 21 chains and reset check on the final netlists
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - Netlist simulations

@@ -39,13 +39,17 @@ clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.396%, VSS 0.527% (sign-off power and IR on the power virus of badfe0c, fifth pass; 0.392% and 0.526% on the former workload) | Slice routing, fifth pass; Power virus |
 | Slice power at the virus workload | | 42.2 mW on the workload of badfe0c, 36.7 mW on the former one (SRAMs from Liberty only) | sign-off, fifth pass; Power virus |
+| Unit power at the virus workload | | 176.3 mW (estimate, table in the integration notes) | sign-off, fourth top pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass, on the former workload; not rerun on the new one) | Top routing, fourth pass; Power virus |
+| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.33%, VSS 2.57% (1.86% and 2.06% at virus power; estimate) | `make handoff`, integration notes |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
+| Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; a broken depth bank is found in every slice | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst |
+| Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
@@ -55,7 +59,9 @@ with the registers instead of 40 ps ahead of them, which has been measured to gl
 only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL
 did not change since) and its fourth pass: the top flow of 43eef16 on the fifth slice pass's
 views and GDS, with the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
+runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics. The hand-off's
+power and IR tables are in doc/handoff_tables.rst, with a Markdown excerpt in
+runs/handoff_tables.md, and the integration notes give the unit's figures for the chip.
 
 ## Open items and known weaknesses
 
@@ -119,7 +125,21 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
 - The Murphi models are cut to the smallest colliding size (see the specification's
   verification section for what they leave out); the pipeline model checked 3 tracker entries
   with a queue of 2, not the full 16 and 8.
-- The constraints source sign-off's own `sdc.tcl`, which an integrator without that tool lacks.
+- The constraints source sign-off's own `sdc.tcl` for the clock reference of the port
+  budgets. The hand-off writes each mode's SDC with that reference measured on the final
+  layout, so an integrator's copy stands alone. Its reference at the top is taken at all
+  three corners at once and reads the top's worst setup at SS 5.8 ps better than sign-off
+  (-47.7 against -53.5 ps, runs/handoff.rst).
+- The unit's Liberty model is up to 39.5 ps optimistic in setup and 22.0 ps in hold at its
+  inputs against flat timing, and up to 18.3 ps pessimistic at its outputs (integration
+  notes, Liberty model against flat timing). The cause has not been traced.
+- `make flat-timing` measures the port reference among all registers of the flat unit,
+  slices included, which is about 50 ps later than the top's own, so its -98.9 ps at
+  `rsp_ready` is -47.7 ps against the hand-off's reference (-53.5 ps against sign-off's).
+- In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
+  SDC read back in OpenROAD shows 6.3 ps of slice hold at FF where sign-off shows 0.7 ps.
+- The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
+  that slice's pins, so the spread of the top's drop along a slice's pins is left out.
 
 ## RTL freeze
 
@@ -153,7 +173,7 @@ The build runs on the installed tools: Yosys (with `read_slang`), OpenROAD and O
 Verilator, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
 `make model` also needs `rumur` (`apt-get install rumur`), and `make prove` SymbiYosys with
-Yices. Python tests use pytest, which
+Yices. Python tests use pytest, and the IR maps matplotlib, which
 `scripts/install_tools.sh` installs.
 
 ## Use
@@ -169,7 +189,8 @@ Yices. Python tests use pytest, which
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
 | `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks |
 | `make flat-timing` | the top with the four slices as netlists in OpenSTA, each mode and corner |
-| `make ir-map-dsu_slice`, `make ir-map-dsu_top` | IR drop maps in `runs/` from a level's whole sign-off run |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff/` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, bump map, IR maps and power tables under `build/handoff/`, each view read back |
+| `make handoff-docs` | the hand-off's IR maps and tables copied into `runs/` and `doc/` |
+| `make netlist-sims` | on the final netlists: memory BIST, the same with a broken depth bank (must fail), the bench, a shift through the unit's 21 chains and the four-state reset check |
 
 `.ci/run` installs what is missing and calls `make ci`.
