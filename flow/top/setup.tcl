@@ -109,6 +109,14 @@ proc read_top_flow_sdc {} {
     # port, and ends at a register beside the slice's port (RTL of 95335b7),
     # so it is timed like any other slice input.
     source constraints/dsu_top_common.sdc
+
+    # The kit's slew limit of 320 ps is a Liberty default, and a pin limit on
+    # inputs only. repair_design then sizes no driver for slew and buffers a
+    # net against its loads' limits, which the slices' pins lack: at global
+    # routing of the fourth pass it found 251 nets over its target and changed
+    # none (a BUFx2 driving 245 um to two slices read 279 ps there and 454 ps
+    # routed). Set on the design, the same limit reaches every pin.
+    set_max_transition 320 [current_design]
     # Port inputs: the hold margin of top_port_hold_margin
     foreach {reference ports} [list $core_reference $shader_inputs $core_reference $l2_inputs \
             $core_reference $core_test_inputs $fabric_reference $ahb_inputs] {
