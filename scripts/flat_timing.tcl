@@ -17,6 +17,7 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set block $::env(FLAT_BLOCK)
 set block_spef $::env(FLAT_BLOCK_SPEF)
 set sdc $::env(FLAT_SDC)
+set liberty_dir [expr {[info exists ::env(FLAT_LIBERTY_DIR)] ? $::env(FLAT_LIBERTY_DIR) : ""}]
 set report_file $::env(FLAT_REPORT)
 set summary_file $::env(FLAT_SUMMARY)
 set path_count 10
@@ -102,13 +103,29 @@ proc wire_loads {pin} {
     return $count
 }
 
+# The kit's sequential Liberty keeps a when condition on each clock gate's
+# open arc, which is true with ENA or SE held at 1, and OpenSTA then passes
+# no rising edge through the gate. Sign-off reads a copy without those
+# conditions, and so does this session unless liberty_dir is empty.
+proc corner_libs {corner liberty_dir} {
+    set files {}
+    foreach file [concat [platform_cell_libs $corner] [platform_macro_libs]] {
+        if {$liberty_dir ne "" && [string match asap7sc7p5t_SEQ_* [file tail $file]]} {
+            set file [file join $liberty_dir [file tail $file]]
+        }
+        lappend files $file
+    }
+    return $files
+}
+
 proc run {} {
-    global corner mode top netlists top_spef block block_spef sdc path_count
+    global corner mode top netlists top_spef block block_spef sdc path_count liberty_dir
 
     report_line "flat timing of $top, corner $corner, mode $mode"
 
     # Inputs
-    foreach file [concat $netlists $top_spef $block_spef $sdc] {
+    set libs [corner_libs $corner $liberty_dir]
+    foreach file [concat $libs $netlists $top_spef $block_spef $sdc] {
         if {![file readable $file]} {
             fail "missing input $file"
         }
@@ -116,9 +133,13 @@ proc run {} {
     if {[llength $::failures]} {
         return
     }
+    report_line "sequential Liberty: [expr {$liberty_dir eq "" ? "the kit's" : $liberty_dir}]"
 
     # Liberty of one corner and the netlists
-    platform_read_libs $corner
+    source $::platform_dir/liberty_suppressions.tcl
+    foreach file $libs {
+        read_liberty $file
+    }
     foreach netlist $netlists {
         checked "read_verilog $netlist" {read_verilog $netlist}
     }
@@ -237,7 +258,7 @@ proc run {} {
     set hold_tns [picoseconds [sta::total_negative_slack_cmd min]]
     report_line "setup WNS $setup_wns ps, TNS $setup_tns ps"
     report_line "hold WNS $hold_wns ps, TNS $hold_tns ps"
-    set ::figures [list $setup_wns $setup_tns $hold_wns $hold_tns - - -]
+    set ::figures [list $setup_wns $setup_tns $hold_wns $hold_tns - - - -]
     if {$setup_wns < 0} {
         fail "setup slack $setup_wns ps"
     }
@@ -351,9 +372,10 @@ proc report_regions {instances side tns} {
 }
 
 # Arrival at each copy's clock pin net, early and late, with its slew, and the
-# mean arrival at the flip-flops of each level. The top's port budgets count
-# from a register at the mean of all the registers that the session sees, the
-# copies' included, where the top's own sign-off sees only the top's registers.
+# mean arrival at the flip-flops of each level. Every flip-flop must have one.
+# The top's port budgets count from a register at the mean of all the
+# registers that the session sees, the copies' included, where the top's own
+# sign-off sees only the top's registers.
 proc report_clocks {instances} {
     set block_clock [expr {[info exists ::env(FLAT_BLOCK_CLOCK)] ? $::env(FLAT_BLOCK_CLOCK) : "clk"}]
     foreach instance $instances {
@@ -370,11 +392,13 @@ proc report_clocks {instances} {
     set sum [dict create]
     set count [dict create]
     set unclocked 0
+    set flops 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $cell] || $cell in $::platform_macros} {
             continue
         }
+        incr flops
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
@@ -394,7 +418,13 @@ proc report_clocks {instances} {
         report_line [format "flip-flop clock arrival %s: mean %.1f ps over %d" $key \
             [expr {[dict get $sum $key] / [dict get $count $key]}] [dict get $count $key]]
     }
-    report_line "flip-flops without a clock arrival: $unclocked"
+    report_line "flip-flops without a clock arrival: $unclocked of $flops"
+    lset ::figures 7 $unclocked
+    if {!$flops} {
+        fail "no flip-flop found"
+    } elseif {$unclocked} {
+        fail "$unclocked of $flops flip-flops without a clock arrival"
+    }
     if {[info commands mean_clock_arrival] ne ""} {
         foreach clock [all_clocks] {
             report_line [format "port budget reference %s: %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
@@ -402,7 +432,7 @@ proc report_clocks {instances} {
     }
 }
 
-set figures {- - - - - - -}
+set figures {- - - - - - - -}
 if {[catch run message]} {
     fail "error: $message"
 }
