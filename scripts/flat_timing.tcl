@@ -118,6 +118,41 @@ proc corner_libs {corner liberty_dir} {
     return $files
 }
 
+# The top's port budgets count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where the
+# slices are Liberty views and the SRAMs are macros. The constraints' helper
+# finds registers through sta::all_registers, so its calls get those of the
+# top alone while top_registers_only is set.
+proc top_registers {pins} {
+    set kept {}
+    foreach pin $pins {
+        if {[owner [get_full_name $pin] $::block_instances] ne "top"} {
+            continue
+        }
+        if {[[[$pin instance] cell] name] in $::platform_macros} {
+            continue
+        }
+        lappend kept $pin
+    }
+    return $kept
+}
+
+proc restrict_budget_reference {instances} {
+    set ::block_instances $instances
+    set ::top_registers_only 1
+    rename ::sta::all_registers ::sta::all_unit_registers
+    proc ::sta::all_registers {args} {
+        set found [::sta::all_unit_registers {*}$args]
+        if {!$::top_registers_only || [uplevel 1 {namespace current}] ne "::clock_arrival"} {
+            return $found
+        }
+        if {$args ne "-clock_pins"} {
+            error "port budget reference: unexpected all_registers $args"
+        }
+        return [top_registers $found]
+    }
+}
+
 proc run {} {
     global corner mode top netlists top_spef block block_spef sdc path_count liberty_dir
 
@@ -241,6 +276,7 @@ proc run {} {
     # The mode's constraints with the tree built. The SDC derates only its own
     # level's SRAMs, so every typical-only SRAM view gets its 10% here.
     set ::clock_tree_built 1
+    restrict_budget_reference $instances
     checked "read_sdc $sdc" {read_sdc $sdc}
     set_propagated_clock [all_clocks]
     foreach macro $::platform_macros {
@@ -373,9 +409,6 @@ proc report_regions {instances side tns} {
 
 # Arrival at each copy's clock pin net, early and late, with its slew, and the
 # mean arrival at the flip-flops of each level. Every flip-flop must have one.
-# The top's port budgets count from a register at the mean of all the
-# registers that the session sees, the copies' included, where the top's own
-# sign-off sees only the top's registers.
 proc report_clocks {instances} {
     set block_clock [expr {[info exists ::env(FLAT_BLOCK_CLOCK)] ? $::env(FLAT_BLOCK_CLOCK) : "clk"}]
     foreach instance $instances {
@@ -425,10 +458,23 @@ proc report_clocks {instances} {
     } elseif {$unclocked} {
         fail "$unclocked of $flops flip-flops without a clock arrival"
     }
-    if {[info commands mean_clock_arrival] ne ""} {
-        foreach clock [all_clocks] {
-            report_line [format "port budget reference %s: %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+
+    # Mean over the top's own registers, which the budgets use, and over the whole unit's
+    foreach clock [all_clocks] {
+        set chosen [array names ::clock_arrival::chosen [get_name $clock],*]
+        if {[llength $chosen] != 1} {
+            fail "port budgets of [get_name $clock] count from [llength $chosen] reference registers"
         }
+        foreach name $chosen {
+            report_line "port budget reference [get_name $clock]: [get_full_name $::clock_arrival::chosen($name)]"
+        }
+    }
+    foreach clock [all_clocks] {
+        set ::top_registers_only 0
+        set unit [mean_clock_arrival [get_name $clock]]
+        set ::top_registers_only 1
+        report_line [format "port budget reference %s: mean %.1f ps over the top's registers, %.1f ps over the unit's" \
+            [get_name $clock] [mean_clock_arrival [get_name $clock]] $unit]
     }
 }
 
