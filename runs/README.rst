@@ -519,3 +519,13 @@ named in the last column.
      -
      -
      - Flat timing
+   * - unit
+     - flat timing again on 57c8c41: sign-off's clock gate Liberty, budgets from the top's registers
+     - flat timing
+     - -93.8
+     - -2,608
+     - -4.4 (FF)
+     -
+     -
+     -
+     - Flat timing

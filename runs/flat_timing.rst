@@ -264,14 +264,15 @@ Weaknesses and what was not checked
 - The flat run's port budgets count from a register of the whole unit, while the top's
   sign-off counts from the top's own. Which one the budgets mean is not settled in the
   specification, and the flat figure of -98.9 ps rests on the first. The script was left as
-  it is, and it now reports both means.
+  it is, and it now reports both means. The flat run has counted from the top's own
+  registers since 57c8c41 (see Clock gates in shift and the budgets' reference).
 - Shift is timed on a quarter of the flip-flops. With the kit's sequential Liberty, whose
   clock gate arcs keep their ``when`` conditions, the shift sessions leave 44,088 of the
   57,601 flip-flops without a clock arrival and time only the rest, so shift's PASS is not a
   pass. The slice alone read the same way leaves 8,807 of its 11,125 registers unclocked in
   shift, and none with the sign-off's copy of that Liberty, which drops those conditions. The
   func and bist sessions clock every flip-flop. The script reports the count but does not yet
-  fail on it.
+  fail on it. Since 57c8c41 it fails on it and reads sign-off's form of that Liberty.
 - No copy is read without parasitics. Every loaded net is annotated, and all four copies read
   the slice's one SPEF, which fits because they are one layout (u_slice1 and u_slice3 are
   mirrored). Each session reads one Liberty corner and the kit's one RC set, as sign-off does.
@@ -301,3 +302,140 @@ inside each copy, the failing endpoints by region for setup and hold (checked ag
 session's TNS), the clock's arrival and slew at each copy's pin net, the mean flip-flop clock
 arrival of each level, and the port budget reference. The summary table is unchanged. A
 session takes about 10 minutes instead of 6.
+
+Clock gates in shift and the budgets' reference
+-----------------------------------------------
+
+Two faults of the flat run itself were taken out in 57c8c41, and the same final levels were
+timed again.
+
+The kit's sequential Liberty gives each clock gate three arcs from CLK to GCLK. One falling
+arc is conditional on ``(ENA) + (!ENA * SE)``, one on ``(!ENA * !SE)``, and an unconditional
+arc carries both edges. In shift, ``scan_en`` and ``test_mode`` are held at 1, so the first
+condition is true, and OpenSTA then drops the unconditional arc, which is the only one that
+passes a rising edge. Every flip-flop behind a clock gate lost its clock (44,088 of 57,601),
+and the session timed the rest and passed. Sign-off's closing notes for ASAP7 describe this
+trap (`signoff help closing`), and sign-off times those registers. It does so by reading a
+copy of each sequential Liberty, kept in its output folder (build/signoff/NAME/liberty), in
+which exactly that first condition is removed, once in each of the ten clock gate cells.
+Every other condition stays, among them the second arc's, the internal power's and the
+minimum pulse width's.
+
+``make flat-timing`` now writes that copy for each flavour at its corners with
+scripts/clock_gate_liberty.py, under the run's folder (``liberty/``, or ``FLAT_LIBERTY_DIR``).
+Each copy opens with a comment saying that it is generated and from which file. The script
+stops unless every clock gate loses exactly one condition, which it does on its own output
+and on a Liberty file without clock gates. We compared the copies with all nine of
+sign-off's (SS, TT and FF, three flavours), and they are the same line for line apart from
+the header and blank lines. The flat script now fails when any flip-flop has no clock arrival,
+or when it finds no flip-flop, and the summary gives the count. An empty ``FLAT_LIBERTY_DIR``
+reads the kit's own files, and the shift sessions then fail:
+
+.. code-block:: text
+
+   sequential Liberty: the kit's
+   flip-flops without a clock arrival: 44088 of 57601
+   FAIL: 44088 of 57601 flip-flops without a clock arrival
+
+With the generated copies every mode reads ``flip-flops without a clock arrival: 0 of 57601``.
+
+The top's port budgets count from the register nearest the mean clock arrival, which the
+constraints find with ``at_mean_arrival``. The unit's ports are registered in the top (the
+integration notes, Ports and budgets), and the top's sign-off reads the slices as Liberty
+views, so it takes the mean over the top's own registers. In the flat session the same search
+also saw the 44,484 flip-flops of the four copies, whose clock arrives later, and every budget
+of ``clk`` moved 45.4 ps later at the slow corner. None of the slices' registers sits at a
+port of the unit, so they should not move its budgets. The flat script now gives the constraints'
+reference search only the top's own registers, leaving out the SRAMs, as the top's sign-off
+does with its macros. It does so in the session alone, so the constraints and what the top's
+sign-off times are unchanged. The run picks the same reference pins as the top's sign-off at
+both corners:
+
+.. code-block:: text
+
+   slow: port budget reference clk: u_table.bound_width[30]$_DFF_P_/CLK
+   slow: port budget reference hclk: staging_meta_base[10]$_DFF_P_/CLK
+   slow: port budget reference clk: mean 485.7 ps over the top's registers,
+         529.6 ps over the unit's
+   fast: port budget reference clk: u_l2_arbiter.l2_req_be[23]$_SDFF_PN1_/CLK
+   fast: port budget reference hclk: staging_clear_depth[3]$_DFF_P_/CLK
+   fast: port budget reference clk: mean 323.8 ps over the top's registers,
+         358.7 ps over the unit's
+
+The top-only region now reads 6 failing setup endpoints and -109.9 ps, against -109.8 ps on
+6 endpoints in the top's sign-off. The report does not list the top-only endpoints one by one,
+so their worst slack was not compared.
+
+.. list-table:: make flat-timing before and after 57c8c41 (ps)
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Unclocked before
+     - Unclocked after
+     - Verdict after
+   * - slow, func
+     - -98.9 (TNS -9,993.0)
+     - -93.8 (TNS -2,607.9)
+     - +15.4
+     - +15.4
+     - 0
+     - 0
+     - FAIL
+   * - slow, shift
+     - +4,608.4
+     - +4,331.7
+     - +26.9
+     - +15.4
+     - 44,088
+     - 0
+     - PASS
+   * - slow, bist
+     - -98.9 (TNS -9,993.0)
+     - -93.8 (TNS -2,607.9)
+     - +15.4
+     - +15.4
+     - 0
+     - 0
+     - FAIL
+   * - fast, func
+     - +94.1
+     - +130.7
+     - -4.4 (TNS -129.0)
+     - -4.4 (TNS -129.0)
+     - 0
+     - 0
+     - FAIL
+   * - fast, shift
+     - +4,738.4
+     - +4,577.7
+     - +0.5
+     - -4.4 (TNS -129.0)
+     - 44,088
+     - 0
+     - FAIL
+   * - fast, bist
+     - +94.1
+     - +130.7
+     - -4.4 (TNS -129.0)
+     - -4.4 (TNS -129.0)
+     - 0
+     - 0
+     - FAIL
+
+The setup that is left in func and bist is the top's own 6 endpoints and the copies' own
+misses (-93.8 ps inside u_slice1, see Setup and hold inside a slice). Hold at the fast corner
+is unchanged in func and bist. Shift at the fast corner, which passed before, now shows the
+same 72 failing hold endpoints as func (47 across u_slice1's boundary and 25 inside the
+copies), because every flip-flop is now clocked. The kit's scan flip-flop keeps an
+unconditional hold check on D beside the two under ``!SE``, so shift checks D as func does.
+
+Not checked: the first of the two commits (8380ede, Liberty and the clocking check without
+the reference change) was not run alone, only with 57c8c41 on top. The "before" column comes
+from the earlier run with the kit's Liberty and the whole unit's mean
+(runs/excerpts/flat_timing.txt), and the "unclocked before" count at the fast corner from
+this script with the kit's Liberty. Sessions ran one at a time with two threads, about 8
+minutes each, since the machine's memory was short for two at once.

@@ -20,7 +20,8 @@ hier-Z SRAMs' read data pins, setup -53.5 ps at the slow corner on 6 endpoints (
 gate enables, the worst from rsp_ready), and 365 pins over the slew limit. Hold, DRC, LVS
 and the clock checks pass, and the top reads 1.47% of IR drop on VDD and 1.53% on VSS
 against the 2.0% share (see Top routing, Fourth top pass). Both levels' own scan shift and
-clock checks pass. Flat timing fails, with -98.9 ps of setup and -4.4 ps of hold.
+clock checks pass. Flat timing fails, with -93.8 ps of setup and -4.4 ps of hold
+(`make flat-timing` on 57c8c41).
 
 ## Targets and results
 
@@ -79,14 +80,17 @@ runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics.
   the crossbar's clone follow (-25.6 to -7.7 ps). 365 pins miss the slew limit at SS (worst
   454 ps at a placement repair buffer). The repair stage can only swap flavours, because
   the router could not take up changed nets (DRT-1231). Hold passes.
-- Flat timing across the hierarchy fails on the fourth top pass: -98.9 ps of setup at the
-  slow corner (+33.6 ps across the slice boundaries) and -4.4 ps of hold at the fast corner
-  (-4.4 ps across a slice boundary, -3.7 ps inside a slice). The flat run counts the top's
-  port budgets from the mean of every register, the slices' included, 45.4 ps later than the
-  top's sign-off does. The slow clock edge at the slice pins costs up to 5.1 ps of setup and
-  7.2 ps of hold inside the slices against the slice's own sign-off, and up to 39.4 ps of
-  hold at the slices' inputs (see Flat timing). Shift passes, but with the kit's Liberty it
-  clocks only 13,513 of the 57,601 flip-flops.
+- Flat timing across the hierarchy fails with -93.8 ps of setup at the slow corner in func and
+  bist and -4.4 ps of hold at the fast corner in all three modes (`make flat-timing` on
+  57c8c41, fourth top pass). The top's own part is 6 endpoints for -109.9 ps, as in its
+  sign-off, now that the flat run counts the port budgets from the top's own registers. The
+  rest is the slices' own setup miss, made up to 5.1 ps worse by the slow clock edge at the
+  slice pins, which also costs up to 7.2 ps of hold inside the slices and up to 39.4 ps of
+  hold at their inputs against the slice's own sign-off (see Flat timing). The run reads the
+  sequential Liberty with the clock gates' open arcs unconditional, as sign-off does, so all
+  57,601 flip-flops are clocked in every mode. Shift at the fast corner therefore fails on
+  func's hold endpoints, where the kit's Liberty had left 44,088 flip-flops unclocked and the
+  mode passing.
 - openroad has exited with status 1 after writing a routed database, with no error in the
   log. Such a database was used (make -o), and the stages' standard output is kept in
   logs/STAGE.out to find the cause.
