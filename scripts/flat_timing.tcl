@@ -17,6 +17,7 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set block $::env(FLAT_BLOCK)
 set block_spef $::env(FLAT_BLOCK_SPEF)
 set sdc $::env(FLAT_SDC)
+set liberty_dir [expr {[info exists ::env(FLAT_LIBERTY_DIR)] ? $::env(FLAT_LIBERTY_DIR) : ""}]
 set report_file $::env(FLAT_REPORT)
 set summary_file $::env(FLAT_SUMMARY)
 set path_count 10
@@ -102,13 +103,64 @@ proc wire_loads {pin} {
     return $count
 }
 
+# The kit's sequential Liberty keeps a when condition on each clock gate's
+# open arc, which is true with ENA or SE held at 1, and OpenSTA then passes
+# no rising edge through the gate. Sign-off reads a copy without those
+# conditions, and so does this session unless liberty_dir is empty.
+proc corner_libs {corner liberty_dir} {
+    set files {}
+    foreach file [concat [platform_cell_libs $corner] [platform_macro_libs]] {
+        if {$liberty_dir ne "" && [string match asap7sc7p5t_SEQ_* [file tail $file]]} {
+            set file [file join $liberty_dir [file tail $file]]
+        }
+        lappend files $file
+    }
+    return $files
+}
+
+# The top's port budgets count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where the
+# slices are Liberty views and the SRAMs are macros. The constraints' helper
+# finds registers through sta::all_registers, so its calls get those of the
+# top alone while top_registers_only is set.
+proc top_registers {pins} {
+    set kept {}
+    foreach pin $pins {
+        if {[owner [get_full_name $pin] $::block_instances] ne "top"} {
+            continue
+        }
+        if {[[[$pin instance] cell] name] in $::platform_macros} {
+            continue
+        }
+        lappend kept $pin
+    }
+    return $kept
+}
+
+proc restrict_budget_reference {instances} {
+    set ::block_instances $instances
+    set ::top_registers_only 1
+    rename ::sta::all_registers ::sta::all_unit_registers
+    proc ::sta::all_registers {args} {
+        set found [::sta::all_unit_registers {*}$args]
+        if {!$::top_registers_only || [uplevel 1 {namespace current}] ne "::clock_arrival"} {
+            return $found
+        }
+        if {$args ne "-clock_pins"} {
+            error "port budget reference: unexpected all_registers $args"
+        }
+        return [top_registers $found]
+    }
+}
+
 proc run {} {
-    global corner mode top netlists top_spef block block_spef sdc path_count
+    global corner mode top netlists top_spef block block_spef sdc path_count liberty_dir
 
     report_line "flat timing of $top, corner $corner, mode $mode"
 
     # Inputs
-    foreach file [concat $netlists $top_spef $block_spef $sdc] {
+    set libs [corner_libs $corner $liberty_dir]
+    foreach file [concat $libs $netlists $top_spef $block_spef $sdc] {
         if {![file readable $file]} {
             fail "missing input $file"
         }
@@ -116,9 +168,13 @@ proc run {} {
     if {[llength $::failures]} {
         return
     }
+    report_line "sequential Liberty: [expr {$liberty_dir eq "" ? "the kit's" : $liberty_dir}]"
 
     # Liberty of one corner and the netlists
-    platform_read_libs $corner
+    source $::platform_dir/liberty_suppressions.tcl
+    foreach file $libs {
+        read_liberty $file
+    }
     foreach netlist $netlists {
         checked "read_verilog $netlist" {read_verilog $netlist}
     }
@@ -220,6 +276,7 @@ proc run {} {
     # The mode's constraints with the tree built. The SDC derates only its own
     # level's SRAMs, so every typical-only SRAM view gets its 10% here.
     set ::clock_tree_built 1
+    restrict_budget_reference $instances
     checked "read_sdc $sdc" {read_sdc $sdc}
     set_propagated_clock [all_clocks]
     foreach macro $::platform_macros {
@@ -237,7 +294,7 @@ proc run {} {
     set hold_tns [picoseconds [sta::total_negative_slack_cmd min]]
     report_line "setup WNS $setup_wns ps, TNS $setup_tns ps"
     report_line "hold WNS $hold_wns ps, TNS $hold_tns ps"
-    set ::figures [list $setup_wns $setup_tns $hold_wns $hold_tns - - -]
+    set ::figures [list $setup_wns $setup_tns $hold_wns $hold_tns - - - -]
     if {$setup_wns < 0} {
         fail "setup slack $setup_wns ps"
     }
@@ -351,9 +408,7 @@ proc report_regions {instances side tns} {
 }
 
 # Arrival at each copy's clock pin net, early and late, with its slew, and the
-# mean arrival at the flip-flops of each level. The top's port budgets count
-# from a register at the mean of all the registers that the session sees, the
-# copies' included, where the top's own sign-off sees only the top's registers.
+# mean arrival at the flip-flops of each level. Every flip-flop must have one.
 proc report_clocks {instances} {
     set block_clock [expr {[info exists ::env(FLAT_BLOCK_CLOCK)] ? $::env(FLAT_BLOCK_CLOCK) : "clk"}]
     foreach instance $instances {
@@ -370,11 +425,13 @@ proc report_clocks {instances} {
     set sum [dict create]
     set count [dict create]
     set unclocked 0
+    set flops 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $cell] || $cell in $::platform_macros} {
             continue
         }
+        incr flops
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
@@ -394,15 +451,34 @@ proc report_clocks {instances} {
         report_line [format "flip-flop clock arrival %s: mean %.1f ps over %d" $key \
             [expr {[dict get $sum $key] / [dict get $count $key]}] [dict get $count $key]]
     }
-    report_line "flip-flops without a clock arrival: $unclocked"
-    if {[info commands mean_clock_arrival] ne ""} {
-        foreach clock [all_clocks] {
-            report_line [format "port budget reference %s: %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+    report_line "flip-flops without a clock arrival: $unclocked of $flops"
+    lset ::figures 7 $unclocked
+    if {!$flops} {
+        fail "no flip-flop found"
+    } elseif {$unclocked} {
+        fail "$unclocked of $flops flip-flops without a clock arrival"
+    }
+
+    # Mean over the top's own registers, which the budgets use, and over the whole unit's
+    foreach clock [all_clocks] {
+        set chosen [array names ::clock_arrival::chosen [get_name $clock],*]
+        if {[llength $chosen] != 1} {
+            fail "port budgets of [get_name $clock] count from [llength $chosen] reference registers"
         }
+        foreach name $chosen {
+            report_line "port budget reference [get_name $clock]: [get_full_name $::clock_arrival::chosen($name)]"
+        }
+    }
+    foreach clock [all_clocks] {
+        set ::top_registers_only 0
+        set unit [mean_clock_arrival [get_name $clock]]
+        set ::top_registers_only 1
+        report_line [format "port budget reference %s: mean %.1f ps over the top's registers, %.1f ps over the unit's" \
+            [get_name $clock] [mean_clock_arrival [get_name $clock]] $unit]
     }
 }
 
-set figures {- - - - - - -}
+set figures {- - - - - - - -}
 if {[catch run message]} {
     fail "error: $message"
 }
