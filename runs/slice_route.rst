@@ -612,3 +612,65 @@ endpoints and 323 more buffers. The flow from the commit after 9b09651 sets the 
 This was measured to global routing only: the routed slice, its hold at the fast corner and
 its sign-off have not been run with it, and the fifth pass's figures above come from the
 40 ps lead.
+
+Sixth pass: lead 0, split leaves, straps at the upper tree
+----------------------------------------------------------
+
+This pass routes the slice with the SRAMs clocked with the registers (lead 0, f2fe9c7) and
+with four changes of 2a83177 and b61e088 aimed at the fifth pass's other misses:
+
+- Clock slew. The decompressor's output leaf drove 25 registers spread over 53 um from one
+  BUFx24 and read 85.6 ps of clock slew at TT. After the tree is built, every leaf whose
+  registers span more than 40 um now gets a twin buffer fed from the same net, and each
+  buffer takes half of the registers and moves to their middle (27 leaves on this tree).
+- VSS drop. The fifth pass's worst VSS point was an upper buffer of the register tree
+  (clkbuf_4_1__f_clk_regs) next to a dummy clock load. Every ungated upper buffer of the
+  tree now gets a short M5 pair midway between the core straps, 10.8 um long so that it
+  meets two M6 pairs (52 strap shapes, vias added by pdngen on the existing grid).
+- Slew. A placement repair buffer (BUFx2) drove 23 of the tile buffer's write-data
+  multiplexers and read 298 ps at their pins on the global route's parasitics after the
+  incremental route, above the 240 ps that the repair had left, and 334 ps routed. A last
+  repair_design round now runs on the incremental route (7 nets on this pass).
+- Hold in flat timing. The routed ECO keeps 8 ps of hold at the fast corner, the largest
+  shift that flat timing found inside a slice copy (see Flat timing).
+
+The chain order written at placement is now kept in scan_chains_place.txt, since the tree
+stage rewrites scan_chains.txt and could not run a second time on it. The first try of this
+pass stopped there.
+
+.. code-block:: text
+
+   stage        WNS (ps)   TNS (ps)   hold (ps)   cells    utilization
+   place          -412.2   -119,226      10.1               (as the fifth pass)
+   resize           -4.1         -4      10.1               (as the fifth pass)
+   cts              +2.5          0       9.6     57,775   63.4%
+   grt             -22.0       -133       8.0     61,493   65.0%
+   route          30 iterations: 29,748, 9,756, 8,689, 920, 242, 131, 99, 82, 47, 43,
+                  25, 24, 24, then 4 markers to the end; peak 26.5 GB at 12 threads
+   route fix      stopped with DRT-1231 at u_queue.entry[612]/SE, route.odb goes on
+                  with its 4 markers
+   eco            -70.8 ps and -4.0 ps of hold before; 695 cells to SL, 274 slower
+   final          -52.2      -88       -0.8     (extracted, slow and fast corners)
+
+   make slice-clock-check (tree stage): insertion 312.9 ps, skew 48.9 ps; PASS
+   make slice-clock-check-final: insertion 342.7 ps at bank 0's clock pin, skew 57.3 ps; PASS
+
+Global routing read -22.0 ps (fifth pass -45.9 ps, lead-0 probe -23.6 ps), and the routed,
+extracted slice -52.2 ps with TNS -88 ps, against -88.7 ps and -566 ps on the fifth pass.
+The worst path has left the depth banks' write data. At global routing it runs from the
+decompressor's slope register through the plane adder of lane 3 into its gated
+plane_depth register, whose clock arrives 80 ps before the launching register's (5% OCV on
+a 330 ps tree, part of it given back by pessimism removal).
+
+The four markers are M2 and M3 spacings between two of the decompressor's gated clock nets
+and the supply via stacks at x = 50.2 um, y = 92.9 to 96.6 um. The route fix reroutes the
+nets of the markers, and its first try stopped with DRT-1231 on a scan enable pin that the
+kept wires left without access. From the commit after this record the stage destroys the
+wires of the net that the router names and starts again, up to four times. A trial of that
+on this pass's database got past the failing pin and was then lost, because it ran beside the
+top's detailed route and had to give way for memory. So this pass keeps its 4 markers.
+
+Hold at the fast corner fell to -0.8 ps: flavour swaps alone do not reach the 8 ps target
+with the SRAMs' 55 ps input hold now met at lead 0. The ECO's log also printed -1,096 ps of
+setup after its hold swaps, while the extracted final database reads -52.2 ps; that line has
+not been explained.

@@ -59,15 +59,37 @@ if {$markers > 0} {
     }
     set_routing_layers -signal $platform_min_signal_layer-$platform_max_signal_layer \
         -clock $platform_min_clock_layer-$platform_max_signal_layer
-    # The router can stop with DRT-1231 on a pin far from these nets, as it
-    # did on the routed top of a179637. The routed database then goes on
-    # with its markers, which sign-off judges.
-    if {[catch {detailed_route -output_drc $slice_build/route_fix.drc.rpt \
-            -droute_end_iter $slice_route_iterations -verbose 1} message]} {
-        puts "route fix stopped: $message"
-        puts "route fix: route.odb goes on unchanged with its $markers markers"
-        file copy -force $slice_build/route.odb $slice_build/route_fixed.odb
-        exit 0
+
+    # The router stops with DRT-1231 on a pin that the kept wires leave
+    # without an access point, often on a net far from the markers (the
+    # sixth pass: a queue flop's scan enable). That net loses its wires too
+    # and the route starts again, a few times at most.
+    set attempts 0
+    set route [list detailed_route -output_drc $slice_build/route_fix.drc.rpt \
+        -droute_end_iter $slice_route_iterations -verbose 1]
+    while {[catch {tee -variable route_log $route} message]} {
+        if {[incr attempts] > $slice_route_fix_attempts ||
+            ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+            puts "route fix stopped: $message"
+            puts "route fix: route.odb goes on unchanged with its $markers markers"
+            file copy -force $slice_build/route.odb $slice_build/route_fixed.odb
+            exit 0
+        }
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin_name, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+        puts "route fix: $pin_name has no access point, [$net getName] is routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
     set violations [detailed_route_num_drvs]
     puts "route fix violations $violations"

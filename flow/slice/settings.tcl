@@ -96,6 +96,7 @@ set slice_report_route_iterations 10
 
 # Detailed routing gives up after this many iterations
 set slice_route_iterations 30
+set slice_route_fix_attempts 4
 
 # Fill, largest first
 set slice_fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
