@@ -665,7 +665,7 @@ a 330 ps tree, part of it given back by pessimism removal).
 The four markers are M2 and M3 spacings between two of the decompressor's gated clock nets
 and the supply via stacks at x = 50.2 um, y = 92.9 to 96.6 um. The route fix reroutes the
 nets of the markers, and its first try stopped with DRT-1231 on a scan enable pin that the
-kept wires left without access. From the commit after this record the stage destroys the
+kept wires left without access. From f4e534c the stage destroys the
 wires of the net that the router names and starts again, up to four times. A trial of that
 on this pass's database got past the failing pin and was then lost, because it ran beside the
 top's detailed route and had to give way for memory. So this pass keeps its 4 markers.
