@@ -14,16 +14,44 @@ platform_apply_dont_use
 # the detailed router could not use (DRT-0255 on a read data net along the
 # upper edge). The keep-out strips above and below the SRAMs get routing
 # blockages on M2 to M4, so that those cells count as full.
+# The router takes a blockage for wide metal, which M4 keeps 0.072 um from
+# any shape. rd_out[0] lies 0.048 um inside the SRAM's corner, so a strip
+# ends that far short of any pin on its layer that near the edge. Flush
+# with the SRAMs, the strips left an M4 spacing marker at mem_rdata[0] and
+# mem_rdata[128] in every routed pass.
+set wide_spacing [dbu 0.072]
 set block [ord::get_db_block]
-set boxes [lmap inst [instances_of fakeram_256x128] {$inst getBBox}]
+set srams [instances_of fakeram_256x128]
+set boxes [lmap inst $srams {$inst getBBox}]
 set sram_x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
 set sram_x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
 set sram_y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 set sram_y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+set strips [list [list $sram_y1 [expr {$sram_y1 + [dbu $macro_halo]}]] [list [expr {$sram_y0 - [dbu $macro_halo]}] $sram_y0]]
 foreach layer {M2 M3 M4} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $tech_layer $sram_x0 $sram_y1 $sram_x1 [expr {$sram_y1 + [dbu $macro_halo]}]
-    odb::dbObstruction_create $block $tech_layer $sram_x0 [expr {$sram_y0 - [dbu $macro_halo]}] $sram_x1 $sram_y0
+    foreach strip $strips {
+        lassign $strip strip_y0 strip_y1
+        set x0 $sram_x0
+        set x1 $sram_x1
+        foreach sram $srams {
+            foreach iterm [$sram getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set layers [lsort -unique [lmap shape [join [lmap pin [[$iterm getMTerm] getMPins] {$pin getGeometry}]] {
+                    [$shape getTechLayer] getName}]]
+                if {$layer ni $layers} continue
+                set box [$iterm getBBox]
+                if {[$box yMax] <= $strip_y0 - $wide_spacing || [$box yMin] >= $strip_y1 + $wide_spacing} continue
+                if {[$box xMin] + [$box xMax] < $x0 + $x1} {
+                    set x0 [expr {max($x0, [$box xMax] + $wide_spacing)}]
+                } else {
+                    set x1 [expr {min($x1, [$box xMin] - $wide_spacing)}]
+                }
+            }
+        }
+        odb::dbObstruction_create $block $tech_layer $x0 $strip_y0 $x1 $strip_y1
+        puts [format "SRAM edge blockage %s %.3f to %.3f um at y %.3f um" $layer [microns $x0] [microns $x1] [microns $strip_y0]]
+    }
 }
 
 # Route, and stop on any overflow
