@@ -74,7 +74,7 @@ report_stage_figures grt_before_repair
 # the crossbar's skid registers); a second round repairs on those routes.
 for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
     repair_timing {*}$top_repair_keep -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
         -max_buffer_percent $top_max_buffer_percent
     detailed_placement

@@ -7,7 +7,7 @@ platform_apply_dont_use
 plan_slice_clock_arrival
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
 repair_timing {*}$top_repair_keep -setup -setup_margin $top_setup_margin
 detailed_placement
 check_placement

@@ -52,6 +52,14 @@ set top_setup_margin 20
 set top_hold_margin 5
 set top_port_hold_margin 10
 
+# Slew and capacitance margins in percent of the electrical repair before
+# detailed routing. Repair inside the incremental global route reroutes the
+# changed nets for each buffer it puts in, and on the spine's long nets it
+# had not finished after 80 minutes, so the setup repair stage takes them
+# first on placement parasitics, with the same margin.
+set top_slew_margin 20
+set top_cap_margin 10
+
 # Setup repair keeps every buffer: its buffer removal took out port buffers
 # (35 buffers at the resize stage), which sign-off asks for on every port.
 set top_repair_keep {-skip_buffer_removal}
@@ -109,6 +117,15 @@ proc read_top_flow_sdc {} {
     # port, and ends at a register beside the slice's port (RTL of 95335b7),
     # so it is timed like any other slice input.
     source constraints/dsu_top_common.sdc
+
+    # The kit's slew limit of 320 ps is a Liberty default, and a pin limit on
+    # inputs only. repair_design then sizes no driver for slew and buffers a
+    # net against its loads' limits, which the slices' pins lack: at global
+    # routing of the fourth pass it found 251 nets over its target and changed
+    # none (a BUFx2 driving 245 um to two slices read 279 ps there and 454 ps
+    # routed). Set on the design, the same limit reaches every pin.
+    set_max_transition 320 [current_design]
+
     # Port inputs: the hold margin of top_port_hold_margin
     foreach {reference ports} [list $core_reference $shader_inputs $core_reference $l2_inputs \
             $core_reference $core_test_inputs $fabric_reference $ahb_inputs] {
@@ -132,6 +149,17 @@ proc read_top_flow_sdc {} {
 proc set_top_rc {} {
     platform_set_rc
     set_routing_layers -signal $::top_min_signal_layer-$::top_max_signal_layer -clock $::platform_min_clock_layer-$::top_max_signal_layer
+
+    # The spine's long buses run on M5 and M7 between neighbours on both
+    # sides, and their extracted capacitance is above the platform's figures
+    # for those layers (fitted over the 23,410 nets of 5 um and more of the
+    # fourth routed pass: M5 0.199 and M7 0.218 fF/um, against 0.172 and
+    # 0.147). With the platform's figures a 245 um net on M6 and M7 read
+    # 39 fF at global routing and 65 fF extracted. The other layers'
+    # figures are within 5% of the extraction's or above it, and stay.
+    set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.99E-01
+    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.18E-01
+
 
     # The platform leaves M8 and M9 without resistance, which stops the IR solver (PSM-0021).
     # These are the extraction rules' figures.
