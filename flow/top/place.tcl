@@ -12,6 +12,7 @@ global_placement -skip_io -density $placement_density
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Timing-driven placement at the slow corner, with routability
+plan_gate_clock_arrival
 estimate_parasitics -placement
 global_placement -timing_driven -routability_driven -density $placement_density
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage place
 platform_apply_dont_use
 plan_slice_clock_arrival
+plan_gate_clock_arrival
 
 estimate_parasitics -placement
 repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin

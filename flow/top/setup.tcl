@@ -271,6 +271,34 @@ proc plan_slice_clock_arrival {} {
     puts [format "slice clock pins planned %.1f ps ahead of the top's registers" $mean]
 }
 
+# Before the tree, each clock gate's clock pin is planned ahead of its
+# registers by the gate and the tree that the builder will put below it:
+# two levels of buffers up to 64 registers and three above, about 40 ps a
+# level (fourth pass: 97 to 117 ps and 148 to 178 ps at placement
+# parasitics). With ideal clocks the gates' enables had that much more time,
+# so placement left the return window's output gate enable logic beside the
+# window's state, 190 um from rsp_ready and from the gate, and the enable
+# missed setup by 53.5 ps at sign-off.
+proc plan_gate_clock_arrival {} {
+    set planned 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set registers 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr registers
+            }
+        }
+        set levels [expr {$registers <= 64 ? 2 : 3}]
+        set_clock_latency [expr {-40.0 * ($levels + 1)}] [get_pins [$inst getName]/CLK]
+        # The timer carries a pin's latency on to the registers behind the
+        # gate, which stay at the tree's arrival
+        set_clock_latency 0 [get_pins [$inst getName]/GCLK]
+        incr planned
+    }
+    puts "clock gates planned ahead of their registers: $planned"
+}
+
 # Worst slack in ps of one corner, over its path groups
 proc corner_worst_slack {corner min_max} {
     tee -quiet -variable text [list report_checks -scenes $corner -path_delay $min_max -format slack_only]
