@@ -118,16 +118,36 @@ $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/grt.odb
 $(TOP_BUILD)/route_fixed.odb: flow/top/route_fix.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.odb
 	$(call TOP_OPENROAD,route_fix)
 
-# Parasitics of the routed wires, then timing repair by swaps that keep
-# every cell's pins, so no net is routed again
-$(TOP_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/route_fixed.odb
-	EXTRACT_DB=$(TOP_BUILD)/route_fixed.odb EXTRACT_SPEF=$@ THREADS=$(TOP_THREADS) \
-	$(call TOP_TIME,extract_route) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
-	-log $(TOP_BUILD)/logs/extract_route.log flow/extract.tcl > $(TOP_BUILD)/logs/extract_route.out 2>&1 \
-	|| { tail -5 $(TOP_BUILD)/logs/extract_route.out; exit 1; }
+# Parasitics of the routed wires, each extraction in a session of its own
+TOP_EXTRACT = EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) THREADS=$(TOP_THREADS) \
+	$(call TOP_TIME,extract_$(3)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	-log $(TOP_BUILD)/logs/extract_$(3).log flow/extract.tcl > $(TOP_BUILD)/logs/extract_$(3).out 2>&1 \
+	|| { tail -5 $(TOP_BUILD)/logs/extract_$(3).out; exit 1; }
 
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/eco_vt.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.spef
-	$(call TOP_OPENROAD,eco)
+$(TOP_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/route_fixed.odb
+	$(call TOP_EXTRACT,$(TOP_BUILD)/route_fixed.odb,$@,route)
+
+# Rounds of repair on the extracted layout, each routing the nets it changed
+# again, until a round finds nothing to repair or changes nothing
+TOP_ECO_ROUNDS ?= 3
+TOP_THREADS_eco = $(TOP_ROUTE_THREADS)
+TOP_ECO_ROUND = ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/eco_$$round.odb \
+	TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS_eco) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+	SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) $(call TOP_TIME,eco_$$round) openroad -no_init -no_splash \
+	-threads $(TOP_THREADS_eco) -exit -log $(TOP_BUILD)/logs/eco_$$round.log flow/top/eco.tcl \
+	> $(TOP_BUILD)/logs/eco_$$round.out 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_$$round.out; exit 1; }
+
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/reroute.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.spef
+	@input=route_fixed; spef=$(TOP_BUILD)/route.spef; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+		echo "eco round $$round on $$input.odb"; \
+		$(TOP_ECO_ROUND); \
+		input=eco_$$round; \
+		if [ "$$(cat $(TOP_BUILD)/eco_$$round.odb.status)" != repaired ]; then break; fi; \
+		spef=$(TOP_BUILD)/eco_$$round.spef; \
+		$(call TOP_EXTRACT,$(TOP_BUILD)/eco_$$round.odb,$$spef,eco_$$round); \
+	done; \
+	cp $(TOP_BUILD)/$$input.odb $@
 
 $(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/eco.odb
 	$(call TOP_OPENROAD,finish)

@@ -3,6 +3,7 @@
 # through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 read_db $out/route.odb
 set block [ord::get_db_block]
@@ -41,32 +42,18 @@ if {$markers > 0} {
     if {[llength $names] == 0} {
         error "markers without a net in $report"
     }
+    set nets {}
     foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
+        set net [reroute_find_net $name]
         if {$net eq "NULL"} {
             error "marker net $name is not in the database"
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        lappend nets $net
     }
+    reroute_destroy_wires $nets
     set_routing_layers -signal $top_min_signal_layer-$top_max_signal_layer \
         -clock $platform_min_clock_layer-$top_max_signal_layer
-    # The router can stop with DRT-1231 on a pin far from these nets, as it
-    # did on the routed top of a179637 (staging_pitch[5], pin SE). The routed
-    # database then goes on with its markers, which sign-off judges.
-    if {[catch {detailed_route -output_drc $out/reports/route_fix.drc.rpt \
-            -droute_end_iter $top_route_iterations -verbose 1} message]} {
-        puts "route fix stopped: $message"
-        puts "route fix: route.odb goes on unchanged with its $markers markers"
-        file copy -force $out/route.odb $out/route_fixed.odb
-        exit 0
-    }
-    set violations [detailed_route_num_drvs]
+    set violations [reroute_detailed $out/reports/route_fix.drc.rpt 4]
     puts "route fix violations $violations"
     check_antennas -report_file $out/reports/route_fix.antenna.rpt
 }

@@ -64,10 +64,9 @@ set top_cap_margin 10
 # (35 buffers at the resize stage), which sign-off asks for on every port.
 set top_repair_keep {-skip_buffer_removal}
 
-# The routed database's repair swaps cells between flavours only, on up to
-# this many failing paths a round
-set top_eco_rounds 4
-set top_eco_paths 1000
+# Slew margin in percent of the repair on the routed database, where the
+# new nets' parasitics are estimates until they are routed and extracted
+set top_eco_slew_margin 20
 set top_max_buffer_percent 30
 
 proc read_lefs {} {
@@ -159,7 +158,6 @@ proc set_top_rc {} {
     # figures are within 5% of the extraction's or above it, and stay.
     set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.99E-01
     set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.18E-01
-
 
     # The platform leaves M8 and M9 without resistance, which stops the IR solver (PSM-0021).
     # These are the extraction rules' figures.

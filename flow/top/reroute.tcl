@@ -1,0 +1,50 @@
+# Detailed routing of the nets that have lost their wires, around the routed rest
+
+# A routed net's name, with or without the escapes of its report
+proc reroute_find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    return $net
+}
+
+proc reroute_destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# The router stops with DRT-1231 on a pin whose routed net, untouched by the
+# change, has kept no access point next to a moved or new cell ("Pin
+# u_registers.staging_pitch[5]$_DFFE_PP_/SE does not have access point").
+# That net loses its wires too, and the route starts again, a few times at
+# most.
+proc reroute_detailed {report attempts} {
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -droute_end_iter $::top_route_iterations -verbose 1} message]} {
+            return [detailed_route_num_drvs]
+        }
+        if {![regexp {DRT-1231.*Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+            error "detailed routing stopped: $message"
+        }
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "DRT-1231 names $inst_name/$pin_name, which has no net here"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        puts "reroute attempt $attempt: DRT-1231 at $inst_name/$pin_name, net [$net getName] loses its wires"
+        reroute_destroy_wires [list $net]
+    }
+    error "detailed routing stopped with DRT-1231 in each of $attempts attempts"
+}
