@@ -509,3 +509,63 @@ named in the last column.
      - 2 markers
      - 9,346
      - Top routing
+   * - top
+     - fourth pass's routed top, SRAM edge strips cut back at the corner read pins (2a9ce66), router's check over the SRAM pocket
+     - detailed route (check only)
+     -
+     -
+     -
+     -
+     - 52 to 50 markers, the two SRAM read pin markers gone
+     -
+     - Top flow repairs after the fourth pass
+   * - top
+     - slew repair at global routing with the design's slew limit, first try
+     - global route, stopped in repair after 80 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top flow repairs after the fourth pass
+   * - top
+     - slew limit on the design, M5 and M7 capacitance from the fourth pass's extraction, slew margin at setup repair (6774d5c)
+     - global route
+     - -107.7
+     - -366
+     - 5.0
+     - 0
+     -
+     - 9,912
+     - Top flow repairs after the fourth pass
+   * - top
+     - clock gate copies at their leaves on the fourth pass's tree, setup repair, not taken
+     - clock tree
+     - -60.3
+     -
+     -
+     -
+     -
+     -
+     - Top flow repairs after the fourth pass
+   * - top
+     - clock gates planned ahead of their registers at placement and setup repair (3c1d4f7)
+     - global route
+     - -1.7
+     - -1.7
+     - 5.0
+     - 0
+     -
+     - 9,891
+     - Top flow repairs after the fourth pass
+   * - top
+     - ECO round 1 on a copy of the fourth pass's routed top (0a52e52), detailed route not run
+     - repair and global reroute
+     - -76.4 (before)
+     -
+     - -3.8 (before)
+     -
+     -
+     -
+     - Top flow repairs after the fourth pass
