@@ -52,14 +52,21 @@ set top_setup_margin 20
 set top_hold_margin 5
 set top_port_hold_margin 10
 
+# Slew and capacitance margins in percent of the electrical repair before
+# detailed routing. Repair inside the incremental global route reroutes the
+# changed nets for each buffer it puts in, and on the spine's long nets it
+# had not finished after 80 minutes, so the setup repair stage takes them
+# first on placement parasitics, with the same margin.
+set top_slew_margin 20
+set top_cap_margin 10
+
 # Setup repair keeps every buffer: its buffer removal took out port buffers
 # (35 buffers at the resize stage), which sign-off asks for on every port.
 set top_repair_keep {-skip_buffer_removal}
 
-# The routed database's repair swaps cells between flavours only, on up to
-# this many failing paths a round
-set top_eco_rounds 4
-set top_eco_paths 1000
+# Slew margin in percent of the repair on the routed database, where the
+# new nets' parasitics are estimates until they are routed and extracted
+set top_eco_slew_margin 20
 set top_max_buffer_percent 30
 
 proc read_lefs {} {
@@ -117,6 +124,7 @@ proc read_top_flow_sdc {} {
     # none (a BUFx2 driving 245 um to two slices read 279 ps there and 454 ps
     # routed). Set on the design, the same limit reaches every pin.
     set_max_transition 320 [current_design]
+
     # Port inputs: the hold margin of top_port_hold_margin
     foreach {reference ports} [list $core_reference $shader_inputs $core_reference $l2_inputs \
             $core_reference $core_test_inputs $fabric_reference $ahb_inputs] {
@@ -140,6 +148,16 @@ proc read_top_flow_sdc {} {
 proc set_top_rc {} {
     platform_set_rc
     set_routing_layers -signal $::top_min_signal_layer-$::top_max_signal_layer -clock $::platform_min_clock_layer-$::top_max_signal_layer
+
+    # The spine's long buses run on M5 and M7 between neighbours on both
+    # sides, and their extracted capacitance is above the platform's figures
+    # for those layers (fitted over the 23,410 nets of 5 um and more of the
+    # fourth routed pass: M5 0.199 and M7 0.218 fF/um, against 0.172 and
+    # 0.147). With the platform's figures a 245 um net on M6 and M7 read
+    # 39 fF at global routing and 65 fF extracted. The other layers'
+    # figures are within 5% of the extraction's or above it, and stay.
+    set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.99E-01
+    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.18E-01
 
     # The platform leaves M8 and M9 without resistance, which stops the IR solver (PSM-0021).
     # These are the extraction rules' figures.
@@ -249,6 +267,34 @@ proc plan_slice_clock_arrival {} {
         set_clock_latency [expr {-$mean}] [get_pins [$inst getName]/clk]
     }
     puts [format "slice clock pins planned %.1f ps ahead of the top's registers" $mean]
+}
+
+# Before the tree, each clock gate's clock pin is planned ahead of its
+# registers by the gate and the tree that the builder will put below it:
+# two levels of buffers up to 64 registers and three above, about 40 ps a
+# level (fourth pass: 97 to 117 ps and 148 to 178 ps at placement
+# parasitics). With ideal clocks the gates' enables had that much more time,
+# so placement left the return window's output gate enable logic beside the
+# window's state, 190 um from rsp_ready and from the gate, and the enable
+# missed setup by 53.5 ps at sign-off.
+proc plan_gate_clock_arrival {} {
+    set planned 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set registers 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr registers
+            }
+        }
+        set levels [expr {$registers <= 64 ? 2 : 3}]
+        set_clock_latency [expr {-40.0 * ($levels + 1)}] [get_pins [$inst getName]/CLK]
+        # The timer carries a pin's latency on to the registers behind the
+        # gate, which stay at the tree's arrival
+        set_clock_latency 0 [get_pins [$inst getName]/GCLK]
+        incr planned
+    }
+    puts "clock gates planned ahead of their registers: $planned"
 }
 
 # Worst slack in ps of one corner, over its path groups
