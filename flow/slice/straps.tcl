@@ -93,17 +93,18 @@ proc add_strap_pair_near {x y half_height} {
     if {$left eq "" || $right eq "" || [$right xMin] - [$left xMin] < 4000} {
         return 0
     }
+    # The ground strap keeps its side of the power strap in the core's pairs
     set offset ""
     foreach box [dict get $boxes VSS] {
         set gap [expr {[$box xMin] - [$left xMin]}]
-        if {$gap > 0 && ($offset eq "" || $gap < $offset)} {
+        if {$offset eq "" || abs($gap) < abs($offset)} {
             set offset $gap
         }
     }
     set width [expr {[$left xMax] - [$left xMin]}]
     set middle [track_snap M5 [expr {([$left xMin] + [$right xMin]) / 2}]]
-    set x0 $middle
-    set x1 [expr {$middle + $offset + $width}]
+    set x0 [expr {min($middle, $middle + $offset)}]
+    set x1 [expr {max($middle, $middle + $offset) + $width}]
 
     set halo [expr {round($::slice_macro_halo * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
