@@ -758,3 +758,46 @@ runs/excerpts/top_signoff_pass4.txt, figures in runs/signoff.csv):
 This is the first whole run of the top that ends OPEN rather than FAIL: every miss stands
 under an open-item row. The IR maps runs/dsu_top_ir_vdd.png and runs/dsu_top_ir_vss.png are
 drawn from this run by ``make ir-map-dsu_top``.
+
+Fifth top pass
+--------------
+
+This pass runs the top flow of aa4fefb. Against the fourth pass it adds two changes from the
+findings recorded in Top flow repairs after the fourth pass: the 320 ps slew limit set on the
+whole design for repair, and the routing blockages along the hier-Z SRAMs' edges cut back
+0.072 um short of the corner read pins. Placement, the tree and global routing ran on the
+fifth slice pass's views, since the sixth slice pass was still routing. The ECO, the final
+stage, the GDS and the sign-off run use the sixth slice pass's views and GDS. The gate
+planning, the calibrated M5 and M7 capacitance and the rerouting ECO of that record joined
+the flow after this pass (abe6dca) and have not run through detailed routing.
+
+.. code-block:: text
+
+   stage        run time   WNS (ps)   TNS (ps)   hold (ps)   notes
+   place           424 s     -116.8     -6,178
+   resize           39 s       -2.8               -178.0     603 slew violations found
+                                                             (fourth pass: 266)
+   cts             455 s      -59.2                  3.2
+   grt           1,512 s      -47.8                  5.0     0 overflow; 128 and 14
+                                                             slew repairs
+   route         3,687 s                                     29,507, 7,449, 6,046, 392,
+                                                             51, 11, 10, 10, 0 markers;
+                                                             27.3 GB at 14 threads
+   route fix                                                 no marker, nothing to do
+   eco             115 s      -82.8                 -1.7     180 cells to a faster
+                                                             flavour, 2 slower
+   final           124 s      -82.7       -374       0.4     53,143 cells
+
+   make top-clock-check-final: insertion 566.2 ps, skew across slices 18.5 ps; PASS
+
+The two M4 spacing markers at mem_rdata[0] and [128], left by every earlier pass, are gone:
+detailed routing converged to no marker and the route fix had nothing to do. The slew limit
+on the design made placement repair find 603 nets over it instead of 266.
+
+Setup got worse. The worst endpoints are again clock gate enables: the crossbar clone's skid
+gates from req_valid (-82.8 and -70.7 ps), the return window's output gate from rsp_ready
+(-54.3 ps) and the crossbar's own skid gates (-42.2 and -27.5 ps). The gates' clock pins are
+reached about 225 ps before the registers' mean that the port budgets count from, and the
+flavour swaps of the ECO cannot move that. Global routing of the same flow with the gates
+planned ahead of their registers read -1.7 ps (Top flow repairs after the fourth pass), and
+that planning is in the flow from abe6dca; it has not been routed.

@@ -6,22 +6,30 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, fourth top pass (RTL 13dcf5f, top flow of 43eef16 on the fifth slice pass): four slices around the 80 um spine, the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, fifth top pass on the sixth slice pass (RTL 13dcf5f, top flow of aa4fefb, slice flow of b61e088): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
-and each miss is listed in `signoff/pending`. The slice's fifth pass (slice flow of 1bccbe1)
-ends at SIGNOFF OPEN: setup misses by 88.7 ps at the slow corner on 30 endpoints, 27 pins miss
-the slew limit at the slow corner only (431 in the fourth pass), one clock's slew misses its
-limit, and VSS drops 0.526% against 0.4%. Every other check passes, among them hold, DRC,
-LVS, equivalence and the bench on gates. The top's fourth pass runs the top flow of 43eef16
-on the fifth slice pass's views, and its whole sign-off run also ends at SIGNOFF OPEN, with
-every miss listed. What stays open at the top is two routing markers at the
-hier-Z SRAMs' read data pins, setup -53.5 ps at the slow corner on 6 endpoints (mostly clock
-gate enables, the worst from rsp_ready), and 365 pins over the slew limit. Hold, DRC, LVS
-and the clock checks pass, and the top reads 1.47% of IR drop on VDD and 1.53% on VSS
-against the 2.0% share (see Top routing, Fourth top pass). Both levels' own scan shift and
-clock checks pass. Flat timing fails, with -93.8 ps of setup and -4.4 ps of hold
-(`make flat-timing` on 57c8c41).
+and each miss is listed in `signoff/pending`. The release run that the hand-off calls for
+(`make signoff` from a clean checkout) has not been made, so the figures below come from the
+passes named in each row, built stage by stage in one build folder (see Release 1.0).
+
+The slice's sixth pass (slice flow of b61e088) clocks the SRAMs with the registers, splits
+long clock leaves, straps the upper clock tree and repairs slew once more on the incremental
+route. Setup improved from -88.7 to -52.2 ps at the slow corner (17 endpoints) and the clock
+slew now passes, but its whole sign-off run ends at SIGNOFF FAIL: 4 routing markers that the
+route fix could not clear (DRT-1231), and 2 DRC markers from a misplaced ground strap of the
+new local pairs, which also left VSS at 0.512% against 0.4%. Hold reads -0.8 ps at the fast
+corner on one scan hop and 21 pins are a few ps over the slew limit. The strap placement is
+fixed in 88bb55c and the route fix's retry in f4e534c, neither rerun through a full pass.
+
+The top's fifth pass (top flow of aa4fefb) routed to no marker for the first time, with the
+slew limit now seen by repair at every pin, and its clock check passes (566.2 ps insertion,
+18.5 ps skew). Its setup reads -82.7 ps at the slow corner after the ECO, on clock gate
+enables whose gates are clocked about 225 ps before the registers' mean. The flow from
+abe6dca plans the gates' clock lead at placement, which read -1.7 ps at global routing on
+the fourth pass's data, and repairs the routed top with buffers and a reroute; neither has
+run through detailed routing. Flat timing and the top's whole sign-off of this pass are in
+the table below.
 
 ## Targets and results
 
@@ -34,15 +42,15 @@ clock checks pass. Flat timing fails, with -93.8 ps of setup and -4.4 ps of hold
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -88.7 ps at SS on 30 endpoints, TT and FF met; hold met at every corner (sign-off, fifth pass) | Slice routing, fifth pass |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -52.2 ps at SS on 17 endpoints (fifth pass -88.7 ps on 30); hold -0.8 ps at FF on one scan hop (sign-off, sixth pass) | Slice routing, sixth pass |
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -53.5 ps at SS on 6 endpoints, TT and FF met; hold met at every corner (sign-off, fourth top pass) | Top routing, fourth pass |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 325.4 / 59.1 ps (`make slice-clock-check-final`, fifth pass) | Slice routing |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 342.7 / 57.3 ps (`make slice-clock-check-final`, sixth pass); clock slew passes at every corner | Slice routing, sixth pass |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.396%, VSS 0.527% (sign-off power and IR on the power virus of badfe0c, fifth pass; 0.392% and 0.526% on the former workload) | Slice routing, fifth pass; Power virus |
-| Slice power at the virus workload | | 42.2 mW on the workload of badfe0c, 36.7 mW on the former one (SRAMs from Liberty only) | sign-off, fifth pass; Power virus |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.350%, VSS 0.512% (sign-off, sixth pass, power virus of badfe0c) | Slice routing, sixth pass |
+| Slice power at the virus workload | | 42.3 mW (sign-off, sixth pass; SRAMs from Liberty only, an estimate) | Slice routing, sixth pass |
 | Unit power at the virus workload | | 176.3 mW (estimate, table in the integration notes) | sign-off, fourth top pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 9.2%, top 5.4% of all cells, fill and taps included (fifth slice pass, fourth top pass) | `scripts/vt_share.py` |
+| SLVT share | at most 32% a level | final netlists: slice 8.1% (sixth pass), top 5.4% (fourth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass, on the former workload; not rerun on the new one) | Top routing, fourth pass; Power virus |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.33%, VSS 2.57% (1.86% and 2.06% at virus power; estimate) | `make handoff`, integration notes |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
@@ -66,29 +74,30 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
 
 ## Open items and known weaknesses
 
-- Slice setup misses by 88.7 ps at the slow corner on 30 endpoints, from the partial-store
-  merge's select registers (take_read_depth) to bank 0's write data. Bank 0's clock pin is
-  reached about 85 ps before the launching register's, because the tree clocks the SRAMs
-  ahead of the registers, while the banks' own read paths keep more than 170 ps of slack.
-  The flow from f2fe9c7 removes that lead, which is measured to global routing only. A copy
-  of each select per byte (0f69271) made global routing worse and was taken back.
-- 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps), in the
-  tile buffer's write-data multiplexers. TT and FF pass.
-- Slice VSS drops 0.526% at a clock tree buffer against the 0.4% share; VDD passes at 0.392%
-  since the M5 pairs beside the metadata and stencil arrays. On the power virus of badfe0c the
-  same layout reads 0.527% and 0.396% at 42.2 mW (Power virus), and the top was not rerun on
-  it. Three flops behind the decompressor's output clock gate see 85.58 ps of clock slew at TT
-  (60 ps allowed).
-- The top's fourth pass routed to two markers, M4 spacings at the hier-Z SRAMs' read data
-  pins (mem_rdata[0] and [128]) against their obstructions, which every pass has left. Its
-  route fix stage was stopped in its first iteration for time, so the routed database went
-  on unchanged.
-- The top's routed timing misses setup at the slow corner by 53.5 ps on 6 endpoints. The
-  worst is the return window's output clock gate enable from rsp_ready, where the gate's
-  clock pin is reached about 194 ps before the registers' mean. Three clock gate enables of
-  the crossbar's clone follow (-25.6 to -7.7 ps). 365 pins miss the slew limit at SS (worst
-  454 ps at a placement repair buffer). The repair stage can only swap flavours, because
-  the router could not take up changed nets (DRT-1231). Hold passes.
+- Slice setup misses by 52.2 ps at the slow corner on 17 endpoints (sixth pass). The worst
+  paths run from the fill engine's writer_slot select into bank 1's write data and from the
+  decompressor's slope register through lane 3's plane adder into its gated plane register,
+  whose clock arrives about 80 ps before the launching register's. The ECO only swaps
+  flavours there; the rerouting ECO that the top now has is not used in the slice.
+- Slice hold misses by 0.8 ps at the fast corner on one scan hop, and the routed ECO does not
+  reach the 8 ps that flat timing asks for inside a slice. One pin at SS and 20 at FF exceed
+  the 320 ps slew limit by up to 3.8 ps (27 at SS on the fifth pass).
+- The slice's sixth pass left 4 spacing markers between two of the decompressor's gated clock
+  nets and the supply via stacks. Its route fix stopped with DRT-1231 on a scan enable pin;
+  from f4e534c the stage destroys the named net's wires and starts again, which got past that
+  pin in a trial on the same database (see Slice routing, sixth pass).
+- Slice VSS drops 0.512% at an upper clock tree buffer against the 0.4% share (VDD 0.350%).
+  The short strap pairs at the upper tree put their ground strap beside a core VSS strap
+  instead of midway, which also made 2 'M5 may not bend' DRC markers. 88bb55c fixes the
+  placement; it has not been rebuilt.
+- The top's fifth pass misses setup by 82.7 ps at the slow corner on clock gate enables from
+  req_valid and rsp_ready (the crossbar clone's skid gates, the return window's output gate),
+  whose gates are clocked about 225 ps before the registers' mean. The gate planning of
+  3c1d4f7 (in the flow from abe6dca) read -1.7 ps at global routing on the fourth pass's data
+  and has not been routed. Taking rsp_ready off the gate's enable would be an RTL change.
+- The top's rerouting ECO (0a52e52, in the flow from abe6dca) has run its repair and global
+  reroute on a copy of the fourth pass, but its detailed route has not run. A release run on
+  the current flow therefore exercises it for the first time.
 - Flat timing across the hierarchy fails with -93.8 ps of setup at the slow corner in func and
   bist and -4.4 ps of hold at the fast corner in all three modes (`make flat-timing` on
   57c8c41, fourth top pass). The top's own part is 6 endpoints for -109.9 ps, as in its
@@ -100,9 +109,11 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
   57,601 flip-flops are clocked in every mode. Shift at the fast corner therefore fails on
   func's hold endpoints, where the kit's Liberty had left 44,088 flip-flops unclocked and the
   mode passing.
-- openroad has exited with status 1 after writing a routed database, with no error in the
-  log. Such a database was used (make -o), and the stages' standard output is kept in
-  logs/STAGE.out to find the cause.
+- openroad exited with status 1 after writing a routed database on the third and fourth
+  passes, and the chain went on from that database with make -o. The stages' standard output
+  now goes to logs/STAGE.out, and every stage of the fifth and sixth passes exited 0. make
+  deletes the result of a stage that fails (.DELETE_ON_ERROR), so a later make runs it again
+  rather than building on it. The cause of the old exits was not found.
 - Four mutants of the slice's draw survive in the function sign-off on 0b4a159
   (`signoff run signoff/dsu_slice.toml --only lock,design,bench,mutants,coverage`), as before.
   Three are proven by `make prove` to change no output of the slice: the tracker's state bit
@@ -137,9 +148,6 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
 - The unit's Liberty model is up to 39.5 ps optimistic in setup and 22.0 ps in hold at its
   inputs against flat timing, and up to 18.3 ps pessimistic at its outputs (integration
   notes, Liberty model against flat timing). The cause has not been traced.
-- `make flat-timing` measures the port reference among all registers of the flat unit,
-  slices included, which is about 50 ps later than the top's own, so its -98.9 ps at
-  `rsp_ready` is -47.7 ps against the hand-off's reference (-53.5 ps against sign-off's).
 - In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
   SDC read back in OpenROAD shows 6.3 ps of slice hold at FF where sign-off shows 0.7 ps.
 - The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
