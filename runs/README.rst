@@ -629,3 +629,43 @@ named in the last column.
      -
      -
      - Top flow repairs after the fourth pass
+   * - slice
+     - sixth pass: lead 0, long leaves split, straps at the upper tree, last slew round (b61e088)
+     - global route
+     - -22.0
+     - -133
+     - 8.0
+     - 0
+     -
+     - 9,298
+     - Slice routing, sixth pass
+   * - slice
+     - sixth pass, routed, route fix stopped on DRT-1231, ECO swaps, extracted
+     - final
+     - -52.2
+     - -88
+     - -0.8 (FF)
+     -
+     - 4 markers
+     -
+     - Slice routing, sixth pass
+   * - top
+     - fifth pass: slew limit on the design, SRAM edge strips cut back (aa4fefb), fifth slice pass's views
+     - global route
+     - -47.8
+     -
+     - 5.0
+     - 0
+     -
+     - 9,632 (final)
+     - Top routing, fifth pass
+   * - top
+     - fifth pass, routed, ECO swaps, extracted, sixth slice pass's views
+     - final
+     - -82.7
+     - -374
+     - 0.4
+     -
+     - 0 markers
+     - 9,632
+     - Top routing, fifth pass

@@ -153,6 +153,26 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
 - The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
   that slice's pins, so the spread of the top's drop along a slice's pins is left out.
 
+## Release 1.0
+
+Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the release run, one
+`make signoff` from a clean checkout with an empty `build/`, has not been run, so
+`signoff run --release` was not run either. What stands today:
+
+| Item | State | Pass |
+|---|---|---|
+| `dsu_slice` whole sign-off | FAIL: routing (4 markers) and DRC (2 markers); open: setup, hold, slew, VSS IR | sixth slice pass |
+| `dsu_top` whole sign-off | see the top's row in runs/signoff.csv and `signoff/pending` | fifth top pass |
+| Flat timing | fails (see Flat timing) | fifth top pass, sixth slice pass |
+| Scan shift | slice: 4 chains, 11,121 flops, PASS | sixth slice pass |
+| Clock checks | slice 342.7 / 57.3 ps, top 566.2 / 18.5 ps, both PASS | sixth slice pass, fifth top pass |
+| Hand-off views, IR maps, power tables, netlist simulations | built and read back by `make handoff` and `make netlist-sims` on the fourth top pass and fifth slice pass, not yet on the current passes | fourth top pass, fifth slice pass |
+
+Every open item stands in `signoff/pending` with its figure and cause, and the list above
+and the open items below follow it. The flow at the current commit has changes that no pass
+has run end to end (the top's gate planning and rerouting ECO, the slice's strap and route
+fix corrections), so the release run is also their first full run.
+
 ## RTL freeze
 
 The RTL is frozen at 13dcf5f (slice RTL; the top RTL last changed in 30d03b3). After the
