@@ -650,7 +650,7 @@ named in the last column.
      -
      - Slice routing, sixth pass
    * - top
-     - fifth pass: slew limit on the design, SRAM edge strips cut back (aa4fefb), fifth slice pass's views
+     - fifth pass: slew limit on the design, SRAM edge strips cut back (3202374), fifth slice pass's views
      - global route
      - -47.8
      -

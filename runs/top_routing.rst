@@ -762,7 +762,7 @@ drawn from this run by ``make ir-map-dsu_top``.
 Fifth top pass
 --------------
 
-This pass runs the top flow of aa4fefb. Against the fourth pass it adds two changes from the
+This pass runs the top flow of 3202374. Against the fourth pass it adds two changes from the
 findings recorded in Top flow repairs after the fourth pass: the 320 ps slew limit set on the
 whole design for repair, and the routing blockages along the hier-Z SRAMs' edges cut back
 0.072 um short of the corner read pins. Placement, the tree and global routing ran on the

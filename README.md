@@ -6,7 +6,7 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, fifth top pass on the sixth slice pass (RTL 13dcf5f, top flow of aa4fefb, slice flow of b61e088): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, fifth top pass on the sixth slice pass (RTL 13dcf5f, top flow of 3202374, slice flow of b61e088): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
 and each miss is listed in `signoff/pending`. The release run that the hand-off calls for
@@ -22,7 +22,7 @@ new local pairs, which also left VSS at 0.512% against 0.4%. Hold reads -0.8 ps 
 corner on one scan hop and 21 pins are a few ps over the slew limit. The strap placement is
 fixed in 88bb55c and the route fix's retry in f4e534c, neither rerun through a full pass.
 
-The top's fifth pass (top flow of aa4fefb) routed to no marker for the first time, with the
+The top's fifth pass (top flow of 3202374) routed to no marker for the first time, with the
 slew limit now seen by repair at every pin, and its clock check passes (566.2 ps insertion,
 18.5 ps skew). Its setup reads -82.7 ps at the slow corner after the ECO, on clock gate
 enables whose gates are clocked about 225 ps before the registers' mean. The flow from
