@@ -439,3 +439,27 @@ from the earlier run with the kit's Liberty and the whole unit's mean
 (runs/excerpts/flat_timing.txt), and the "unclocked before" count at the fast corner from
 this script with the kit's Liberty. Sessions ran one at a time with two threads, about 8
 minutes each, since the machine's memory was short for two at once.
+
+Fifth top pass on the sixth slice pass
+--------------------------------------
+
+``make flat-timing`` on fb438f2's scripts, with the top's fifth pass and four copies of the
+slice's sixth pass (sign-off's clock gate Liberty, budgets from the top's registers):
+
+.. code-block:: text
+
+   corner mode   setup_wns  setup_tns  hold_wns  hold_tns  setup_across  hold_across  hold_inside
+   slow   func       -81.1     -701.2      14.9       0.0          46.8         37.1         22.8
+   slow   shift     4365.1        0.0      14.9       0.0        4365.1         37.1         22.8  PASS
+   fast   func       104.7        0.0      -4.8     -16.6         441.3         -4.8         -4.1
+   fast   shift     4598.3        0.0      -4.8     -16.6        4598.3         -4.8         -4.1
+   (bist reads as func)
+
+   fast func, by copy: hold across -4.8, 4.8, 11.6, 2.7 ps; hold inside -4.1, -3.9, -2.0, -0.7 ps
+   slow func, by copy: setup inside -52.2 ps in each, as the slice alone
+
+Setup fails on the top's own clock gate enables (-81.1 ps, as its sign-off) and inside each
+copy on the slice's own -52.2 ps, which the flat run now reads without extra loss. Hold TNS
+fell from -129.0 to -16.6 ps. The worst hold across a boundary is still at u_slice0's inputs
+(-4.8 ps), and hold inside the copies reads -4.1 to -0.7 ps, against -0.8 ps for the slice
+alone: the routed slice's ECO did not reach its 8 ps target (see Slice routing, sixth pass).

@@ -98,17 +98,12 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
 - The top's rerouting ECO (0a52e52, in the flow from abe6dca) has run its repair and global
   reroute on a copy of the fourth pass, but its detailed route has not run. A release run on
   the current flow therefore exercises it for the first time.
-- Flat timing across the hierarchy fails with -93.8 ps of setup at the slow corner in func and
-  bist and -4.4 ps of hold at the fast corner in all three modes (`make flat-timing` on
-  57c8c41, fourth top pass). The top's own part is 6 endpoints for -109.9 ps, as in its
-  sign-off, now that the flat run counts the port budgets from the top's own registers. The
-  rest is the slices' own setup miss, made up to 5.1 ps worse by the slow clock edge at the
-  slice pins, which also costs up to 7.2 ps of hold inside the slices and up to 39.4 ps of
-  hold at their inputs against the slice's own sign-off (see Flat timing). The run reads the
-  sequential Liberty with the clock gates' open arcs unconditional, as sign-off does, so all
-  57,601 flip-flops are clocked in every mode. Shift at the fast corner therefore fails on
-  func's hold endpoints, where the kit's Liberty had left 44,088 flip-flops unclocked and the
-  mode passing.
+- Flat timing across the hierarchy fails on the fifth top pass and the sixth slice pass
+  (`make flat-timing`): -81.1 ps of setup at the slow corner in func and bist, from the top's
+  clock gate enables and the slices' own -52.2 ps, and -4.8 ps of hold at the fast corner in
+  every mode (TNS -16.6 ps, from -129.0 ps), across u_slice0's inputs and up to -4.1 ps
+  inside a copy. The run reads the clock gates' arcs as sign-off does and counts the port
+  budgets from the top's own registers (see Flat timing).
 - openroad exited with status 1 after writing a routed database on the third and fourth
   passes, and the chain went on from that database with make -o. The stages' standard output
   now goes to logs/STAGE.out, and every stage of the fifth and sixth passes exited 0. make
