@@ -665,10 +665,12 @@ a 330 ps tree, part of it given back by pessimism removal).
 The four markers are M2 and M3 spacings between two of the decompressor's gated clock nets
 and the supply via stacks at x = 50.2 um, y = 92.9 to 96.6 um. The route fix reroutes the
 nets of the markers, and its first try stopped with DRT-1231 on a scan enable pin that the
-kept wires left without access. From f4e534c the stage destroys the
-wires of the net that the router names and starts again, up to four times. A trial of that
-on this pass's database got past the failing pin and was then lost, because it ran beside the
-top's detailed route and had to give way for memory. So this pass keeps its 4 markers.
+kept wires left without access. From f4e534c the stage destroys the wires of the net that
+the router names and starts again, up to four times. A first trial of that on this pass's
+database was lost, because it ran beside the top's detailed route and had to give way for
+memory. A second trial destroyed the wires of net10633 (the scan enable net of
+u_queue.entry[612]) and started the route again. It was still routing when this record was
+written, so its outcome is not known, and this pass keeps its 4 markers.
 
 Hold at the fast corner fell to -0.8 ps: flavour swaps alone do not reach the 8 ps target
 with the SRAMs' 55 ps input hold now met at lead 0. The ECO's log also printed -1,096 ps of

@@ -84,8 +84,9 @@ runs/handoff_tables.md, and the integration notes give the unit's figures for th
   the 320 ps slew limit by up to 3.8 ps (27 at SS on the fifth pass).
 - The slice's sixth pass left 4 spacing markers between two of the decompressor's gated clock
   nets and the supply via stacks. Its route fix stopped with DRT-1231 on a scan enable pin;
-  from f4e534c the stage destroys the named net's wires and starts again, which got past that
-  pin in a trial on the same database (see Slice routing, sixth pass).
+  from f4e534c the stage destroys the named net's wires and starts again. A trial on the same
+  database destroyed that net's wires and started again, and had not finished when this was
+  written (see Slice routing, sixth pass).
 - Slice VSS drops 0.512% at an upper clock tree buffer against the 0.4% share (VDD 0.350%).
   The short strap pairs at the upper tree put their ground strap beside a core VSS strap
   instead of midway, which also made 2 'M5 may not bend' DRC markers. 88bb55c fixes the
