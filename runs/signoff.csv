@@ -20,21 +20,25 @@ dsu_slice,setup_slack_ns,-0.052235
 dsu_slice,synth_cells,48846
 dsu_slice,timed_endpoints,70839
 dsu_slice,wire_length_um,609363
-dsu_top,bench_cycles,25304
+dsu_top,bench_cycles,25706
 dsu_top,bench_load_latency_cycles,9
 dsu_top,bench_resident_rate_pct,100
-dsu_top,bench_virus_end_ns,24263
-dsu_top,bench_virus_start_ns,401
-dsu_top,cell_area_um2,9346.2
+dsu_top,bench_virus_end_ns,23574
+dsu_top,bench_virus_expand_pct,92
+dsu_top,bench_virus_l2_pct,28
+dsu_top,bench_virus_response_pct,46
+dsu_top,bench_virus_start_ns,6013
+dsu_top,bench_virus_writeback_pct,19
+dsu_top,cell_area_um2,9631.72
 dsu_top,core_area_um2,114252
 dsu_top,die_area_um2,114252
 dsu_top,excepted_endpoints,9048
 dsu_top,exceptions,17
-dsu_top,hold_slack_ns,5.1e-05
+dsu_top,hold_slack_ns,0.000438
 dsu_top,max_delays_ns,10.943
 dsu_top,period_ns,0.943
-dsu_top,power_mw,176.269
-dsu_top,setup_slack_ns,-0.053474
+dsu_top,power_mw,203.683
+dsu_top,setup_slack_ns,-0.08112
 dsu_top,synth_cells,42225
 dsu_top,timed_endpoints,89947
-dsu_top,wire_length_um,1.0035e+06
+dsu_top,wire_length_um,1.01363e+06

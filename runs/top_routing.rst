@@ -801,3 +801,33 @@ reached about 225 ps before the registers' mean that the port budgets count from
 flavour swaps of the ECO cannot move that. Global routing of the same flow with the gates
 planned ahead of their registers read -1.7 ps (Top flow repairs after the fourth pass), and
 that planning is in the flow from abe6dca; it has not been routed.
+
+Whole sign-off of the fifth top pass
+------------------------------------
+
+``signoff run signoff/dsu_top.toml -j 8 --record`` (lines in
+runs/excerpts/top_signoff_pass5.txt, figures in runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dsu_top: 23 passed; failed: macros, routing, drc; open: slack, electrical, levels
+   routing      no marker; it fails only because the open-item row of the fourth pass still
+                stood (removed after the run)
+   macros       the layout carries the fifth slice pass's LEF, which differs from the sixth
+                pass's in 12 obstruction layers (the threshold-voltage implants among them)
+   drc          2 'M5 may not bend' inside slice copies, the sixth slice pass's ground straps
+   slack        setup -81.1 ps at SS on 14 endpoints, all clock gate enables and the skid
+                registers behind them; hold passes at every corner
+   electrical   slew: 180 pins at SS, 24 at TT, 8 at FF, worst 448 ps at place14738/A
+                (fourth pass: 365, 54, 52)
+   ir           VDD 1.697%, VSS 1.769% on the power virus of badfe0c (fourth pass on the
+                former workload: 1.47%, 1.53%); passes against the 2.0% share
+   power        203.7 mW on the power virus of badfe0c, each slice at 42.3 mW
+   clocks, lvs, gatesim, equiv, rtl, bench, coverage, mutants (no survivor): pass
+
+   make top-scan-check: 5 chains, 13,117 flops, every chain shifts; PASS
+
+Added to the slice's own figures (VDD 0.350%, VSS 0.512%), the worst drops sum to 2.05% on
+VDD and 2.28% on VSS, and to 2.56% and 2.85% at 1.25 times the virus power, against the
+specification's 3%. This adds the two worst points; the hand-off's whole-unit map, which adds
+the drops pin by pin, has not been rebuilt on these passes.

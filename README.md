@@ -28,8 +28,9 @@ slew limit now seen by repair at every pin, and its clock check passes (566.2 ps
 enables whose gates are clocked about 225 ps before the registers' mean. The flow from
 abe6dca plans the gates' clock lead at placement, which read -1.7 ps at global routing on
 the fourth pass's data, and repairs the routed top with buffers and a reroute; neither has
-run through detailed routing. Flat timing and the top's whole sign-off of this pass are in
-the table below.
+run through detailed routing. Its whole sign-off run ends at SIGNOFF FAIL on the slice's LEF
+(the layout was placed on the fifth slice pass's views) and the slice's two DRC markers, with
+setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power virus.
 
 ## Targets and results
 
@@ -43,16 +44,16 @@ the table below.
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -52.2 ps at SS on 17 endpoints (fifth pass -88.7 ps on 30); hold -0.8 ps at FF on one scan hop (sign-off, sixth pass) | Slice routing, sixth pass |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -53.5 ps at SS on 6 endpoints, TT and FF met; hold met at every corner (sign-off, fourth top pass) | Top routing, fourth pass |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -81.1 ps at SS on 14 endpoints, all clock gate enables (fourth pass -53.5 ps); hold met at every corner (sign-off, fifth top pass) | Top routing, fifth pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 342.7 / 57.3 ps (`make slice-clock-check-final`, sixth pass); clock slew passes at every corner | Slice routing, sixth pass |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 577.3 / 8.4 ps (`make top-clock-check-final`, fourth top pass, fifth slice pass's view) | Top routing, fourth pass |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 566.2 / 18.5 ps (`make top-clock-check-final`, fifth top pass) | Top routing, fifth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.350%, VSS 0.512% (sign-off, sixth pass, power virus of badfe0c) | Slice routing, sixth pass |
 | Slice power at the virus workload | | 42.3 mW (sign-off, sixth pass; SRAMs from Liberty only, an estimate) | Slice routing, sixth pass |
-| Unit power at the virus workload | | 176.3 mW (estimate, table in the integration notes) | sign-off, fourth top pass |
+| Unit power at the virus workload | | 203.7 mW, each slice at 42.3 mW (sign-off, fifth top pass, power virus of badfe0c; estimate) | Top routing, fifth pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 8.1% (sixth pass), top 5.4% (fourth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.47%, VSS 1.53% (sign-off, fourth top pass, on the former workload; not rerun on the new one) | Top routing, fourth pass; Power virus |
-| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.33%, VSS 2.57% (1.86% and 2.06% at virus power; estimate) | `make handoff`, integration notes |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.697%, VSS 1.769% (sign-off, fifth top pass, power virus of badfe0c) | Top routing, fifth pass |
+| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.85% (2.05% and 2.28% at virus power; estimate); the pin-by-pin unit map of `make handoff` has not been rebuilt on these passes | Top routing, fifth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
@@ -158,9 +159,9 @@ Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the relea
 | Item | State | Pass |
 |---|---|---|
 | `dsu_slice` whole sign-off | FAIL: routing (4 markers) and DRC (2 markers); open: setup, hold, slew, VSS IR | sixth slice pass |
-| `dsu_top` whole sign-off | see the top's row in runs/signoff.csv and `signoff/pending` | fifth top pass |
+| `dsu_top` whole sign-off | FAIL: macros (the fifth slice pass's LEF in the layout), DRC (the slice's 2 markers); open: setup, slew, levels; routing now passes | fifth top pass |
 | Flat timing | fails (see Flat timing) | fifth top pass, sixth slice pass |
-| Scan shift | slice: 4 chains, 11,121 flops, PASS | sixth slice pass |
+| Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; both PASS | sixth slice pass, fifth top pass |
 | Clock checks | slice 342.7 / 57.3 ps, top 566.2 / 18.5 ps, both PASS | sixth slice pass, fifth top pass |
 | Hand-off views, IR maps, power tables, netlist simulations | built and read back by `make handoff` and `make netlist-sims` on the fourth top pass and fifth slice pass, not yet on the current passes | fourth top pass, fifth slice pass |
 
