@@ -669,3 +669,13 @@ named in the last column.
      - 0 markers
      - 9,632
      - Top routing, fifth pass
+   * - unit
+     - flat timing: fifth top pass with four copies of the sixth slice pass
+     - flat timing
+     - -81.1
+     - -701
+     - -4.8 (FF)
+     -
+     -
+     -
+     - Flat timing

@@ -62,16 +62,15 @@ setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power vi
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's final figures come from its fifth pass: RTL 13dcf5f, the slice flow
-of 1bccbe1, and the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/slice_signoff_pass5.txt. From f2fe9c7 the slice's clock tree clocks the SRAMs
-with the registers instead of 40 ps ahead of them, which has been measured to global routing
-only (-23.6 ps against -45.9 ps, see Slice routing), so a rebuild gives other slice figures. The top's come from RTL 30d03b3 (the top RTL
-did not change since) and its fourth pass: the top flow of 43eef16 on the fifth slice pass's
-views and GDS, with the whole sign-off run recorded in runs/signoff.csv and
-runs/excerpts/top_signoff_pass4.txt. Placed slack is on placement parasitics. The hand-off's
-power and IR tables are in doc/handoff_tables.rst, with a Markdown excerpt in
-runs/handoff_tables.md, and the integration notes give the unit's figures for the chip.
+behind each. The slice's come from its sixth pass (RTL 13dcf5f, slice flow of b61e088), the
+top's from its fifth pass (top flow of 3202374, RTL 30d03b3, placed and routed on the fifth
+slice pass's views and finished on the sixth's), each with its whole sign-off run recorded
+in runs/signoff.csv and in runs/excerpts/slice_signoff_pass6.txt and top_signoff_pass5.txt.
+Power and IR use the power virus of badfe0c. The flow has changed since those passes
+(88bb55c, f4e534c and the top's changes merged in abe6dca), so a rebuild gives other
+figures. The hand-off's tables in doc/handoff_tables.rst and runs/handoff_tables.md and the
+integration notes come from the fourth top pass and the fifth slice pass. Placed slack is on
+placement parasitics.
 
 ## Open items and known weaknesses
 
