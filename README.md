@@ -51,7 +51,7 @@ setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power vi
 | Slice power at the virus workload | | 42.3 mW (sign-off, sixth pass; SRAMs from Liberty only, an estimate) | Slice routing, sixth pass |
 | Unit power at the virus workload | | 203.7 mW, each slice at 42.3 mW (sign-off, fifth top pass, power virus of badfe0c; estimate) | Top routing, fifth pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 8.1% (sixth pass), top 5.4% (fourth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
+| SLVT share | at most 32% a level | final netlists: slice 8.1% (sixth pass), top 5.4% (fifth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.697%, VSS 1.769% (sign-off, fifth top pass, power virus of badfe0c) | Top routing, fifth pass |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.85% (2.05% and 2.28% at virus power; estimate); the pin-by-pin unit map of `make handoff` has not been rebuilt on these passes | Top routing, fifth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
@@ -91,7 +91,7 @@ placement parasitics.
   The short strap pairs at the upper tree put their ground strap beside a core VSS strap
   instead of midway, which also made 2 'M5 may not bend' DRC markers. 88bb55c fixes the
   placement; it has not been rebuilt.
-- The top's fifth pass misses setup by 82.7 ps at the slow corner on clock gate enables from
+- The top's fifth pass misses setup by 81.1 ps at the slow corner (sign-off; -82.7 ps in the flow) on clock gate enables from
   req_valid and rsp_ready (the crossbar clone's skid gates, the return window's output gate),
   whose gates are clocked about 225 ps before the registers' mean. The gate planning of
   3c1d4f7 (in the flow from abe6dca) read -1.7 ps at global routing on the fourth pass's data
