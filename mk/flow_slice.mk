@@ -12,6 +12,7 @@ SLICE_VIEWS := $(addprefix $(SLICE_BUILD)/views/,dsu_slice.lef dsu_slice_slow.li
 SLICE_ROUTE_THREADS ?= 12
 SLICE_THREADS_route = $(SLICE_ROUTE_THREADS)
 SLICE_THREADS_route_fix = $(SLICE_ROUTE_THREADS)
+SLICE_THREADS_eco_reroute = $(SLICE_ROUTE_THREADS)
 
 # Each stage logs its run time and peak memory beside its log
 SLICE_TIME = /usr/bin/time -f "elapsed %e s, peak %M kB" -o $(SLICE_BUILD)/logs/$(1).time
@@ -19,7 +20,7 @@ SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) THREADS=$(or 
 	$(call SLICE_TIME,$(1)) openroad -no_init -no_splash -threads $(or $(SLICE_THREADS_$(1)),$(THREADS)) -exit \
 	-log $(SLICE_BUILD)/logs/$(1).log flow/slice/$(or $(2),$(1)).tcl > $(SLICE_BUILD)/logs/$(1).out 2>&1
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-resize slice-cts slice-grt slice-route slice-route-fix slice-eco \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-resize slice-cts slice-grt slice-route slice-route-fix slice-eco-reroute slice-eco \
 	slice-finish slice-gds slice-views slice-clock-check slice-clock-check-final slice-scan-check slice-runs \
 	slice-check \
 	slice-early slice-clean
@@ -37,6 +38,7 @@ slice-cts: $(SLICE_BUILD)/cts.odb
 slice-grt: $(SLICE_BUILD)/grt.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-route-fix: $(SLICE_BUILD)/route_fixed.odb
+slice-eco-reroute: $(SLICE_BUILD)/eco_reroute.odb
 slice-eco: $(SLICE_BUILD)/eco.odb
 slice-finish: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
@@ -85,7 +87,16 @@ $(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLIC
 $(SLICE_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUILD)/route_fixed.odb
 	EXTRACT_DB=$(SLICE_BUILD)/route_fixed.odb EXTRACT_SPEF=$@ $(call SLICE_OPENROAD,extract_route,../extract)
 
-$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.spef
+# Repair with buffers and sizing on those parasitics, the changed nets routed
+# again, then the swaps on the new layout's parasitics
+$(SLICE_BUILD)/eco_reroute.odb: flow/slice/eco_reroute.tcl flow/reroute.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) \
+		$(SLICE_BUILD)/route.spef
+	$(call SLICE_OPENROAD,eco_reroute)
+
+$(SLICE_BUILD)/eco_reroute.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUILD)/eco_reroute.odb
+	EXTRACT_DB=$(SLICE_BUILD)/eco_reroute.odb EXTRACT_SPEF=$@ $(call SLICE_OPENROAD,extract_eco_reroute,../extract)
+
+$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/eco_reroute.spef
 	$(call SLICE_OPENROAD,eco)
 
 $(SLICE_BUILD)/final.odb: flow/slice/finish.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/eco.odb

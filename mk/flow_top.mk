@@ -115,7 +115,7 @@ $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/grt.odb
 	$(call TOP_OPENROAD,route)
 
 # The nets of the router's last markers, routed again
-$(TOP_BUILD)/route_fixed.odb: flow/top/route_fix.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/route_fixed.odb: flow/top/route_fix.tcl flow/reroute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.odb
 	$(call TOP_OPENROAD,route_fix)
 
 # Parasitics of the routed wires, each extraction in a session of its own
@@ -137,7 +137,7 @@ TOP_ECO_ROUND = ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$(TOP_B
 	-threads $(TOP_THREADS_eco) -exit -log $(TOP_BUILD)/logs/eco_$$round.log flow/top/eco.tcl \
 	> $(TOP_BUILD)/logs/eco_$$round.out 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_$$round.out; exit 1; }
 
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/reroute.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.spef
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/reroute.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.spef
 	@input=route_fixed; spef=$(TOP_BUILD)/route.spef; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 		echo "eco round $$round on $$input.odb"; \

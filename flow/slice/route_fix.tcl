@@ -69,7 +69,7 @@ if {$markers > 0} {
         -droute_end_iter $slice_route_iterations -verbose 1]
     while {[catch {tee -variable route_log $route} message]} {
         if {[incr attempts] > $slice_route_fix_attempts ||
-            ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+            ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
             puts "route fix stopped: $message"
             puts "route fix: route.odb goes on unchanged with its $markers markers"
             file copy -force $slice_build/route.odb $slice_build/route_fixed.odb

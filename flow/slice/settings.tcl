@@ -72,6 +72,9 @@ set slice_eco_rounds 4
 # slice's two first clock buffers, so the routed slice keeps this much
 set slice_eco_hold_target 8
 set slice_eco_paths 1000
+# Setup margin of the routed database's repair with buffers and sizing, half
+# the placed stages' margin, so that it touches fewer nets to route again
+set slice_eco_setup_margin 10
 set slice_max_utilization 75
 
 # Hold repair buffers, in percent of the cells. With a 15 ps margin, hold

@@ -3,7 +3,7 @@
 # again around the rest
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] .. reroute.tcl]
 
 set round $::env(ECO_ROUND)
 load_stage $::env(ECO_IN) {slow fast}
@@ -114,7 +114,7 @@ set destroyed [reroute_destroy_wires [dict values $changed]]
 puts "eco round $round: [dict size $changed] nets changed, $destroyed lost their wires"
 set_routing_layers -signal $top_min_signal_layer-$top_max_signal_layer \
     -clock $platform_min_clock_layer-$top_max_signal_layer
-set violations [reroute_detailed $out/reports/eco_$round.drc.rpt 4]
+set violations [reroute_detailed $out/reports/eco_$round.drc.rpt 4 $top_route_iterations]
 puts "eco round $round: detailed routing left $violations violations"
 
 write_db $::env(ECO_OUT)

@@ -3,7 +3,7 @@
 # through unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] .. reroute.tcl]
 
 read_db $out/route.odb
 set block [ord::get_db_block]
@@ -53,7 +53,7 @@ if {$markers > 0} {
     reroute_destroy_wires $nets
     set_routing_layers -signal $top_min_signal_layer-$top_max_signal_layer \
         -clock $platform_min_clock_layer-$top_max_signal_layer
-    set violations [reroute_detailed $out/reports/route_fix.drc.rpt 4]
+    set violations [reroute_detailed $out/reports/route_fix.drc.rpt 4 $top_route_iterations]
     puts "route fix violations $violations"
     check_antennas -report_file $out/reports/route_fix.antenna.rpt
 }

@@ -26,13 +26,15 @@ proc reroute_destroy_wires {nets} {
 # change, has kept no access point next to a moved or new cell ("Pin
 # u_registers.staging_pitch[5]$_DFFE_PP_/SE does not have access point").
 # That net loses its wires too, and the route starts again, a few times at
-# most.
-proc reroute_detailed {report attempts} {
+# most. The error itself carries only its code, so the pin is read from the
+# router's log of the attempt.
+proc reroute_detailed {report attempts iterations} {
+    set route [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -droute_end_iter $::top_route_iterations -verbose 1} message]} {
+        if {![catch {tee -variable route_log $route} message]} {
             return [detailed_route_num_drvs]
         }
-        if {![regexp {DRT-1231.*Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+        if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
             error "detailed routing stopped: $message"
         }
         set inst [[ord::get_db_block] findInst $inst_name]
