@@ -674,5 +674,8 @@ written, so its outcome is not known, and this pass keeps its 4 markers.
 
 Hold at the fast corner fell to -0.8 ps: flavour swaps alone do not reach the 8 ps target
 with the SRAMs' 55 ps input hold now met at lead 0. The ECO's log also printed -1,096 ps of
-setup after its hold swaps, while the extracted final database reads -52.2 ps; that line has
-not been explained.
+setup after its hold swaps, while the extracted final database reads -52.2 ps. A rerun of
+the stage in a scratch folder printed the same line, while report_checks in that session
+read -52.2 ps, and a fresh session on eco.odb with route.spef reads -52.2 ps from
+worst_slack too. The line comes from the timer's state in the stage's own session after the
+swaps, not from the database; which path it counts was not traced.
