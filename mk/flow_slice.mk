@@ -87,17 +87,16 @@ $(SLICE_BUILD)/route_fixed.odb: flow/slice/route_fix.tcl $(SLICE_SCRIPTS) $(SLIC
 $(SLICE_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUILD)/route_fixed.odb
 	EXTRACT_DB=$(SLICE_BUILD)/route_fixed.odb EXTRACT_SPEF=$@ $(call SLICE_OPENROAD,extract_route,../extract)
 
-# Repair with buffers and sizing on those parasitics, the changed nets routed
-# again, then the swaps on the new layout's parasitics
+$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.spef
+	$(call SLICE_OPENROAD,eco)
+
+# Repair with sizing and hold buffers on the extracted parasitics, its changed
+# nets routed again. It stands outside the chain: on the seventh pass its
+# route still had 3,546 markers in its fifth iteration, at about ten minutes
+# an iteration, and was stopped (Slice routing, seventh pass).
 $(SLICE_BUILD)/eco_reroute.odb: flow/slice/eco_reroute.tcl flow/reroute.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) \
 		$(SLICE_BUILD)/route.spef
 	$(call SLICE_OPENROAD,eco_reroute)
-
-$(SLICE_BUILD)/eco_reroute.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUILD)/eco_reroute.odb
-	EXTRACT_DB=$(SLICE_BUILD)/eco_reroute.odb EXTRACT_SPEF=$@ $(call SLICE_OPENROAD,extract_eco_reroute,../extract)
-
-$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/eco_reroute.spef
-	$(call SLICE_OPENROAD,eco)
 
 $(SLICE_BUILD)/final.odb: flow/slice/finish.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/eco.odb
 	$(call SLICE_OPENROAD,finish)

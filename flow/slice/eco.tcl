@@ -1,5 +1,4 @@
-# Slice timing repair on the routed database after the repair with buffers
-# and sizing (eco_reroute.tcl), by threshold-voltage swaps alone
+# Slice timing repair on the routed database, by threshold-voltage swaps alone
 
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -8,11 +7,11 @@ set_thread_count $::env(THREADS)
 
 platform_read_lefs
 platform_read_libs {slow fast}
-read_db $slice_build/eco_reroute.odb
+read_db $slice_build/route_fixed.odb
 set ::clock_tree_built 1
 slice_read_flow_constraints
 foreach corner {slow fast} {
-    read_spef -corner $corner $slice_build/eco_reroute.spef
+    read_spef -corner $corner $slice_build/route.spef
 }
 puts [format "eco before: setup_wns_ps %.1f hold_wns_ps %.1f" [worst_slack -max] [worst_slack -min]]
 

@@ -1,7 +1,7 @@
 # Slice repair on the routed database: slew, setup and hold repair on the
 # extracted parasitics, with buffers and sizing, then the nets that it
-# changed are routed again around the rest. The flavour swaps of eco.tcl
-# follow on this stage's extracted layout.
+# changed are routed again around the rest (make slice-eco-reroute; it is
+# not in the chain to the final layout).
 #
 # On the sixth pass the routed slice read -70.8 ps of setup where global
 # routing had read -22.0 ps: the worst path (the fill engine's writer_slot
