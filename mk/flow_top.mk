@@ -149,7 +149,20 @@ $(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/reroute.tcl flow/extract.tcl $(TOP_S
 	done; \
 	cp $(TOP_BUILD)/$$input.odb $@
 
-$(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/eco.odb
+# The repaired layout on the slice abstract of the views in use: unchanged
+# when it is the one the top was placed with, else read again through DEF
+# when only the obstructions have shrunk (flow/top/abstract.tcl)
+TOP_ABSTRACT = ABSTRACT_STEP=$(1) ABSTRACT_IN=eco ABSTRACT_OUT=eco_abstract TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+	$(call TOP_TIME,abstract_$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	-log $(TOP_BUILD)/logs/abstract_$(1).log flow/top/abstract.tcl > $(TOP_BUILD)/logs/abstract_$(1).out 2>&1 \
+	|| { tail -5 $(TOP_BUILD)/logs/abstract_$(1).out; exit 1; }
+
+$(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LEF) $(TOP_BUILD)/eco.odb
+	$(call TOP_ABSTRACT,write)
+	$(call TOP_ABSTRACT,read)
+
+$(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/eco_abstract.odb
 	$(call TOP_OPENROAD,finish)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage eco {slow fast}
+load_stage eco_abstract {slow fast}
 set block [ord::get_db_block]
 
 # Every empty site of the spine gets a decap or filler cell. The placer fills
