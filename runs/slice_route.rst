@@ -679,3 +679,74 @@ the stage in a scratch folder printed the same line, while report_checks in that
 read -52.2 ps, and a fresh session on eco.odb with route.spef reads -52.2 ps from
 worst_slack too. The line comes from the timer's state in the stage's own session after the
 swaps, not from the database; which path it counts was not traced.
+
+Seventh pass: ground straps beside their power straps, and a rerouting repair tried
+-----------------------------------------------------------------------------------
+
+This pass takes the sixth pass's setup-repaired placement (resize.odb, whose inputs are
+unchanged) and runs the tree, global routing, detailed routing and the later stages again
+with the slice flow of ce077f9 (the tree and routing stages ran before its last commits,
+whose changes they do not read):
+
+- The short M5 pairs at the upper clock tree keep the core's order, VSS to the left of VDD,
+  with the ground strap 2.7 um from the core's (88bb55c). On the sixth pass the ground strap
+  landed 24 nm beside a core VSS strap, which made 2 'M5 may not bend' markers and left VSS
+  at 0.512%.
+- The route fix destroys the wires of the net that DRT-1231 names and routes again
+  (f4e534c, and the pin now read from the router's ERROR line). It had nothing to do on
+  this pass: detailed routing ended with no marker.
+
+.. code-block:: text
+
+   stage        WNS (ps)   TNS (ps)   hold (ps)   cells    utilization
+   cts              +2.5          0       9.6     57,775   63.4%   (as the sixth pass)
+   grt             -34.3       -142       8.5     61,401   65.0%
+   route          12 iterations: 38,036, 10,442, 8,934, 797, 155, 67, 39, 30, 19, 12, 11,
+                  11, 0 markers; 88 min, peak 25.7 GB at 12 threads
+   route fix      no marker, route.odb goes on as it is
+   eco            -93.5 ps and -3.6 ps of hold before; 823 cells to SL, 213 slower
+   final          -35.0       -45       +3.9     (extracted, slow and fast corners)
+
+   make slice-clock-check-final: insertion 333.3 ps at bank 0's clock pin, skew 67.7 ps; PASS
+   make slice-scan-check: 4 chains, 11,121 flops, every bit through; PASS
+
+The moved straps changed global routing (-34.3 ps against -22.0 ps), and the routed slice
+read -93.5 ps before its flavour swaps, against -70.8 ps on the sixth pass. The swaps left
+-35.0 ps on 4 endpoints (sixth pass: -52.2 ps on 17): the fill engine's writer_slot select
+into bank 1's write data, and lane 3's plane registers. Hold ends at +3.9 ps at the fast
+corner, positive but under the 8 ps that flat timing asks inside a slice.
+
+Rerouting repair, tried and left out of the chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/slice/eco_reroute.tcl (make slice-eco-reroute) repairs on the extracted layout, routes
+the nets it changed again with the shared procedures of flow/reroute.tcl, and would hand its
+database to the flavour swaps. Trials on the sixth pass's routed database, without the
+detailed route:
+
+.. code-block:: text
+
+   parasitics source of the changed nets     result
+   none (wire load, EST-0027)                 repair_design 115 buffers; setup +9.9 ps and
+                                              hold +8.0 ps with the changed nets' wires left out
+                                              (-19.9 / -10.8 ps with every net on global routes)
+   global_routing or detailed_routing         RSZ-0074 in repair_design: no tree from the
+                                              kept global route of a metadata net; stage stops
+   global_routing, sizing and pin swaps only  setup +10.1 ps, hold +8.0 ps: 69 cells sized up,
+   (no buffering, no slew repair)             177 flavour swaps, 85 pin swaps, 6 hold buffers
+
+A new global route does not help: global_route skips nets that have wires. On this pass's
+routed database the last form read +10.1 ps of setup and +8.1 ps of hold (90 cells sized
+up, 202 flavour swaps, 81 pin swaps, 116 hold buffers, 554 nets to route again). Its
+detailed route then worked like a full one, about ten minutes an iteration at 27 GB:
+
+.. code-block:: text
+
+   iteration    0      1       2      3      4 (at 90%)
+   markers    9,408  2,062  11,178  3,842  3,546
+
+Of the 3,842 markers after iteration 3, 547 were M1 spacings, which the signal route on M2
+and above does not clear by itself; they point at the legalized new and sized cells. The
+stage was stopped for time, and eco.odb is built from the flavour swaps on route_fixed.odb
+as on the sixth pass (ce077f9). What the route would have converged to, and the routed
+timing of the repair, are not known.
