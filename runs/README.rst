@@ -679,3 +679,43 @@ named in the last column.
      -
      -
      - Flat timing
+   * - slice
+     - seventh pass: ground straps beside their power straps (88bb55c), sixth pass's placement
+     - global route
+     - -34.3
+     - -142
+     - 8.5
+     - 0
+     -
+     - 9,287
+     - Slice routing, seventh pass
+   * - slice
+     - rerouting repair on the seventh pass's routed slice, stopped in its route's fifth iteration
+     - repair, detailed route not converged
+     - +10.1 (on the changed nets' global routes)
+     -
+     - +8.1
+     -
+     - 3,546 markers (stopped)
+     -
+     - Slice routing, seventh pass
+   * - slice
+     - seventh pass, routed to no marker, ECO swaps, extracted
+     - final
+     - -35.0
+     - -45
+     - +3.9 (FF)
+     -
+     - 0 markers
+     - 16,142 (fill included)
+     - Slice routing, seventh pass
+   * - top
+     - sixth pass: gate clock lead planned, calibrated M5/M7 estimate (abe6dca), sixth slice pass's views
+     - global route
+     - -4.6
+     - -5
+     - 5.0
+     - 0
+     -
+     - 9,925
+     - Top routing, sixth pass
