@@ -8,18 +8,18 @@ dsu_slice,bench_virus_l2_pct,28
 dsu_slice,bench_virus_response_pct,46
 dsu_slice,bench_virus_start_ns,6013
 dsu_slice,bench_virus_writeback_pct,19
-dsu_slice,cell_area_um2,9231.56
+dsu_slice,cell_area_um2,9220.7
 dsu_slice,core_area_um2,20725.5
 dsu_slice,die_area_um2,21363.5
 dsu_slice,excepted_endpoints,0
 dsu_slice,exceptions,10
-dsu_slice,hold_slack_ns,-0.000757
+dsu_slice,hold_slack_ns,0.00386
 dsu_slice,period_ns,0.943
-dsu_slice,power_mw,42.2732
-dsu_slice,setup_slack_ns,-0.052235
+dsu_slice,power_mw,42.2265
+dsu_slice,setup_slack_ns,-0.034979
 dsu_slice,synth_cells,48846
 dsu_slice,timed_endpoints,70839
-dsu_slice,wire_length_um,609363
+dsu_slice,wire_length_um,609054
 dsu_top,bench_cycles,25706
 dsu_top,bench_load_latency_cycles,9
 dsu_top,bench_resident_rate_pct,100

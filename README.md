@@ -13,14 +13,17 @@ and each miss is listed in `signoff/pending`. The release run that the hand-off 
 (`make signoff` from a clean checkout) has not been made, so the figures below come from the
 passes named in each row, built stage by stage in one build folder (see Release 1.0).
 
-The slice's sixth pass (slice flow of b61e088) clocks the SRAMs with the registers, splits
-long clock leaves, straps the upper clock tree and repairs slew once more on the incremental
-route. Setup improved from -88.7 to -52.2 ps at the slow corner (17 endpoints) and the clock
-slew now passes, but its whole sign-off run ends at SIGNOFF FAIL: 4 routing markers that the
-route fix could not clear (DRT-1231), and 2 DRC markers from a misplaced ground strap of the
-new local pairs, which also left VSS at 0.512% against 0.4%. Hold reads -0.8 ps at the fast
-corner on one scan hop and 21 pins are a few ps over the slew limit. The strap placement is
-fixed in 88bb55c and the route fix's retry in f4e534c, neither rerun through a full pass.
+The slice's seventh pass (slice flow of ce077f9) corrects the sixth pass's short ground
+straps at the upper clock tree and routes to no marker. Its whole sign-off run passes
+routing, DRC and IR (VDD 0.351%, VSS 0.316% against 0.4%), and hold at every corner; setup
+misses by 35.0 ps at the slow corner (sixth pass: -52.2 ps), 3 pins exceed the slew limit at
+the slow corner, and 3 register clock pins read 60.5 ps of clock slew at the typical corner
+against 60 ps. The run ended at SIGNOFF FAIL because three pending rows that this pass
+cleared (routing, IR, DRC) still stood, and on that clock slew, which had no row; the rows
+were then brought to this pass, and the run was not repeated. A repair that sizes cells and
+adds hold buffers on the routed slice, then routes the changed nets again, read +10.1 ps of
+setup before its route, but that route had not converged after five iterations and was
+stopped; it stays out of the chain (make slice-eco-reroute).
 
 The top's fifth pass (top flow of 3202374) routed to no marker for the first time, with the
 slew limit now seen by repair at every pin, and its clock check passes (566.2 ps insertion,
@@ -43,15 +46,15 @@ setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power vi
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -52.2 ps at SS on 17 endpoints (fifth pass -88.7 ps on 30); hold -0.8 ps at FF on one scan hop (sign-off, sixth pass) | Slice routing, sixth pass |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -35.0 ps at SS on 24 endpoints (sixth pass -52.2 ps on 17); hold met at every corner, +3.9 ps at FF (sign-off, seventh pass) | Slice routing, seventh pass |
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -81.1 ps at SS on 14 endpoints, all clock gate enables (fourth pass -53.5 ps); hold met at every corner (sign-off, fifth top pass) | Top routing, fifth pass |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 342.7 / 57.3 ps (`make slice-clock-check-final`, sixth pass); clock slew passes at every corner | Slice routing, sixth pass |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 333.3 / 67.7 ps (`make slice-clock-check-final`, seventh pass); clock slew 60.5 ps at TT on 3 register clock pins against 60 ps (sign-off) | Slice routing, seventh pass |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 566.2 / 18.5 ps (`make top-clock-check-final`, fifth top pass) | Top routing, fifth pass |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.350%, VSS 0.512% (sign-off, sixth pass, power virus of badfe0c) | Slice routing, sixth pass |
-| Slice power at the virus workload | | 42.3 mW (sign-off, sixth pass; SRAMs from Liberty only, an estimate) | Slice routing, sixth pass |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.316% (sign-off, seventh pass, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, seventh pass |
+| Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass; SRAMs from Liberty only, an estimate) | Slice routing, seventh pass |
 | Unit power at the virus workload | | 203.7 mW, each slice at 42.3 mW (sign-off, fifth top pass, power virus of badfe0c; estimate) | Top routing, fifth pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 8.1% (sixth pass), top 5.4% (fifth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
+| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass), top 5.4% (fifth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.697%, VSS 1.769% (sign-off, fifth top pass, power virus of badfe0c) | Top routing, fifth pass |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.85% (2.05% and 2.28% at virus power; estimate); the pin-by-pin unit map of `make handoff` has not been rebuilt on these passes | Top routing, fifth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
