@@ -587,7 +587,7 @@ launching register's 345.1 ps, so the write data loses about 85 ps to the SRAM c
 Read from the final database, the banks' own read paths keep +172 ps (bank 0) and +289 ps
 (bank 1) of setup slack at SS, so the lead buys them nothing that they need.
 
-runs/slice_routed.png is this pass's layout. The IR maps runs/dsu_slice_ir_vdd.png and
+runs/slice_routed.png was this pass's layout (now the seventh pass's). The IR maps runs/dsu_slice_ir_vdd.png and
 runs/dsu_slice_ir_vss.png are drawn from this run by ``make ir-map-dsu_slice``.
 
 Findings on the fifth pass for the next slice pass
@@ -750,3 +750,14 @@ and above does not clear by itself; they point at the legalized new and sized ce
 stage was stopped for time, and eco.odb is built from the flavour swaps on route_fixed.odb
 as on the sixth pass (ce077f9). What the route would have converged to, and the routed
 timing of the repair, are not known.
+
+Whole sign-off of the seventh pass (``signoff run signoff/dsu_slice.toml -j 3 --record``,
+runs/excerpts/slice_signoff_pass7.txt): routing, DRC, IR, hold, LVS, macros, gate-level
+simulation, mutants and coverage pass. IR reads VDD 0.351% and VSS 0.316% (2.46 and
+2.21 mV) on the power virus of badfe0c, at 42.2 mW; the ground straps beside their power
+straps took VSS from 0.512%. Open: setup -35.0 ps at SS (24 endpoints, TNS -220 ps) and 3
+pins over the slew limit at SS (349.7 ps worst). The run ended at SIGNOFF FAIL: the pending
+rows for routing, IR and DRC still described the sixth pass, and 3 register clock pins read
+60.5 ps of clock slew at TT against 60 ps (u_fill.u_decompressor.row_index[0] the worst),
+where the sixth pass passed. The rows were then brought to this pass, with one for the
+clock slew, and the run was not repeated. runs/slice_routed.png is this pass's layout.
