@@ -719,3 +719,13 @@ named in the last column.
      -
      - 9,925
      - Top routing, sixth pass
+   * - top
+     - sixth pass, routed (6 markers), route fix stopped and no ECO round for time, seventh slice pass's views
+     - final
+     - -90.1
+     - -376
+     - -3.8
+     -
+     - 6 markers
+     - 9,925
+     - Top routing, sixth pass
