@@ -6,7 +6,7 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, fifth top pass on the sixth slice pass (RTL 13dcf5f, top flow of 3202374, slice flow of b61e088): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, sixth top pass on the seventh slice pass (RTL 13dcf5f, top flow of 805f1e4, slice flow of ce077f9): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
 and each miss is listed in `signoff/pending`. The release run that the hand-off calls for
