@@ -188,6 +188,12 @@ if {$::env(ABSTRACT_STEP) eq "write"} {
     foreach mark $marks {
         odb::dbBoolProperty_create $block $mark 1
     }
+    # DEF carries no global connection rules, and without them the final
+    # stage's global_connect left 166,182 supply pins on no net (sign-off's
+    # grid check on the sixth top pass): the pdn stage's rules again
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
     write_db $output
     file delete $def_file $counts_file
     puts "slice abstract: layout read again with $::env(SLICE_LEF): $after"
