@@ -463,3 +463,31 @@ copy on the slice's own -52.2 ps, which the flat run now reads without extra los
 fell from -129.0 to -16.6 ps. The worst hold across a boundary is still at u_slice0's inputs
 (-4.8 ps), and hold inside the copies reads -4.1 to -0.7 ps, against -0.8 ps for the slice
 alone: the routed slice's ECO did not reach its 8 ps target (see Slice routing, sixth pass).
+
+Sixth top pass on the seventh slice pass
+----------------------------------------
+
+``make flat-timing`` with the top's sixth pass and four copies of the slice's seventh pass
+(scripts as of fb438f2):
+
+.. code-block:: text
+
+   corner mode   setup_wns  setup_tns  hold_wns  hold_tns  setup_across  hold_across  hold_inside
+   slow   func       -90.1     -560.0      21.2       0.0         111.2         26.9         29.4
+   slow   bist       -90.1     -560.0      21.2       0.0         111.2         26.9         29.4
+   slow   shift     4392.3        0.0      21.2       0.0        4392.3         26.9         29.4  PASS
+   fast   func       160.6        0.0      -3.8     -17.9         450.3         -1.6          0.3
+   fast   bist       160.6        0.0      -3.8     -17.9         450.3         -1.6          0.3
+   fast   shift     4608.0        0.0      -3.8     -17.9        4608.0         -1.6          0.3
+   every flip-flop clocked in every session
+
+Setup fails on the top's own return window path (-90.1 ps, as its sign-off; see Top
+routing, sixth pass), and the copies add their own -35.0 ps. Hold at the fast corner fails
+on the top's own -3.8 ps (the L2 arbiter's port_data to queue_data, as its sign-off), and
+across a slice boundary on -1.6 ps at u_slice0's inputs (-4.8 ps on the previous passes).
+Inside the copies hold now reads +0.3 ps, against -4.1 ps before: the routed slice ends at
++3.9 ps, and flat timing reads it about 3.6 ps worse inside the unit. The first four
+sessions (slow func, shift and bist, fast func) read the top's final netlist and parasitics
+before the top's final stage was run again to restore its supply connections (Top routing,
+sixth pass), and the last two (fast shift and bist) read the new files; fast func and fast
+bist read the same figures.
