@@ -81,6 +81,29 @@ shift, so the netlist check now leaves it out and prints why. Every other contro
 both levels was known from cycle 16 to the end, with a load answered and the status read.
 The RTL check still holds ``scan_out``.
 
+Sixth top pass and seventh slice pass
+-------------------------------------
+
+``make netlist-sims`` on the final netlists of the sixth top pass and the seventh slice pass:
+
+.. code-block:: text
+
+   gate-build        built (Verilator, -O1)
+   gate-bist         PASS: memory BIST took 5,129 cycles, every controller passes
+   gate-bench        PASS: 12 of 12 tests
+   gate-bist-fault   FAILED: the run with broken depth banks fails, as it must, but without
+                     the line 'memory BIST failed' that the target looks for
+   unit-scan-check   PASS: 21 chains, 57,601 flops
+   xcheck-netlist    PASS
+
+The fault run's bench now fails in the aborted BIST runs that test=bist gained for the top's
+fail_seen[0] survivor (see the README's open items): the first aborted run reads
+``bist_fail 01111``, every slice flagging its broken bank, and the next one ``11111`` where
+the test expects ``10000``, and the bench stops before the full memory test that prints
+'memory BIST failed'. The broken banks are found in every slice, but the target's check no
+longer sees the line it was written for. The target was not changed: it stays a listed miss
+until the fault run is given an aborted-run phase of its own.
+
 What went unchecked
 -------------------
 

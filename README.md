@@ -25,15 +25,13 @@ adds hold buffers on the routed slice, then routes the changed nets again, read 
 setup before its route, but that route had not converged after five iterations and was
 stopped; it stays out of the chain (make slice-eco-reroute).
 
-The top's fifth pass (top flow of 3202374) routed to no marker for the first time, with the
-slew limit now seen by repair at every pin, and its clock check passes (566.2 ps insertion,
-18.5 ps skew). Its setup reads -82.7 ps at the slow corner after the ECO, on clock gate
-enables whose gates are clocked about 225 ps before the registers' mean. The flow from
-abe6dca plans the gates' clock lead at placement, which read -1.7 ps at global routing on
-the fourth pass's data, and repairs the routed top with buffers and a reroute; neither has
-run through detailed routing. Its whole sign-off run ends at SIGNOFF FAIL on the slice's LEF
-(the layout was placed on the fifth slice pass's views) and the slice's two DRC markers, with
-setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power virus.
+The top's sixth pass (top flow of 805f1e4) plans each clock gate's clock ahead of its
+registers at placement, which took global routing from -47.8 to -4.6 ps, and takes the
+seventh slice pass's abstract into its layout before the final stage. Its detailed route
+left 6 M6 shorts at two slices' pin edges, and for time neither its route fix nor its
+rerouting ECO ran, so the final layout is unrepaired after routing: setup -90.1 ps at the
+slow corner inside the return window, hold -3.8 ps at the fast corner, and a clock insertion
+of 602.9 ps against 600 ps. Its whole sign-off run ends at SIGNOFF FAIL on macros (a pending row the pass cleared), routing (the 6 shorts and one M4 spacing between VDD and a net at 184.1, 324.3 um) and LVS (the shorts' 2 nets); DRC (that M4 spacing), slack, electrical and levels are open. IR passes at 1.70% / 1.77% on the power virus, at 203.5 mW, and the clocks, grid, gate-level simulation and mutant checks pass.
 
 ## Targets and results
 
@@ -49,13 +47,13 @@ setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power vi
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -35.0 ps at SS on 24 endpoints (sixth pass -52.2 ps on 17); hold met at every corner, +3.9 ps at FF (sign-off, seventh pass) | Slice routing, seventh pass |
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -81.1 ps at SS on 14 endpoints, all clock gate enables (fourth pass -53.5 ps); hold met at every corner (sign-off, fifth top pass) | Top routing, fifth pass |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 333.3 / 67.7 ps (`make slice-clock-check-final`, seventh pass); clock slew 60.5 ps at TT on 3 register clock pins against 60 ps (sign-off) | Slice routing, seventh pass |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 566.2 / 18.5 ps (`make top-clock-check-final`, fifth top pass) | Top routing, fifth pass |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 602.9 / 13.5 ps, insertion over by 2.9 ps (`make top-clock-check-final`, sixth top pass; fifth pass 566.2 / 18.5 ps) | Top routing, sixth pass |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.316% (sign-off, seventh pass, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, seventh pass |
 | Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass; SRAMs from Liberty only, an estimate) | Slice routing, seventh pass |
 | Unit power at the virus workload | | 203.7 mW, each slice at 42.3 mW (sign-off, fifth top pass, power virus of badfe0c; estimate) | Top routing, fifth pass |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass), top 5.4% (fifth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.697%, VSS 1.769% (sign-off, fifth top pass, power virus of badfe0c) | Top routing, fifth pass |
+| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass), top 4.3% (sixth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, sixth top pass, power virus of badfe0c) | Top routing, sixth pass |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.85% (2.05% and 2.28% at virus power; estimate); the pin-by-pin unit map of `make handoff` has not been rebuilt on these passes | Top routing, fifth pass |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
@@ -65,52 +63,59 @@ setup and 180 slew pins open; IR passes at 1.697% and 1.769% on the new power vi
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's come from its sixth pass (RTL 13dcf5f, slice flow of b61e088), the
-top's from its fifth pass (top flow of 3202374, RTL 30d03b3, placed and routed on the fifth
-slice pass's views and finished on the sixth's), each with its whole sign-off run recorded
-in runs/signoff.csv and in runs/excerpts/slice_signoff_pass6.txt and top_signoff_pass5.txt.
-Power and IR use the power virus of badfe0c. The flow has changed since those passes
-(88bb55c, f4e534c and the top's changes merged in abe6dca), so a rebuild gives other
-figures. The hand-off's tables in doc/handoff_tables.rst and runs/handoff_tables.md and the
-integration notes come from the fourth top pass and the fifth slice pass. Placed slack is on
-placement parasitics.
+behind each. The slice's come from its seventh pass (RTL 13dcf5f, slice flow of ce077f9),
+the top's from its sixth pass (top flow of 805f1e4, RTL 30d03b3, placed and routed on the
+sixth slice pass's views and finished on the seventh's, without its route fix and ECO),
+each with its whole sign-off run recorded in runs/signoff.csv and in
+runs/excerpts/slice_signoff_pass7.txt and top_signoff_pass6.txt. Power and IR use the
+power virus of badfe0c. The hand-off's tables in doc/handoff_tables.rst and
+runs/handoff_tables.md and the integration notes come from the fourth top pass and the fifth
+slice pass, and have not been rebuilt. Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
-- Slice setup misses by 52.2 ps at the slow corner on 17 endpoints (sixth pass). The worst
-  paths run from the fill engine's writer_slot select into bank 1's write data and from the
-  decompressor's slope register through lane 3's plane adder into its gated plane register,
-  whose clock arrives about 80 ps before the launching register's. The ECO only swaps
-  flavours there; the rerouting ECO that the top now has is not used in the slice.
-- Slice hold misses by 0.8 ps at the fast corner on one scan hop, and the routed ECO does not
-  reach the 8 ps that flat timing asks for inside a slice. One pin at SS and 20 at FF exceed
-  the 320 ps slew limit by up to 3.8 ps (27 at SS on the fifth pass).
-- The slice's sixth pass left 4 spacing markers between two of the decompressor's gated clock
-  nets and the supply via stacks. Its route fix stopped with DRT-1231 on a scan enable pin;
-  from f4e534c the stage destroys the named net's wires and starts again. A trial on the same
-  database destroyed that net's wires and started again, and had not finished when this was
-  written (see Slice routing, sixth pass).
-- Slice VSS drops 0.512% at an upper clock tree buffer against the 0.4% share (VDD 0.350%).
-  The short strap pairs at the upper tree put their ground strap beside a core VSS strap
-  instead of midway, which also made 2 'M5 may not bend' DRC markers. 88bb55c fixes the
-  placement; it has not been rebuilt.
-- The top's fifth pass misses setup by 81.1 ps at the slow corner (sign-off; -82.7 ps in the flow) on clock gate enables from
-  req_valid and rsp_ready (the crossbar clone's skid gates, the return window's output gate),
-  whose gates are clocked about 225 ps before the registers' mean. The gate planning of
-  3c1d4f7 (in the flow from abe6dca) read -1.7 ps at global routing on the fourth pass's data
-  and has not been routed. Taking rsp_ready off the gate's enable would be an RTL change.
-- The top's rerouting ECO (0a52e52, in the flow from abe6dca) has run its repair and global
-  reroute on a copy of the fourth pass, but its detailed route has not run. A release run on
-  the current flow therefore exercises it for the first time.
-- Flat timing across the hierarchy fails on the fifth top pass and the sixth slice pass
-  (`make flat-timing`): -81.1 ps of setup at the slow corner in func and bist, from the top's
-  clock gate enables and the slices' own -52.2 ps, and -4.8 ps of hold at the fast corner in
-  every mode (TNS -16.6 ps, from -129.0 ps), across u_slice0's inputs and up to -4.1 ps
-  inside a copy. The run reads the clock gates' arcs as sign-off does and counts the port
-  budgets from the top's own registers (see Flat timing).
+- Slice setup misses by 35.0 ps at the slow corner on 24 endpoints (seventh pass, sign-off).
+  The worst path runs from the fill engine's writer_slot select into bank 1's write data, the
+  others into lane 3's gated plane registers. The routed layout read -93.5 ps, and the
+  routed-database repair only swaps flavours. The repair that sizes cells and adds hold
+  buffers, then routes the changed nets again (make slice-eco-reroute), read +10.1 ps before
+  its route, but its route still had 3,546 markers in its fifth iteration, about ten minutes
+  an iteration, and was stopped; it is not in the chain (Slice routing, seventh pass).
+- Slice hold passes at every corner, but at +3.9 ps at FF it is under the 8 ps that flat
+  timing asks inside a slice. Three pins exceed the 320 ps slew limit at SS (349.7 ps worst)
+  and three register clock pins of the decompressor read 60.5 ps of clock slew at TT against
+  60 ps; the sixth pass had neither clock slew miss.
+- The slice's whole sign-off run of the seventh pass ended at SIGNOFF FAIL on three pending
+  rows that the pass had cleared (routing, IR, DRC) and on the clock slew above. The rows now
+  describe the seventh pass; the run was not repeated with them.
+- The top's sixth pass reads -90.1 ps of setup at the slow corner and -3.8 ps of hold at the
+  fast corner in the flow, with no repair after routing: its route fix and the rerouting ECO
+  were not run, for time (Top routing, sixth pass). The worst path runs inside the return
+  window into rsp_data, whose registers are clocked about 97 ps before the launching
+  head_select register, through placement repair buffers with 32 to 37 loads and a 1x
+  inverter on a long wire. The planned gate lead took the crossbar clone's skid gate enables
+  from -82.8 ps (fifth pass) to -27.6 ps.
+- The top's sixth pass keeps 6 routing markers, M6 shorts at the right edge of u_slice0 and
+  u_slice2 beside the slices' M6 pins; the route fix that would route those nets again was
+  stopped in its first iteration.
+- The top's clock insertion reads 602.9 ps against 600 ps (`make top-clock-check-final`,
+  sixth pass; 588.8 ps at the tree stage), at the latest of the top's own registers. The
+  slices' pins are balanced to 13.5 ps.
+- The top's rerouting ECO has still not run its detailed route on a top pass. The slice's
+  form of it showed that such a route works over the whole design, at about the cost of a
+  detailed route an iteration.
+- Flat timing across the hierarchy fails on the sixth top pass and the seventh slice pass
+  (`make flat-timing`): -90.1 ps of setup at the slow corner in func and bist, the top's own
+  return window path, and -3.8 ps of hold at the fast corner in every mode, the top's own L2
+  arbiter hold (TNS -17.9 ps). Across u_slice0's inputs hold reads -1.6 ps (-4.8 ps on the
+  previous passes), inside the copies +0.3 ps (-4.1 ps). The run reads the clock gates' arcs
+  as sign-off does and counts the port budgets from the top's own registers (see Flat
+  timing).
 - openroad exited with status 1 after writing a routed database on the third and fourth
   passes, and the chain went on from that database with make -o. The stages' standard output
-  now goes to logs/STAGE.out, and every stage of the fifth and sixth passes exited 0. make
+  now goes to logs/STAGE.out, and every stage of the slice's fifth to seventh passes and the
+  top's fifth and sixth that ran to its end exited 0 (stages stopped by hand are named in
+  their records). make
   deletes the result of a stage that fails (.DELETE_ON_ERROR), so a later make runs it again
   rather than building on it. The cause of the old exits was not found.
 - Four mutants of the slice's draw survive in the function sign-off on 0b4a159
@@ -160,17 +165,19 @@ Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the relea
 
 | Item | State | Pass |
 |---|---|---|
-| `dsu_slice` whole sign-off | FAIL: routing (4 markers) and DRC (2 markers); open: setup, hold, slew, VSS IR | sixth slice pass |
-| `dsu_top` whole sign-off | FAIL: macros (the fifth slice pass's LEF in the layout), DRC (the slice's 2 markers); open: setup, slew, levels; routing now passes | fifth top pass |
-| Flat timing | fails (see Flat timing) | fifth top pass, sixth slice pass |
-| Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; both PASS | sixth slice pass, fifth top pass |
-| Clock checks | slice 342.7 / 57.3 ps, top 566.2 / 18.5 ps, both PASS | sixth slice pass, fifth top pass |
-| Hand-off views, IR maps, power tables, netlist simulations | built and read back by `make handoff` and `make netlist-sims` on the fourth top pass and fifth slice pass, not yet on the current passes | fourth top pass, fifth slice pass |
+| `dsu_slice` whole sign-off | FAIL on three pending rows that the pass had cleared (routing, IR, DRC, rows since brought up to date) and on clock slew (60.5 ps at TT on 3 pins); open: setup, slew; routing, DRC, IR and hold pass | seventh slice pass |
+| `dsu_top` whole sign-off | FAIL: macros (stale row), routing (6 M6 shorts, 1 M4 spacing), LVS (2 shorts); open: DRC (1 M4 spacing), setup -90.1 ps, hold -3.8 ps, slew, levels; IR 1.70% / 1.77% passes | sixth top pass |
+| Flat timing | fails: setup -90.1 ps at SS (the top's own), hold -3.8 ps at FF (the top's own; -1.6 ps across a slice boundary, +0.3 ps inside the copies); slow shift passes (see Flat timing) | sixth top pass, seventh slice pass |
+| Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; both PASS | seventh slice pass, sixth top pass |
+| Clock checks | slice 333.3 / 67.7 ps, PASS; top 602.9 / 13.5 ps, FAIL on insertion | seventh slice pass, sixth top pass |
+| Hand-off views, IR maps, power tables | built and read back by `make handoff` on the fourth top pass and fifth slice pass, not on the current passes | fourth top pass, fifth slice pass |
+| Netlist simulations | BIST, bench (12 of 12), unit scan shift (21 chains) and reset check pass; the broken-bank BIST run (gate-bist-fault) fails its check (runs/netlist_simulations.rst) | sixth top pass, seventh slice pass |
 
 Every open item stands in `signoff/pending` with its figure and cause, and the list above
-and the open items below follow it. The flow at the current commit has changes that no pass
-has run end to end (the top's gate planning and rerouting ECO, the slice's strap and route
-fix corrections), so the release run is also their first full run.
+and the open items below follow it. The flow at the current commit has parts that no pass
+has run end to end: the top's route fix and rerouting ECO (stopped or skipped for time on
+the sixth top pass), and the slice's rerouting repair, which is outside the chain. A release
+run would be their first full run.
 
 ## RTL freeze
 
