@@ -44,7 +44,7 @@ TOP_OPENROAD = TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(or $(TOP_THREADS_$(1)),$(TOP_T
 	-log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).out 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/$(1).out; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-route-fix top-eco top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-route-fix top-eco top-clock-slew top-edge-fix top-finish top-gds \
 	top-image top-report top-ir-early top-bumps top-early top-clock-check top-clock-check-final top-scan-check \
 	top-clean
 
@@ -58,6 +58,8 @@ top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-route-fix: $(TOP_BUILD)/route_fixed.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-clock-slew: $(TOP_BUILD)/clock_slewed.odb
+top-edge-fix: $(TOP_BUILD)/edge_fixed.odb
 top-finish: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/final.png
@@ -108,7 +110,7 @@ $(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/scan_ord
 		$(TOP_BUILD)/resize.odb
 	$(call TOP_OPENROAD,cts)
 
-$(TOP_BUILD)/grt.odb: flow/top/grt.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/grt.odb: flow/top/grt.tcl flow/top/slice_edges.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/cts.odb
 	$(call TOP_OPENROAD,grt)
 
 $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/grt.odb
@@ -131,6 +133,7 @@ $(TOP_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/route_f
 # again, until a round finds nothing to repair or changes nothing
 TOP_ECO_ROUNDS ?= 3
 TOP_THREADS_eco = $(TOP_ROUTE_THREADS)
+TOP_THREADS_edge_fix = $(TOP_ROUTE_THREADS)
 TOP_ECO_ROUND = ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/eco_$$round.odb \
 	TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS_eco) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
 	SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) $(call TOP_TIME,eco_$$round) openroad -no_init -no_splash \
@@ -150,16 +153,32 @@ $(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/eco_vt.tcl flow/eco_vt.tcl flow/
 	echo "eco flavour swaps on $$input.odb"; \
 	ECO_IN_DB=$(TOP_BUILD)/$$input.odb ECO_SPEF=$$spef ECO_OUT_DB=$@ $(call TOP_OPENROAD,eco_vt)
 
+# Clock buffers whose loads read over the slew limit move towards them, on
+# the repaired layout's extraction; their nets are left for the next stage
+$(TOP_BUILD)/eco.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/eco.odb
+	$(call TOP_EXTRACT,$(TOP_BUILD)/eco.odb,$@,eco)
+
+$(TOP_BUILD)/clock_slewed.odb: flow/top/clock_slew.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/eco.spef
+	$(call TOP_OPENROAD,clock_slew)
+
+# Slice pin-edge keep-outs on the repaired layout, and the nets inside them
+# routed again (flow/top/slice_edges.tcl) with those the clock slew stage
+# left; unchanged when global routing already had the keep-outs and no clock
+# buffer moved
+$(TOP_BUILD)/edge_fixed.odb: flow/top/edge_fix.tcl flow/top/slice_edges.tcl flow/reroute.tcl $(TOP_SCRIPTS) \
+		$(TOP_BUILD)/clock_slewed.odb
+	$(call TOP_OPENROAD,edge_fix)
+
 # The repaired layout on the slice abstract of the views in use: unchanged
 # when it is the one the top was placed with, else read again through DEF
 # when only the obstructions have shrunk (flow/top/abstract.tcl)
-TOP_ABSTRACT = ABSTRACT_STEP=$(1) ABSTRACT_IN=eco ABSTRACT_OUT=eco_abstract TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+TOP_ABSTRACT = ABSTRACT_STEP=$(1) ABSTRACT_IN=edge_fixed ABSTRACT_OUT=eco_abstract TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
 	$(call TOP_TIME,abstract_$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	-log $(TOP_BUILD)/logs/abstract_$(1).log flow/top/abstract.tcl > $(TOP_BUILD)/logs/abstract_$(1).out 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/abstract_$(1).out; exit 1; }
 
-$(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LEF) $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LEF) $(TOP_BUILD)/edge_fixed.odb
 	$(call TOP_ABSTRACT,write)
 	$(call TOP_ABSTRACT,read)
 

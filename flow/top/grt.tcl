@@ -54,6 +54,10 @@ foreach layer {M2 M3 M4} {
     }
 }
 
+# Slice pin edges: no M7 wire or V6 cut along the inner side of the pins
+source [file join [file dirname [info script]] slice_edges.tcl]
+top_slice_edge_obstructions
+
 # Route, and stop on any overflow
 foreach {layer adjustment} $top_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
