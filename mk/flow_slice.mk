@@ -90,9 +90,8 @@ $(SLICE_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUILD)/rou
 
 # Register clock pins over the clock slew limit move to a nearer leaf, and
 # the leaves are routed again; with none over, the database and parasitics
-# pass through. It stands outside the chain until it has run to its end: its
-# first run on the seventh pass found the three pins and was stopped in its
-# route to leave the machine's memory to the top (Slice routing, seventh pass).
+# pass through. On the seventh pass it moved three pins and routed the two
+# leaves to no marker in 14 minutes (Slice routing, clock fix).
 $(SLICE_BUILD)/clock_fixed.odb: flow/slice/clock_fix.tcl flow/reroute.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) \
 		$(SLICE_BUILD)/route.spef
 	$(call SLICE_OPENROAD,clock_fix)
@@ -101,7 +100,7 @@ $(SLICE_BUILD)/clock_fixed.spef: flow/extract.tcl flow/platform.tcl $(SLICE_BUIL
 	@if [ "$$(cat $(SLICE_BUILD)/clock_fixed.odb.status)" = unchanged ]; then cp $(SLICE_BUILD)/route.spef $@; \
 	else EXTRACT_DB=$(SLICE_BUILD)/clock_fixed.odb EXTRACT_SPEF=$@ $(call SLICE_OPENROAD,extract_clock_fixed,../extract); fi
 
-$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/route.spef
+$(SLICE_BUILD)/eco.odb: flow/slice/eco.tcl flow/eco_vt.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/clock_fixed.spef
 	$(call SLICE_OPENROAD,eco)
 
 # Repair with sizing and hold buffers on the extracted parasitics, its changed

@@ -7,11 +7,11 @@ set_thread_count $::env(THREADS)
 
 platform_read_lefs
 platform_read_libs {slow fast}
-read_db $slice_build/route_fixed.odb
+read_db $slice_build/clock_fixed.odb
 set ::clock_tree_built 1
 slice_read_flow_constraints
 foreach corner {slow fast} {
-    read_spef -corner $corner $slice_build/route.spef
+    read_spef -corner $corner $slice_build/clock_fixed.spef
 }
 puts [format "eco before: setup_wns_ps %.1f hold_wns_ps %.1f" [worst_slack -max] [worst_slack -min]]
 
