@@ -709,6 +709,16 @@ named in the last column.
      - 0 markers
      - 16,142 (fill included)
      - Slice routing, seventh pass
+   * - slice
+     - seventh pass with its clock fix: three clock pins moved to a nearer leaf, the two leaves routed again (515cdc2), ECO swaps
+     - final
+     - -35.0
+     - -44
+     - +7.6 (FF)
+     -
+     - 0 markers
+     - 16,142 (fill included)
+     - Slice routing, clock fix
    * - top
      - sixth pass: gate clock lead planned, calibrated M5/M7 estimate (abe6dca), sixth slice pass's views
      - global route
@@ -739,3 +749,13 @@ named in the last column.
      - 5 markers (one short)
      - 9,988
      - Top routing, sixth pass repaired after routing
+   * - top
+     - sixth pass repaired after routing, with the slice pin-edge keep-outs and the clock slew stage (515cdc2), seventh slice pass with its clock fix
+     - final
+     - -21.2
+     - -31
+     - 2.4
+     -
+     - 0
+     - 9,988
+     - Top routing, slice pin-edge keep-outs and clock slew

@@ -514,3 +514,25 @@ req_valid) does not show here, as the flat run counts the port budgets from the 
 registers. Hold passes in every mode and corner: +0.3 ps inside the copies and +3.0 ps
 across the slice boundaries at FF, where the unrepaired pass read -3.8 ps at the top's own L2
 arbiter.
+
+Sixth top pass with the slice pin-edge keep-outs, seventh slice pass with its clock fix
+---------------------------------------------------------------------------------------
+
+make flat-timing on the final netlists and parasitics of the top after its clock slew and
+edge fix stages (Top routing, slice pin-edge keep-outs and clock slew) and of the slice after
+its clock fix (Slice routing, clock fix), top and slice flows of 515cdc2:
+
+.. code-block:: text
+
+   corner mode    setup_wns  setup_tns  hold_wns  setup_across  hold_across  hold_inside  verdict
+   slow   func       -35.0     -208.4      11.5         117.7         26.5         29.4   FAIL
+   slow   shift     4390.2        0.0      11.5        4390.2         26.5         29.4   PASS
+   slow   bist       -35.0     -208.4      11.5         117.7         26.5         29.4   FAIL
+   fast   func       164.8        0.0       2.9         445.4          2.9          4.0   PASS
+   fast   shift     4608.6        0.0       2.9        4608.6          2.9          4.0   PASS
+   fast   bist       164.8        0.0       2.9         445.4          2.9          4.0   PASS
+
+Setup still fails only inside the slices, on their own -35.0 ps. Hold passes in every mode
+and corner. Inside the copies it now reads +4.0 ps at FF (was +0.3 ps): the slice alone reads
++7.6 ps, so flat timing reads it 3.6 ps worse, as before. Across the boundaries it reads
++2.9 ps (was +3.0 ps). Every flip-flop is clocked in shift.

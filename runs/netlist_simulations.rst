@@ -135,3 +135,20 @@ The broken-bank run now passes its check: test=bist_run runs the whole memory BI
 the functional checks and aborted runs of test=bist, which the broken banks also fail, no
 longer stop it first.    unit-scan-check  21 chains through, PASS
    xcheck-netlist   PASS
+
+Sixth top pass with the slice pin-edge keep-outs, seventh slice pass with its clock fix
+---------------------------------------------------------------------------------------
+
+make netlist-sims on the final netlists of the top after its clock slew and edge fix stages
+and of the slice after its clock fix (top and slice flows of 515cdc2), with the bench list
+back to its 12 runs:
+
+.. code-block:: text
+
+   gate-build       built in 761 s, two threads
+   gate-bist        test=bist: BENCH PASS, memory BIST took 5,129 cycles
+   gate-bist-fault  test=bist_run with bit 0 of every depth bank's last word inverted:
+                    BENCH FAIL as required, "memory BIST failed: bist_fail 01111"
+   gate-bench       12 of 12 pass
+   unit-scan-check  all 21 unit chains shift through (57,601 flops), PASS
+   xcheck-netlist   every control output known after reset, PASS

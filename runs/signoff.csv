@@ -13,13 +13,13 @@ dsu_slice,core_area_um2,20725.5
 dsu_slice,die_area_um2,21363.5
 dsu_slice,excepted_endpoints,0
 dsu_slice,exceptions,10
-dsu_slice,hold_slack_ns,0.00386
+dsu_slice,hold_slack_ns,0.007635
 dsu_slice,period_ns,0.943
-dsu_slice,power_mw,42.2265
-dsu_slice,setup_slack_ns,-0.034979
+dsu_slice,power_mw,42.2236
+dsu_slice,setup_slack_ns,-0.035004
 dsu_slice,synth_cells,48846
 dsu_slice,timed_endpoints,70839
-dsu_slice,wire_length_um,609054
+dsu_slice,wire_length_um,608999
 dsu_top,bench_cycles,25706
 dsu_top,bench_load_latency_cycles,9
 dsu_top,bench_resident_rate_pct,100
@@ -34,11 +34,11 @@ dsu_top,core_area_um2,27077.6
 dsu_top,die_area_um2,114252
 dsu_top,excepted_endpoints,9048
 dsu_top,exceptions,17
-dsu_top,hold_slack_ns,0.004858
+dsu_top,hold_slack_ns,0.004941
 dsu_top,max_delays_ns,10.943
 dsu_top,period_ns,0.943
-dsu_top,power_mw,203.475
-dsu_top,setup_slack_ns,-0.024016
+dsu_top,power_mw,203.435
+dsu_top,setup_slack_ns,-0.020992
 dsu_top,synth_cells,42225
 dsu_top,timed_endpoints,89947
-dsu_top,wire_length_um,996866
+dsu_top,wire_length_um,996830

@@ -779,3 +779,51 @@ parasitics) and chose leaf 7, whose driver lies 15 to 17 um from them. Its detai
 stopped twice: once by a memory guard while the top's ECO route ran beside it (18.7 GB at
 four threads), and once for time. The stage stands outside the chain, and the seventh pass's
 slice keeps its three pins at 60.5 ps.
+
+Clock fix, run to its end
+-------------------------
+
+The first full run of make slice-clock-fix (eight threads, alone on the machine) moved the
+three pins to leaf 7 and routed for 70 minutes. DRT-1231 restarted the route once (the router
+then took the wires off net _35309_). The route then stayed at 588 markers from its fifth
+iteration to its thirtieth, and the stage stopped on its own marker check. Every marker was
+a metal spacing on M1, M2 or M3 with one of the 134 nets that carry the clock tree's
+non-default rules (CTS_NDR_0 to 63, double spacing), beside rails, pins and other nets. The
+slice's own route had ended with no marker, and sign-off's DRC had passed the same wires. So
+reading the routed layout back, the router holds those wires to the rules' double spacing,
+which it had not done when it routed them.
+
+The stage now takes the non-default rules off every net before it routes. The wires stay where
+they are, and sign-off's DRC judges them by the kit's rules. The second run (flow of 515cdc2,
+eight threads) routed to no marker in 14 minutes: 26 markers after iteration 0, none after
+iteration 1; peak 24.2 GB. The stage is back in the chain: eco.tcl reads clock_fixed.odb and
+its extraction.
+
+.. code-block:: text
+
+   stage          run time   result
+   clock fix        14 min   3 pins moved from leaf 6 to leaf 7; 26, 0 markers
+   eco (swaps)     2.3 min   822 setup swaps, setup -35.0 ps; 211 hold swaps, hold +7.6 ps
+   final                     WNS -35.0 ps, hold +7.6 ps
+   make slice-clock-check-final: insertion 333.3 ps, skew 67.7 ps; PASS
+
+Whole sign-off of the seventh pass with its clock fix (``signoff run signoff/dsu_slice.toml -j 10
+--record``, 17 min, runs/excerpts/slice_signoff_pass7_clockfix.txt) ends at SIGNOFF OPEN, 27
+checks passed, with slack the only open row. A first run on the same layout failed on two
+rows, clocks and electrical: nothing now fails under them, and sign-off asks for such rows to
+go. They were removed and the run was made again.
+
+.. code-block:: text
+
+   slack        setup -35.0 ps at SS on 23 endpoints (TNS -240.5 ps), writer_slot[0] into bank 1's
+                wd_in[228]; hold +7.6 ps at FF, +16.1 ps at TT, +29.4 ps at SS
+   clocks       clock slew 31.5 ps at TT (was 60.5 ps on 3 pins); port skew 22.7 ps at FF
+   electrical   slew 311.9 ps worst at SS against 320 ps (was 349.7 ps on 3 pins)
+   ir           VDD 0.351%, VSS 0.315% against 0.4% (power virus of badfe0c, 42.2 mW)
+   routing, drc, lvs, gatesim, mutants, coverage, macros: pass
+
+The three slew pins at SS (worst u_fill.u_decompressor.row_depth[57]/SI) cleared without a
+repair aimed at them. Why was not traced: the flavour swaps ran on the clock-fixed layout's
+parasitics (822 setup and 211 hold swaps), and no path was compared pin by pin with the
+earlier run. Hold at FF went from +3.9 to +7.6 ps, which covers the 4 to 6 ps by
+which flat timing reads hold inside a block worse than the block alone.
