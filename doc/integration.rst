@@ -8,9 +8,11 @@ interface*, and how it is built in *Heather-DSU specification*. These notes coll
 neighbours and the chip's floorplan must provide, and what the hand-off holds.
 
 The unit is **not signed off**. Every figure below names the run that made it. The layouts
-are the fifth slice pass (RTL 13dcf5f, slice flow of 1bccbe1) and the fourth top pass (top
-flow of 43eef16 on the fifth slice pass's views), each with its whole sign-off run, which
-ends at SIGNOFF OPEN for both levels. The open items close these notes.
+are the seventh slice pass with its clock fix (RTL 13dcf5f, slice flow of 515cdc2) and the
+sixth top pass, repaired after routing, with the slice pin-edge keep-outs and clock slew
+stage (top flow of 515cdc2), on the seventh slice pass with its clock fix. Each has its whole
+sign-off run, which ends at SIGNOFF OPEN for both levels. The hand-off was built from them by
+``make handoff`` and ``make handoff-docs``. The open items close these notes.
 
 Views handed over
 -----------------
@@ -70,22 +72,25 @@ Outline, pins and layers
      - 336.906 x 339.120 um
      - 756 on the upper edge (479 on M5, 277 on M7) and 745 on the lower edge (365 on M5, 380
        on M7), all between x = 129.5 and 207.4 um, where the spine meets the edges
-     - VDD and VSS on M9, 39 straps of 1.6 um each over the whole height
+     - VDD and VSS on M9, 39 straps of 1.6 um each over the whole height, and small shapes
+       where the M8 straps and one M6 rail of each net meet the left and right edges
      - signals M1 to M7, power mesh on M8 and M9, obstructions M1 to M9
    * - ``dsu_slice``
      - 128.448 x 166.320 um
      - 1,327 on the edge that faces the spine (665 on M4, 662 on M6)
-     - VDD and VSS on M6 straps across the slice
+     - VDD and VSS on M6, 31 straps of each across the slice
      - M1 to M6
 
 The upper edge faces the shader pipe and carries ``req_``, ``rsp_``, ``clk`` and ``rst_n``.
 The lower edge faces L2 and the fabric and carries ``l2_``, ``ahb_``, ``hclk``, ``hrst_n`` and
 the test pins. The unit routes signals on M1 to M7 over its whole outline, and M8 and M9
-carry its power mesh, so the chip routes nothing across it. Inside the unit the slices stand
+carry its power mesh, so the chip routes nothing across it. The pin figures above are read
+from the hand-off abstracts of these passes. Inside the unit the slices stand
 two on each side of an 80 um spine, slices 0 and 2 on the left in R0, and 1 and 3 on the
 right mirrored about the y axis, with a 6.5 um channel between the upper and lower slice of
 each side. The M9 supply straps reach 9 nm past the outline at the lower and upper edges
-(-0.009 to 339.129 um in the abstract), so the GDS is 18 nm taller than the outline.
+(-0.009 to 339.129 um in the abstract), so the GDS is 18 nm taller than the outline (336.906 x
+339.138 um in the read-back of ``make handoff``).
 
 Clocks
 ------
@@ -111,9 +116,10 @@ test-enabled ICGs. Both clocks must run while either reset is asserted, because 
 flip-flop resets synchronously.
 
 The chip balances the texture and L1 units to the unit's clock insertion, so that the port
-budgets hold. The figures below are at the slow corner from ``make top-clock-check-final``
-and ``make slice-clock-check-final`` on the fourth top pass and the fifth slice pass, and the
-mean arrivals are those of each level's sign-off run.
+budgets hold. The figures below are at the slow corner from ``make top-clock-check-final`` on
+the sixth top pass with the pin-edge keep-outs and clock slew stage, and from ``make
+slice-clock-check-final`` on the seventh slice pass with its clock fix. The mean arrivals
+are those of each level's sign-off run on the same passes.
 
 .. list-table::
    :header-rows: 1
@@ -122,35 +128,35 @@ mean arrivals are those of each level's sign-off run.
      - Measured
      - Target
    * - ``clk`` from the unit's pin to any flop
-     - 577.3 ps
+     - 583.8 ps
      - at most 600 ps
    * - ``clk`` from the unit's pin to the four slice clock pins
-     - 243.5 to 251.9 ps
+     - 237.0 to 250.5 ps
      -
    * - skew across the slices
-     - 8.4 ps
+     - 13.5 ps
      - at most 100 ps
    * - ``clk`` from a slice's pin to its flops
-     - 266.3 to 325.4 ps
+     - 264.3 to 332.0 ps, and 333.3 ps at the depth bank 0 SRAM
      - at most 350 ps
    * - skew within a slice
-     - 59.1 ps
+     - 67.7 ps
      - at most 80 ps
    * - top's own registers from the unit's pin
-     - 459.5 to 544.6 ps, mean 496.7 ps
+     - 502.7 to 569.5 ps, mean 525.3 ps
      -
    * - mean arrival of ``clk`` at the unit's registers, slow, typical and fast
-     - 485.7, 382.8 and 323.8 ps
+     - 513.9, 403.3 and 339.8 ps
      -
    * - mean arrival of ``hclk`` at the unit's registers, slow, typical and fast
-     - 198.4, 144.5 and 115.0 ps
+     - 197.6, 143.9 and 114.7 ps
      -
    * - mean arrival of ``clk`` at a slice's registers from the slice pin
-     - 308.5, 234.0 and 192.4 ps
+     - 317.5, 242.9 and 201.3 ps
      -
 
 A neighbour that launches into the unit or captures from it sees the unit's registers at
-the mean arrival, so it balances its own tree to about 486 ps at the slow corner.
+the mean arrival, so it balances its own tree to about 514 ps at the slow corner.
 
 Resets and sequencing
 ---------------------
@@ -178,9 +184,9 @@ Ports and budgets
 -----------------
 
 Every functional port of the unit is registered right at the unit's edge, except that
-``rsp_ready`` also enables the return window's output clock gate through a few gates. The
-budgets below
-are the time allowed outside the unit, from the mean clock arrival at the unit's port
+``req_valid`` also enables the clock gates of the request skid's two entries and ``rsp_ready``
+the return window's output clock gate, each through a few gates. The budgets below are the
+time allowed outside the unit, from the mean clock arrival at the unit's port
 registers. The inside figure is the period less the outside budget and 30 ps of setup
 uncertainty. The hold budget is zero at every port, so a neighbour's output may change no
 earlier than the clock edge at the unit's port registers.
@@ -217,17 +223,20 @@ earlier than the clock edge at the unit's port registers.
 The table below gives what was met, as the worst slack of each group's paths in mode
 ``func`` with the hand-off constraints, setup at the slow corner and hold at the fast corner.
 The flat columns time both final netlists together with their parasitics, the model columns
-the unit's own Liberty model (``make handoff``, part model-check). Every group meets its
-budget flat except the shader pipe's inputs, whose worst path runs from ``rsp_ready`` to the
-return window's output clock gate and misses setup by 47.7 ps (53.5 ps in sign-off, see
-Constraints). The L2 inputs meet setup with 3.2 ps to spare.
+the unit's own Liberty model (``make handoff``, part model-check, on the sixth top pass with
+the pin-edge keep-outs and the seventh slice pass with its clock fix). Every group meets its
+budget flat except the shader pipe's inputs, which miss setup by 18.4 ps (21.0 ps in
+sign-off, see Constraints). Their worst path is sign-off's, from ``req_valid`` to the enable
+of a skid clock gate in the crossbar's clone. The L2 inputs meet setup with 22.8 ps to
+spare.
 
 .. include:: port_timing.rst
 
 The test ports have no budget of the specification. They get half of their clock's period in
-the at-speed modes, except ``scan_out``, which the chip ignores there and which keeps 100 ps
-outside so that its paths stay within one core period. In ``shift`` every port has 380 ps
-outside a 10 ns period. ``scan_in`` is held in ``func`` and ``bist``, so it has no path there.
+the at-speed modes, except ``scan_out[19:0]``, which the chip ignores there and which keeps
+100 ps outside so that its paths stay within one core period. In ``shift`` both clocks run at
+10 ns, the functional ports keep the budgets above, and every test port gets half the period
+(5 ns) outside. ``scan_in`` is held in ``func`` and ``bist``, so it has no path there.
 
 Constraints
 -----------
@@ -244,27 +253,30 @@ SDC names that register's clock pin as the reference of every port delay.
      - Reference pin
    * - ``dsu_top``
      - ``clk``
-     - ``u_l2_arbiter.port_data\[465\]$_DFF_P_/CLK`` (485.4, 382.8 and 323.5 ps)
+     - ``u_return.update_range\[152\]$_DFF_P_/CLK`` (515.1, 403.1 and 338.6 ps)
    * - ``dsu_top``
      - ``hclk``
-     - ``staging_meta_base\[18\]$_DFF_P_/CLK`` (198.5, 144.5 and 114.9 ps)
+     - ``staging_meta_base\[2\]$_DFF_P_/CLK`` (197.6, 143.9 and 114.6 ps)
    * - ``dsu_slice``
      - ``clk``
-     - ``u_queue.entry\[1296\]$_DFF_P_/CLK`` (308.7, 233.9 and 192.5 ps)
+     - ``u_queue.entry\[64\]$_DFF_P_/CLK`` (317.5, 242.7 and 201.3 ps)
 
-Sign-off picks the reference at each corner alone, so its pin may differ from these by the
-spread of the arrivals around the mean. ``make handoff`` reads each SDC back on its level's
-netlist and parasitics in OpenROAD. In ``func`` and ``bist`` the slice gave the sign-off run's
-slack to 0.6 ps (setup -88.7 ps at SS, hold 0.7 ps at FF). The top gave setup -47.7 ps at SS,
-where sign-off reads -53.5 ps. Its worst path starts at ``rsp_ready``, whose input delay
-counts from the reference register, and sign-off's register at SS alone
-(``u_table.bound_width[30]``) is reached later than the hand-off's, which moves the slack by
-the same amount.
+The arrivals in parentheses are those of the reference pin at the slow, typical and fast
+corners, from the clock reference files of the hand-off. Sign-off picks the reference at each
+corner alone, so its pin may differ from these by the spread of the arrivals around the
+mean. ``make handoff`` reads each SDC back on its level's netlist and parasitics in OpenROAD.
+In ``func`` and ``bist`` the slice gave the sign-off run's slack to 0.7 ps at every corner
+(setup -35.0 ps at SS, hold 7.6 ps at FF). The top gave setup -18.4 ps at SS, where sign-off
+reads -21.0 ps, and the same hold (4.9 ps at FF). Its worst path starts at ``req_valid``,
+whose input delay counts from the reference register. Sign-off's register at SS alone
+(``u_crossbar.skid_depth[443]``) is reached at 552.5 ps, 2.5 ps after the late arrival of the
+hand-off's (550.0 ps), which moves the slack by about the same amount.
 
 In ``shift``, OpenSTA passes no rising edge through a clock gate whose test enable is held
-at 1, so registers behind clock gates go untimed there. The read-back of the slice's
-``shift`` constraints reads 6.3 ps of hold at FF, where sign-off, which times those registers,
-reads 0.7 ps. A tool that times the ``shift`` constraints must be checked for this.
+at 1, so registers behind clock gates go untimed there. The read-back of the ``shift``
+constraints reads 8.4 ps of hold at FF on the slice and 5.1 ps on the top, where sign-off,
+which times those registers, reads 7.6 and 4.9 ps. Both of sign-off's worst paths end behind
+a clock gate. A tool that times the ``shift`` constraints must be checked for this.
 
 A tool that times the unit by its Liberty model has no register pins. There each input
 delay grows by the reference register's arrival at that corner, its late arrival for the
@@ -275,25 +287,31 @@ for the latest output and late for the earliest. The clock reference files give 
 Liberty model against flat timing
 ---------------------------------
 
-The unit's Liberty model does not match flat timing at its ports (table in Ports and
-budgets). At the inputs the model is optimistic, by up to 39.5 ps of setup at the slow
-corner (L2 inputs) and up to 22.0 ps of hold at the fast corner. At the outputs it is
-pessimistic, by up to 18.3 ps of setup and 13.3 ps of hold. The model turns every path into
-one arc against the unit's clock pin, and the early and late arrivals of the unit's own tree
-(5% apart) seem to enter those arcs differently from flat timing, which times each register
-against its own clock arrival. We have not traced it further. An integrator who times the
-unit by its model must keep 40 ps of setup and 22 ps of hold in hand at the unit's inputs, or
-time the unit flat from its netlists, parasitics and constraints. The slice's models were
-written the same way, and the top's sign-off times the slices by them, so the same kind of
-error may sit at the slice boundaries. Flat timing reads the paths across them directly
-(+33.6 ps of setup at SS and -4.4 ps of hold at FF).
+The unit's Liberty model does not match flat timing at its ports (table in Ports and budgets).
+The model check of ``make handoff`` on the sixth top pass with the pin-edge keep-outs and the
+seventh slice pass with its clock fix reads the following. At every input the model is
+optimistic, by up to 35.1 ps of setup at the slow corner (``bist_start``, 33.3 ps at the L2
+inputs), up to 24.1 ps of hold at the fast corner (shader pipe inputs) and up to 35.5 ps of
+hold at the slow corner (L2 inputs). At the AHB outputs it is optimistic too, by 18.4 ps of
+setup at the slow corner and up to 5.2 ps of hold. At the other outputs it is pessimistic, by
+up to 21.5 ps of setup and 16.3 ps of hold. The model turns every path into one arc against
+the unit's clock pin, and the early and late arrivals of the unit's own tree (480.2 and 550.0
+ps at SS at the reference register, under 5% OCV each way) seem to enter those arcs
+differently from flat timing, which times each register against its own clock arrival. The
+cause has not been traced further. An integrator who times the unit by its model must keep 36
+ps of setup and 36 ps of hold in hand at the unit's inputs and 19 ps of setup and 6 ps of hold
+at its AHB outputs, or time the unit flat from its netlists, parasitics and constraints. The
+slice's models were written the same way, and the top's sign-off times the slices by them, so
+the same kind of error may sit at the slice boundaries. Flat timing reads the paths across
+them directly (+117.7 ps of setup at SS and +2.9 ps of hold at FF).
 
-The project's own flat timing (``make flat-timing``) sources the constraints with the
-sign-off helper in a flat session, where the mean arrival takes in the slices' registers
-too. Its reference register is then a slice register reached at 569.4 ps at SS, about 50 ps
-after the top's own, and its -98.9 ps at ``rsp_ready`` is -47.7 ps against the hand-off's
-reference (-53.5 ps against sign-off's). Its other misses, bank 0's write data in every
-slice (about -94 ps), do not depend on the reference.
+The project's own flat timing (``make flat-timing``, on the same passes) sources the
+constraints with the sign-off helper in a flat session. Its port budgets count from the
+top's own registers (mean arrival 513.9 ps at SS, against 538.5 ps over the whole unit), and
+at SS it takes sign-off's reference register, ``u_crossbar.skid_depth[443]``. Its -21.0 ps
+at ``req_valid`` is therefore sign-off's figure, and -18.4 ps against the hand-off's
+reference. Its worst misses, -35.0 ps at bank 1's write data and -9.1 ps at lane 3's plane
+registers in every slice, do not depend on the reference.
 
 Obligations of the neighbours
 -----------------------------
@@ -390,7 +408,8 @@ it is unknown after reset until the chains are shifted. The chip must ignore it 
 Scan chains
 -----------
 
-There are 21 chains with 57,601 scan flops in all. Each slice's four chains reach unit ports
+There are 21 chains with 57,601 scan flops in all, as listed by ``make handoff`` on the
+current passes. Each slice's four chains reach unit ports
 unchanged, through buffers only, which ``scripts/unit_chains.py`` traces in the top's netlist
 for the hand-off's chain list. Shift runs at 100 MHz on both clocks, so the longest chain
 loads in 32.3 us. ASAP7's scan flip-flop has only an inverted output, so data is inverted at
@@ -418,7 +437,9 @@ every stage, and a chain of odd length returns its input inverted.
 
 No chain mixes ``clk`` and ``hclk``, and no chain ends on a synchronizer's first stage.
 ``make unit-scan-check`` shifts a random sequence through all 21 chains from the unit's ports
-on both final netlists together (see *Netlist simulations* in ``runs/``).
+on both final netlists together, and passed on the current passes (run record *Netlist
+simulations*, section *Sixth top pass with the slice pin-edge keep-outs, seventh slice pass
+with its clock fix*).
 
 Memory BIST
 -----------
@@ -426,7 +447,8 @@ Memory BIST
 To run the memory test, hold ``bist_mode`` high, raise ``bist_start``, wait for ``bist_done``,
 read ``bist_fail`` (bit k for slice k, bit 4 for the top), then lower ``bist_start``. The four
 slice controllers and the top's run together, each a March C- over its own SRAMs. On the final
-netlists the test took 5,129 cycles, about 4.8 us at 1.06 GHz (``make gate-bist``). The unit
+netlists of the sixth top pass with the pin-edge keep-outs and the seventh slice pass with its
+clock fix, the test took 5,129 cycles, about 4.8 us at 1.06 GHz (``make gate-bist``). The unit
 accepts no request while ``bist_mode`` is high. The test overwrites every SRAM, so raise
 ``bist_mode`` only while the unit is idle and assert ``rst_n`` before functional use.
 
@@ -439,9 +461,9 @@ first lies (length - 50 x (sites - 1)) / 2 from the edge. For 336.906 x 339.120 
 7 sites, the first at (18.453, 19.560) um, with VDD where the column and row numbers add up to
 an even number, so 25 bumps of VDD and 24 of VSS. Under every bump column three 1.6 um M9
 straps of VDD run on the left of the pads' centre line and three of VSS on the right, so
-each 16 um pad lands on three straps of its own net. The sign-off runs feed each bump at 15
-points on those straps. The chip must place its bump array on these
-sites (``ir/dsu_top_bumps.csv``).
+each 16 um pad lands on three straps of its own net. The top's sign-off run feeds each bump
+at 15 points on those straps (375 points on VDD, 360 on VSS). The chip must place its bump
+array on these sites (``ir/dsu_top_bumps.csv``).
 
 The specification's IR-drop limit is 3% at 1.25 times power-virus power, measured from the
 bumps. Static drop is linear in current, so the unit must read at most 2.4% at virus power,
@@ -457,56 +479,58 @@ specification's access figure, so power and IR drop are estimates.
 
 .. include:: handoff_tables.rst
 
-The unit reads 1.863% on VDD and 2.059% on VSS at virus power, 2.329% and 2.574% at 1.25
-times, within the specification's 3%. The slice's own VSS drop (0.526%) is over its 0.4%
-share, and the top's margin covers it. The hot spots are these:
+The unit reads 2.047% on VDD and 2.082% on VSS at virus power, 2.558% and 2.602% at 1.25
+times, within the specification's 3%. Each level is within its share. The slice reads 0.351%
+on VDD and 0.315% on VSS against 0.4%, and the top 1.696% and 1.766% against 2.0%. The hot
+spots below are read from the IR tables of the two sign-off runs:
 
-- In the slice, the worst points are clock tree buffers in the lower left, beside the
-  metadata and stencil arrays (VSS at ``clkbuf_4_1__f_clk_regs``, 42.6 and 11.9 um, and VDD at
-  ``clkbuf_4_2__f_clk_regs``, 35.2 and 36.5 um). The decompressor lanes and the tile buffer,
-  under their local straps, stay under 1.7 mV.
+- In the slice, the worst points are clock tree leaf buffers in the lower left, just right of
+  the metadata array (VDD at ``clkbuf_leaf_133_clk_regs``, 35.2 and 25.1 um, and VSS at
+  ``clkbuf_leaf_138_clk_regs``, 31.8 and 7.6 um). The decompressor lanes stay under 1.4 mV and
+  the tile buffer's logic under 1.5 mV. The stencil array's own supply pins read 2.1 mV.
 - At the top, the slices draw most of the current, and the worst drop is at their pins. It
-  is uneven between the sides: VSS drops 10.2 and 10.7 mV at slices 0 and 2 and 6.8 and
-  7.1 mV at slices 1 and 3, while VDD drops 8.5 and 9.0 mV at slices 0 and 2 and 9.8 and
-  10.3 mV at slices 1 and 3. Each bump's straps lie on one side of its centre, which may
-  explain the mirrored pattern. We have not checked that. The spine's own cells peak at
-  6.3 mV on VDD and 6.6 mV on VSS, at clock buffers just below the hier-Z SRAMs (y = 222 um).
+  is uneven between the sides. VSS drops 11.8 and 12.4 mV at slices 0 and 2 and 7.8 and
+  8.2 mV at slices 1 and 3, while VDD drops 9.8 and 10.3 mV at slices 0 and 2 and 11.3 and
+  11.9 mV at slices 1 and 3. Each bump's straps lie on one side of its centre, which may
+  explain the mirrored pattern. This has not been checked. The spine's own cells peak at
+  7.4 mV on VDD, at the clock trunk buffer ``clktrunk_branch2``, and 6.6 mV on VSS, at the
+  clock buffer of a hier-Z SRAM, both at y = 222 um just below the hier-Z SRAMs.
 - In the unit, the worst points are the slice hot spots above, in slice 3 for VDD and in
   slice 2 for VSS.
 
 The maps are ``runs/dsu_slice_ir_vdd.png``, ``runs/dsu_top_ir_vdd.png`` and
 ``runs/unit_ir_vdd.png``, and the same for VSS, drawn by ``make handoff`` from the sign-off
-runs named in the tables.
+runs named in the tables and copied by ``make handoff-docs``.
 
 Open items
 ----------
 
-These stand open on the layouts that the hand-off comes from. The first seven stand in
-``signoff/pending`` with their figures, and the rest are weaknesses of the hand-off and of
-the workload.
+These stand open on the layouts that the hand-off comes from. The first five stand in
+``signoff/pending`` with their figures, and the rest are weaknesses of the hand-off. Routing,
+LVS, electrical and clocks pass at both levels in their sign-off runs.
 
-- Slice setup misses by 88.7 ps at the slow corner on 30 endpoints, from the partial-store
-  merge's select registers to bank 0's write data, where the tree clocks bank 0 about 85 ps
-  ahead of the launching register. The slice flow from f2fe9c7 removes that lead, which is
-  measured to global routing only.
-- 27 slice pins exceed the 320 ps slew limit at the slow corner (worst 333.6 ps).
-- The slice's own VSS drop is 0.526% against its 0.4% share. The unit stays within 3% (see
-  above).
-- Three flops behind the decompressor's output clock gate see 85.58 ps of clock slew at the
-  typical corner, where 60 ps is allowed.
-- The top's routing leaves two M4 spacing markers at the hier-Z SRAMs' read data pins.
-- The top misses setup at the slow corner by 53.5 ps on 6 endpoints, the worst the return
-  window's output clock gate enable from ``rsp_ready``. 365 top pins miss the slew limit at the
-  slow corner.
-- Flat timing of both levels fails: -98.9 ps of setup at the slow corner and -4.4 ps of hold
-  at the fast corner, across a slice boundary, in ``func`` and ``bist``. The setup figure is
-  -47.7 ps at the ports against the hand-off's reference, and about -94 ps inside the
-  slices (see Liberty model against flat timing).
-- The unit's Liberty model is up to 39.5 ps optimistic at the inputs against flat timing.
-- The power-virus run reaches about 27% of the L2 port and 0.16 responses a cycle, below the
-  full rate that the specification describes, so the virus power and the IR figures may be
-  low. The virus figures of the workload run stand in the power table once the run prints
-  them.
+- Slice setup misses by 35.0 ps at the slow corner on 23 endpoints (TNS -240.5 ps), from the
+  fill engine's ``writer_slot`` select to bank 1's write data and into lane 3's gated plane
+  registers. The routed layout read -93.5 ps before the flavour swaps, which are all that
+  the routed-database repair does. Hold passes (+7.6 ps at FF).
+- The top misses setup at the slow corner by 21.0 ps on 2 endpoints (TNS -30.9 ps), from
+  ``req_valid`` into the enables of the crossbar clone's two skid clock gates. The gates are
+  clocked at 341.3 ps, 211 ps ahead of the register that the port budget counts from
+  (552.5 ps). Hold passes at every corner.
+- The top's levels check is open because the slice's run ends OPEN on its setup.
+- Flat timing of both levels fails on the slices' own setup, -35.0 ps at the slow corner in
+  ``func`` and ``bist`` (TNS -208.4 ps), at their write-data and plane paths. Its report also
+  lists the top's two gate enables above (-21.0 and -9.9 ps). Hold passes in every mode and
+  corner, +2.9 ps across the slice boundaries and +4.0 ps inside the copies at FF, and
+  ``shift`` passes with every flip-flop clocked.
+- The power-virus run reaches 28% of the L2 port, 19% of it write-backs, against 90% with
+  write-backs in the majority (``virus_check``). Its expansion (92%) and responses (46%) meet
+  the specification's figures. The virus power and the IR figures may therefore be low. A
+  clear-value read takes an arbiter pick and each write-back stops its slice's miss sequencer,
+  so no request mix reaches both (*Heather-DSU specification*, section *Power virus*).
+- The unit's Liberty model is up to 35.1 ps optimistic in setup and 35.5 ps in hold at its
+  inputs against flat timing, and 18.4 ps in setup and 5.2 ps in hold at its AHB outputs (see
+  Liberty model against flat timing).
 - The top's drop at each slice is one figure for all its pins (see Power and IR drop).
 - The timing models and constraints were read back and timed on the current layouts, but
   no chip-level run has used them.

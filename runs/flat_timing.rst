@@ -532,7 +532,9 @@ its clock fix (Slice routing, clock fix), top and slice flows of 515cdc2:
    fast   shift     4608.6        0.0       2.9        4608.6          2.9          4.0   PASS
    fast   bist       164.8        0.0       2.9         445.4          2.9          4.0   PASS
 
-Setup still fails only inside the slices, on their own -35.0 ps. Hold passes in every mode
-and corner. Inside the copies it now reads +4.0 ps at FF (was +0.3 ps): the slice alone reads
+Setup fails on the same paths as the levels' own sign-off runs: inside the slices at -35.0 ps
+(bank 1's wd_in[228] in each copy) and -9.1 ps (lane 3's plane registers), and at the top's
+two skid gate enables from req_valid, -21.0 and -9.9 ps. No path across a slice boundary
+fails. Hold passes in every mode and corner. Inside the copies it now reads +4.0 ps at FF (was +0.3 ps): the slice alone reads
 +7.6 ps, so flat timing reads it 3.6 ps worse, as before. Across the boundaries it reads
 +2.9 ps (was +3.0 ps). Every flip-flop is clocked in shift.

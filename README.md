@@ -6,35 +6,37 @@ stencil, 8x8-pixel tiles), one 8-pixel tile row per cycle, and returns responses
 order. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `dsu_top`, around four
 copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
-![Routed unit, sixth top pass repaired after routing on the seventh slice pass (RTL 13dcf5f, top flow of 98186bf, slice flow of ce077f9): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
+![Routed unit, sixth top pass repaired after routing with the slice pin-edge keep-outs, on the seventh slice pass with its clock fix (RTL 13dcf5f, top and slice flows of 515cdc2): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
 and each miss is listed in `signoff/pending`. The release run that the hand-off calls for
 (`make signoff` from a clean checkout) has not been made, so the figures below come from the
 passes named in each row, built stage by stage in one build folder (see Release 1.0).
 
-The slice's seventh pass (slice flow of ce077f9) corrects the sixth pass's short ground
-straps at the upper clock tree and routes to no marker. Its whole sign-off run, repeated with
-its pending rows, ends at SIGNOFF OPEN: routing, DRC, IR (VDD 0.351%, VSS 0.316% against
-0.4%), LVS and hold at every corner pass; setup misses by 35.0 ps at the slow corner on 24
-endpoints, 3 pins exceed the slew limit at the slow corner, and 3 register clock pins read
-60.5 ps of clock slew at the typical corner against 60 ps. A stage that moves such pins to a
-nearer leaf and routes the two leaves again (make slice-clock-fix) was written and stopped
-in its route; it stands outside the chain.
+The slice's seventh pass (slice flow of ce077f9) with its clock fix (slice flow of 515cdc2)
+routes to no marker. The clock fix moves three decompressor registers, 26 to 29 um from their
+leaf buffer, to a nearer leaf and routes the two leaves again. It takes the clock tree's
+non-default rules off before it routes, since the router held wires that it had routed itself
+to the rules' double spacing once it read the layout back. Its whole sign-off run ends at
+SIGNOFF OPEN on setup alone: -35.0 ps at the slow corner on 23 endpoints. Routing, DRC, IR
+(VDD 0.351%, VSS 0.316% against 0.4%), LVS, hold at every corner (+7.6 ps at FF), slew (311.9
+ps worst against 320) and clock slew (31.5 ps against 60) pass.
 
 The top's sixth pass (placed on the sixth slice pass's views, finished on the seventh's) was
-repaired after routing with the top flow of 98186bf: the route fix cleared the 6 M6 shorts
-and the M4 spacing of its route, one rerouting ECO round repaired slew on 172 nets and added
-hold buffers, and flavour swaps followed. Setup went from -90.1 to -24.0 ps at the slow
-corner, on 2 endpoints left (req_valid into the crossbar clone's two skid clock gate
-enables), hold from -3.8 to +4.9 ps at the fast corner, and the clock insertion from 602.9 to
-591.7 ps against 600 ps. One M6 short remains where a top net comes down from M7 over a
-slice onto the track of a slice pin at its edge, and 5 clock leaf inputs exceed the slew
-limit at the fast corner. Its whole sign-off run ended at SIGNOFF FAIL on design alone, since
-the bench list then held 13 runs where sign-off takes 12 (fixed in 548386e, the run not
-repeated); routing and LVS (the short), slack, electrical and levels are open rows, and DRC,
-IR (1.77%), power (203.5 mW), clocks, gate-level simulation and mutants pass. Flat timing now
-fails only on the slices' own -35.0 ps of setup; hold passes in every mode and corner.
+repaired after routing with the top flow of 98186bf and then with two more stages of
+515cdc2. The first stage moves the clock buffer behind five leaf inputs that exceeded the slew
+limit. The second adds routing keep-outs on M7 and V6 along the inner side of the slices' pin
+edges, and routes again the three nets that ran there and the moved buffer's two nets. The last
+M6 short came from one of those three nets: it dropped from M7 onto a slice pin's track at
+the edge. The route ended with no marker. Setup is -21.0 ps at the slow corner on 2 endpoints
+(req_valid into the crossbar clone's two skid clock gate enables), and the clock insertion is
+583.8 ps against 600 ps. Its whole sign-off run ends at SIGNOFF OPEN on slack and levels (the
+slice is open): routing, LVS, DRC, electrical, clocks, IR (VDD 1.70%, VSS 1.77% against 2%),
+power (203.4 mW), hold (+4.9 ps at FF), gate-level simulation and mutants pass. Flat timing
+fails on the same setup paths as the two levels' runs (-35.0 ps inside the slices, -21.0 ps
+at the top's gate enables); hold passes in every mode and corner. The
+hand-off (`make handoff`) was rebuilt on these passes, and the gate-level bench, BIST, the
+shift through the 21 unit chains and the reset check pass on their final netlists.
 
 ## Targets and results
 
@@ -47,70 +49,64 @@ fails only on the slices' own -35.0 ps of setup; hold passes in every mode and c
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -35.0 ps at SS on 24 endpoints (sixth pass -52.2 ps on 17); hold met at every corner, +3.9 ps at FF (sign-off, seventh pass) | Slice routing, seventh pass |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -24.0 ps at SS on 2 endpoints, two clock gate enables (unrepaired -90.1 ps); hold met at every corner, +4.9 ps at FF (sign-off, sixth top pass repaired after routing) | Top routing, sixth pass repaired after routing |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 333.3 / 67.7 ps (`make slice-clock-check-final`, seventh pass); clock slew 60.5 ps at TT on 3 register clock pins against 60 ps (sign-off) | Slice routing, seventh pass |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 591.7 / 13.5 ps (`make top-clock-check-final`, sixth top pass repaired after routing; 602.9 ps unrepaired) | Top routing, sixth pass repaired after routing |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.316% (sign-off, seventh pass, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, seventh pass |
-| Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass; SRAMs from Liberty only, an estimate) | Slice routing, seventh pass |
-| Unit power at the virus workload | | 203.7 mW, each slice at 42.3 mW (sign-off, fifth top pass, power virus of badfe0c; estimate) | Top routing, fifth pass |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -35.0 ps at SS on 23 endpoints; hold met at every corner, +7.6 ps at FF (sign-off, seventh pass with its clock fix) | Slice routing, clock fix |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -21.0 ps at SS on 2 endpoints, two clock gate enables (unrepaired -90.1 ps); hold met at every corner, +4.9 ps at FF (sign-off, sixth top pass with the pin-edge keep-outs) | Top routing, slice pin-edge keep-outs and clock slew |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 333.3 / 67.7 ps (`make slice-clock-check-final`); clock slew 31.5 ps at TT against 60 ps (sign-off; 60.5 ps before the clock fix) | Slice routing, clock fix |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 583.8 / 13.5 ps (`make top-clock-check-final`, sixth top pass with the pin-edge keep-outs and clock slew stage; 602.9 ps unrepaired) | Top routing, slice pin-edge keep-outs and clock slew |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.315% (sign-off, seventh pass with its clock fix, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, clock fix |
+| Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass with its clock fix; SRAMs from Liberty only, an estimate) | Slice routing, clock fix |
+| Unit power at the virus workload | | 203.4 mW (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c; estimate) | Top routing, slice pin-edge keep-outs and clock slew |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass), top 4.3% (sixth top pass) of all cells, fill and taps included | `scripts/vt_share.py` |
-| Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, sixth top pass, power virus of badfe0c) | Top routing, sixth pass |
-| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.85% (2.05% and 2.28% at virus power; estimate); the pin-by-pin unit map of `make handoff` has not been rebuilt on these passes | Top routing, fifth pass |
+| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass with its clock fix), top 4.3% (sixth top pass with the pin-edge keep-outs) of all cells, fill and taps included | `scripts/vt_share.py` |
+| Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c) | Top routing, slice pin-edge keep-outs and clock slew |
+| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
-| Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst |
-| Bench, scan shift and reset check on the final netlists | | bench 13 of 13 (the 12 runs and test=bist_run), all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` |
+| Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst (flows of 515cdc2) |
+| Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's come from its seventh pass (RTL 13dcf5f, slice flow of ce077f9),
-the top's from its sixth pass (RTL 30d03b3, placed and routed with the top flow of 805f1e4
-on the sixth slice pass's views, repaired after routing with the top flow of 98186bf and
-finished on the seventh slice pass's views), each with its whole sign-off run recorded in
-runs/signoff.csv and in runs/excerpts/slice_signoff_pass7_repeat.txt and
-top_signoff_pass6_repaired.txt. Power and IR use the
-power virus of badfe0c. The hand-off's tables in doc/handoff_tables.rst and
-runs/handoff_tables.md and the integration notes come from the fourth top pass and the fifth
-slice pass, and have not been rebuilt. Placed slack is on placement parasitics.
+behind each. The slice's come from its seventh pass (RTL 13dcf5f, slice flow of ce077f9)
+with its clock fix (slice flow of 515cdc2). The top's come from its sixth pass (RTL 30d03b3,
+placed and routed with the top flow of 805f1e4 on the sixth slice pass's views, repaired after
+routing with the top flows of 98186bf and 515cdc2, finished on the clock-fixed seventh slice
+pass's views). Each level's whole sign-off run is recorded in runs/signoff.csv and in
+runs/excerpts/slice_signoff_pass7_clockfix.txt and top_signoff_pass6_edges.txt. Power and IR
+use the power virus of badfe0c. The hand-off's tables in doc/handoff_tables.rst,
+doc/port_timing.rst and runs/handoff_tables.md, and the IR maps in runs/, come from `make
+handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
-- Slice setup misses by 35.0 ps at the slow corner on 24 endpoints (seventh pass, sign-off).
-  The worst path runs from the fill engine's writer_slot select into bank 1's write data, the
-  others into lane 3's gated plane registers. The routed layout read -93.5 ps, and the
-  routed-database repair only swaps flavours. The repair that sizes cells and adds hold
-  buffers, then routes the changed nets again (make slice-eco-reroute), read +10.1 ps before
-  its route, but its route still had 3,546 markers in its fifth iteration, about ten minutes
-  an iteration, and was stopped; it is not in the chain (Slice routing, seventh pass).
-- Slice hold passes at every corner, but at +3.9 ps at FF it is under the 8 ps that flat
-  timing asks inside a slice. Three pins exceed the 320 ps slew limit at SS (349.7 ps worst)
-  and three register clock pins of the decompressor read 60.5 ps of clock slew at TT against
-  60 ps; the sixth pass had neither clock slew miss.
-- The slice's three clock pins over 60 ps hang 26 to 29 um from their leaf buffer, whose
-  own output slew is 15.4 ps; the wire makes the rest. make slice-clock-fix moves them to a
-  nearer leaf and routes the two leaves again; it found the pins and chose the leaf, but its
-  route was stopped twice (memory beside the top's route, then time), so it is outside the
-  chain (Slice routing).
-- The top reads -24.0 ps of setup at the slow corner on 2 endpoints, req_valid into the
-  crossbar clone's two skid clock gate enables, after its repair on the routed database
-  (Top routing, sixth pass repaired after routing). The next endpoint has +4.0 ps.
-- The top keeps one M6 short (5 router markers, and one LVS short) at u_slice2's right edge:
-  net slice_rsp_depth[514] runs down the last M7 track over the slice and drops to M6 on the
-  track of the slice's req_depth[176] pin. The six shorts of the first route had the same
-  cause. The route fix, the ECO round and its marker pass each routed the nets again and kept
-  this one; an M7 and V6 routing obstruction along the slices' pin edges is the fix in view and
-  has not been tried.
-- Five clock leaf inputs of the top (clkbuf_leaf_62 to 70_clk_regs) exceed 320 ps of slew at
-  the fast corner (331.1 ps), fed by one upper buffer about 90 um away; the ECO's slew repair
-  does not buffer clock nets.
-- The top's last whole sign-off run failed its design check on a bench list of 13 runs, which
-  is back to 12; the run was not repeated on that commit.
-- Flat timing fails only on the slices' own setup, -35.0 ps at the slow corner in func and
-  bist; hold passes in every mode and corner, +0.3 ps inside the copies at FF (`make
-  flat-timing`, repaired sixth top pass and seventh slice pass).
+- Slice setup misses by 35.0 ps at the slow corner on 23 endpoints (seventh pass with its
+  clock fix, sign-off). The worst path runs from the fill engine's writer_slot select into
+  bank 1's write data, the others into lane 3's gated plane registers. The routed layout read
+  -93.5 ps, and the routed-database repair only swaps flavours. The repair that sizes cells
+  and adds hold buffers, then routes the changed nets again (make slice-eco-reroute), read
+  +10.1 ps before its route, but its route still had 3,546 markers in its fifth iteration,
+  about ten minutes an iteration, and was stopped; it is not in the chain (Slice routing,
+  seventh pass). Its route ran with the clock tree's non-default rules on, which the clock fix
+  found to keep such markers; it has not been tried without them.
+- The slice's clock fix takes the clock tree's non-default rules (double spacing) off every
+  net before it routes. The tree's wires keep the spacing they were routed with, but a later
+  stage that routes the layout again no longer holds them to it.
+- The top reads -21.0 ps of setup at the slow corner on 2 endpoints, req_valid into the
+  crossbar clone's two skid clock gate enables. The gates are clocked at 341.3 ps, 211 ps ahead
+  of the register that the port budget counts from, and the data path from the port takes
+  275 ps, much of it on long wires (Top routing).
+- The top's clock slew stage chose a place for the buffer 10 um towards its loads on placement
+  estimates, and legalization put it 2.6 um from where it stood. Rerouting its nets took the
+  leaf inputs from 331.1 to 259.9 ps and their arrival 21 ps earlier, where the stage had
+  estimated 7 ps and allows 10 ps. The insertion fell, and hold still passes.
+- The slice pin-edge keep-outs are in the top's global routing from 515cdc2, and no top pass
+  has yet been placed and routed with them from the start; on the sixth pass they went in by
+  the edge fix stage on the routed layout.
+- Flat timing fails on the levels' own setup paths at the slow corner in func and bist: -35.0
+  ps inside the slices and -21.0 ps at the top's two gate enables, none across a slice
+  boundary; hold passes in every mode and corner, +2.9 ps across the boundaries and +4.0 ps inside
+  the copies at FF (`make flat-timing`, top and slice flows of 515cdc2).
 - openroad exited with status 1 after writing a routed database on the third and fourth
   passes, and the chain went on from that database with make -o. The stages' standard output
   now goes to logs/STAGE.out, and every stage of the slice's fifth to seventh passes and the
@@ -147,13 +143,16 @@ slice pass, and have not been rebuilt. Placed slack is on placement parasitics.
 - The constraints source sign-off's own `sdc.tcl` for the clock reference of the port
   budgets. The hand-off writes each mode's SDC with that reference measured on the final
   layout, so an integrator's copy stands alone. Its reference at the top is taken at all
-  three corners at once and reads the top's worst setup at SS 5.8 ps better than sign-off
-  (-47.7 against -53.5 ps, runs/handoff.rst).
-- The unit's Liberty model is up to 39.5 ps optimistic in setup and 22.0 ps in hold at its
-  inputs against flat timing, and up to 18.3 ps pessimistic at its outputs (integration
-  notes, Liberty model against flat timing). The cause has not been traced.
+  three corners at once and reads the top's worst setup at SS 2.6 ps better than sign-off
+  (-18.4 against -21.0 ps, Hand-off).
+- The unit's Liberty model is optimistic at its inputs against flat timing, by up to 35.1 ps
+  of setup (BIST inputs), and by 24.1 ps of hold at FF (shader inputs) and 35.5 ps at SS (L2
+  inputs). At its outputs it is up to
+  21.5 ps pessimistic in setup (L2 outputs), except the AHB outputs, where it is 18.4 ps
+  optimistic (doc/port_timing.rst, `make handoff`, flows of 515cdc2). The cause has not
+  been traced.
 - In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
-  SDC read back in OpenROAD shows 6.3 ps of slice hold at FF where sign-off shows 0.7 ps.
+  SDC read back in OpenROAD shows 8.4 ps of slice hold at FF where sign-off shows 7.6 ps.
 - The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
   that slice's pins, so the spread of the top's drop along a slice's pins is left out.
 
@@ -165,20 +164,21 @@ Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the relea
 
 | Item | State | Pass |
 |---|---|---|
-| `dsu_slice` whole sign-off | OPEN: setup -35.0 ps, slew (3 pins at SS), clock slew (60.5 ps at TT on 3 pins); 25 checks pass, routing, DRC, IR and hold among them | seventh slice pass |
-| `dsu_top` whole sign-off | FAIL on design (13 bench runs, at most 12; fixed, not repeated); open: routing and LVS (1 M6 short), setup -24.0 ps on 2 endpoints, slew (5 clock leaf inputs at FF), levels; DRC, IR (1.77%), hold (+4.9 ps) pass | sixth top pass repaired after routing |
-| Flat timing | fails on the slices' own setup, -35.0 ps at SS; hold passes everywhere (+0.3 ps at FF); shift passes (see Flat timing) | repaired sixth top pass, seventh slice pass |
-| Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; both PASS | seventh slice pass, sixth top pass |
-| Clock checks | slice 333.3 / 67.7 ps, PASS; top 591.7 / 13.5 ps, PASS | seventh slice pass, repaired sixth top pass |
-| Hand-off views, IR maps, power tables | built and read back by `make handoff` on the fourth top pass and fifth slice pass, not on the current passes | fourth top pass, fifth slice pass |
-| Netlist simulations | BIST, broken-bank BIST (fails as it must), bench (13 of 13), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | repaired sixth top pass, seventh slice pass |
+| `dsu_slice` whole sign-off | OPEN on setup alone (-35.0 ps at SS on 23 endpoints); 27 checks pass, routing, DRC, LVS, IR, hold, slew and clock slew among them | seventh slice pass with its clock fix |
+| `dsu_top` whole sign-off | OPEN on setup (-21.0 ps at SS on 2 endpoints) and levels; 27 checks pass, routing, LVS, DRC, electrical, clocks, IR (1.77%) and hold (+4.9 ps) among them | sixth top pass with the pin-edge keep-outs and clock slew stage |
+| Flat timing | fails on the levels' own setup paths, -35.0 ps at SS inside the slices and -21.0 ps at the top's gate enables; hold passes everywhere (+2.9 ps at FF); shift passes (see Flat timing) | both, flows of 515cdc2 |
+| Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; unit: 21 chains, 57,601 flops, shifted on the netlists | both, flows of 515cdc2 |
+| Clock checks | slice 333.3 / 67.7 ps, PASS; top 583.8 / 13.5 ps, PASS | both, flows of 515cdc2 |
+| Hand-off views, IR maps, power tables | built and read back by `make handoff` (Hand-off) | both, flows of 515cdc2 |
+| Netlist simulations | BIST, broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both, flows of 515cdc2 |
 
 Every open item stands in `signoff/pending` with its figure and cause, and the list above
-and the open items below follow it. The flow at the current commit has parts that no pass
-has run end to end in one chain: the top's ECO round with its marker pass inside the round
-(on the sixth pass the marker pass ran from the round's written database), and the slice's
-rerouting repair and clock fix, which are outside the chain. The top's route fix, ECO round
-and flavour swaps have each run on the sixth pass.
+and the open items above follow it. The flow at the current commit has parts that no pass
+has run end to end in one chain. The top's pin-edge keep-outs have not yet been in place from
+global routing on; on the sixth pass the edge fix stage added them after routing. The top's
+ECO round ran with its marker pass started from the round's written database. The slice's
+rerouting repair is outside the chain. The top's route fix, ECO round, flavour swaps, clock
+slew and edge fix stages and the slice's clock fix have each run on these passes.
 
 ## RTL freeze
 
