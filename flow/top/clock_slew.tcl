@@ -4,7 +4,7 @@
 # slew at its loads is lowest, so long as no load's clock arrival moves by
 # more than top_clock_move_arrival. Its input and output nets lose their
 # wires, and the next stage (flow/top/edge_fix.tcl) routes them. With no
-# pin over, the database passes through unchanged.
+# pin over, or no such place, the database passes through unchanged.
 #
 # On the sixth top pass clkbuf_4_15__f_clk_regs stood beside its own driver
 # at (151.7, 222.2) um and drove nine leaf buffers 90 to 115 um above it.
@@ -119,13 +119,24 @@ dict for {name driver} $drivers {
             set best [list $slew $x $y]
         }
     }
+    # No place that keeps the arrivals: the buffer stays, and sign-off's
+    # electrical check judges its loads
     if {$best eq "" || [lindex $best 0] >= $base_slew} {
-        error "clock slew: no place for $name lowers its loads' slew within $top_clock_move_arrival ps of arrival"
+        $driver setLocation $x0 $y0
+        puts "clock slew: no place for $name lowers its loads' slew within $top_clock_move_arrival ps of arrival; it stays"
+        continue
     }
     lassign $best slew x y
     $driver setLocation $x $y
     lappend moved $driver
     puts [format "clock slew: %s to (%.1f, %.1f) um, estimated worst slew %.1f ps" $name [microns $x] [microns $y] $slew]
+}
+
+if {[llength $moved] == 0} {
+    global_route -end_incremental
+    write_db $out/clock_slewed.odb
+    clock_slew_status unchanged
+    exit
 }
 
 # Only the moved buffers are legalized
