@@ -120,6 +120,7 @@ module dsu_tb;
 
   dsu_scoreboard u_scoreboard (
     .clk       (clk),
+    .rst_n     (rst_n),
     .req_valid (req_valid),
     .req_ready (req_ready),
     .req_data  (req_data),
@@ -389,6 +390,7 @@ module dsu_tb;
   task automatic test_random();
     int slots [$] = '{0, 1};
     setup_main();
+    note_held_responses();
     choose_hot(slots, 28);
     for (int done = 0; done < requests; done += 500) begin
       random_traffic(500, slots, 2, 6, pressure ? 40 : 15);
@@ -473,6 +475,58 @@ module dsu_tb;
     repeat (40) @(posedge clk);
   endtask
 
+  // Responses that one slice holds while rsp_ready stays low, counted as the requests that the
+  // unit takes before req_ready stays low. A place of the slice's output FIFO that is reserved and
+  // never written is lost until reset, so a test that ends with a lower count than it started
+  // with has leaked one.
+  int held_at_start [4];
+  bit held_noted = 0;
+
+  task automatic count_held_responses(input int slice, output int held);
+    place_t tiles [$];
+    int released_pct = rsp_ready_pct;
+    int accepted_before;
+    bit offered_all = 0;
+
+    drain();
+    slice_tiles(0, slice, tiles);
+    rsp_ready_pct = 0;
+    repeat (4) @(posedge clk);
+    accepted_before = accepted_count;
+    fork
+      begin
+        for (int k = 0; k < 40; k++)
+          put(tile_request(OP_LOAD, 0, tiles[0].layer, tiles[0].tile_y, tiles[0].tile_x, k % 8));
+        offered_all = 1;
+      end
+    join_none
+    repeat (400) @(posedge clk);
+    held = accepted_count - accepted_before;
+    if (held >= 40)
+      fail($sformatf("slice %0d took all 40 requests with rsp_ready low, so the count says nothing", slice));
+    rsp_ready_pct = released_pct;
+    wait (offered_all);
+    drain();
+  endtask
+
+  task automatic note_held_responses();
+    for (int slice = 0; slice < 4; slice++)
+      count_held_responses(slice, held_at_start[slice]);
+    held_noted = 1;
+  endtask
+
+  task automatic check_held_responses();
+    int held;
+    for (int slice = 0; slice < 4; slice++) begin
+      count_held_responses(slice, held);
+      $display("slice %0d held %0d requests behind a low rsp_ready at the start and %0d at the end", slice,
+               held_at_start[slice], held);
+      if (held != held_at_start[slice])
+        fail($sformatf("slice %0d held %0d requests behind a low rsp_ready at the end of the test, %0d at its start",
+                       slice, held, held_at_start[slice]));
+    end
+  endtask
+
   // Loads waiting in the queue must keep their entries from being victims. We close each case with
   // a hit on entry 0 and a miss in consecutive cycles, so that the miss takes the second
   // candidate, the highest eligible entry. Tile k sits in entry k because the slice starts empty
@@ -523,6 +577,7 @@ module dsu_tb;
     logic [255:0] depth;
 
     setup_main();
+    note_held_responses();
     if (directed) begin
       pending_key_cases();
       return;
@@ -888,6 +943,7 @@ module dsu_tb;
     logic [63:0] stencil [8];
 
     setup_main();
+    note_held_responses();
     if (directed) begin
       flush_review_cases();
       return;
@@ -1036,6 +1092,7 @@ module dsu_tb;
     request_t request;
 
     setup_main();
+    note_held_responses();
 
     // A store meeting the range update of its own tile, swept over the arrival cycle
     for (int offset = 0; offset < 32; offset++) begin
@@ -2005,6 +2062,8 @@ module dsu_tb;
       "plane": test_plane();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (held_noted)
+      check_held_responses();
     finish_run();
   end
 
