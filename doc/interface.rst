@@ -126,7 +126,7 @@ Shader pipe responses
    * - ``rsp_ready``
      - in
      - 1
-     - A response is taken on a rising edge with both high. The unit holds ``rsp_data`` stable until then.
+     - A response is taken on a rising edge with both high. The unit holds ``rsp_data`` stable until then, unless a core reset drops the response.
    * - ``rsp_data``
      - out
      - 330

@@ -3,6 +3,7 @@ module dsu_scoreboard
   import dsu_tb_pkg::*;
 (
   input logic         clk,
+  input logic         rst_n,
   input logic         req_valid,
   input logic         req_ready,
   input logic [419:0] req_data,
@@ -53,8 +54,8 @@ module dsu_scoreboard
         last_progress = cycle;
       end
 
-      // Responses hold until taken
-      if (offered && (!rsp_valid || rsp_data !== offered_data))
+      // Responses hold until taken, unless a core reset drops them
+      if (offered && rst_n && (!rsp_valid || rsp_data !== offered_data))
         fail("rsp_valid or rsp_data changed before the response was taken");
 
       // A flush answered with nothing behind it leaves L2 alone
@@ -77,7 +78,7 @@ module dsu_scoreboard
         check_response(rsp_data);
         last_progress = cycle;
       end
-      offered = rsp_valid && !rsp_ready;
+      offered = rsp_valid && !rsp_ready && rst_n;
       offered_data = rsp_data;
     end else begin
       offered = 0;
