@@ -341,7 +341,10 @@ a running minimum and maximum in the order of *Heather-DSU interface*, section *
 After the last row of an eviction it puts a range update ``{tile key, min, max}`` into the
 slice's response stream, ahead of the response of the request whose miss caused the eviction.
 A range update needs no place in the return window, so the slice sends it as soon as it
-reaches the head of its stream.
+reaches the head of its stream. It does need a place in the slice's three-place output FIFO,
+which takes one write a cycle. Execute and the range update each reserve their place a cycle
+before they write it, so in a cycle with an execute reservation the range update waits, however
+many places are free.
 
 The write-backs of a flush send no range update. Such a range would travel in the response
 stream, apart from the flush marker in the L2 stream, so it could reach the hier-Z cache after
@@ -1240,6 +1243,11 @@ flush. It fails on an L2 write after a flush has been answered, on a write of a 
 metadata byte that no store modified, and on an L2 access to a tile that no accepted request
 refers to. It also fails when ``req_ready``, ``rsp_valid``, ``l2_req_valid`` or ``l2_link_up``
 is still high three cycles into a core reset, or ``req_ready`` is high in memory BIST mode.
+The ``random``, ``evict``, ``flush`` and ``range`` runs count, in each slice, the requests that
+the unit takes while ``rsp_ready`` is held low, once after the surfaces are committed and once
+at the end. The run fails when a count has dropped, because a place of that slice's output FIFO
+was then reserved and never written. Each count is 22 (the port register, the window of eight,
+three FIFO places, eight queue entries and the crossbar's two skid entries).
 Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order and
 ``rsp_ready`` is high in 85% of cycles. The runs are these, each named by its plusargs.
 

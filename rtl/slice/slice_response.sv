@@ -59,8 +59,10 @@ module slice_response (
   logic        output_clk;
 
   // Reservation
+  // The FIFO takes one write a cycle, so a range update waits for a cycle
+  // without an execute reservation, however many places are free.
   assign slot_free = free_places != 2'd0;
-  assign range_grant = range_valid && (free_places > 2'd1 || (free_places == 2'd1 && !execute_reserve));
+  assign range_grant = range_valid && !execute_reserve && free_places != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
