@@ -374,13 +374,16 @@ Top
 Crossbar
 ~~~~~~~~
 
-A two-entry skid buffer makes ``req_ready`` a register output. The crossbar reads the surface's
-descriptor from the core's descriptor table and applies the checks of *Heather-DSU interface*,
-section *Shader pipe requests*. A request that fails them becomes an error response in the
-return window and changes nothing else. A load or store goes to the slice given by the hash of
-*Heather-DSU interface*, section *Throughput and latency*, a flush goes to all four slices, and
-a range query goes to the hier-Z cache. Requests go to the slices on one payload bus with a
-valid for each slice.
+A two-entry skid buffer makes ``req_ready`` a register output. Each entry has its own clock
+gate, which opens for the free entry under the write pointer whenever ``req_ready`` is high,
+whether or not a request comes. The port's ``req_valid`` therefore never reaches a gate enable,
+whose clock runs about 200 ps ahead of the registers, and what a free entry takes is never
+read. The crossbar reads the surface's descriptor from the core's descriptor table and applies
+the checks of *Heather-DSU interface*, section *Shader pipe requests*. A request that fails
+them becomes an error response in the return window and changes nothing else. A load or store
+goes to the slice given by the hash of *Heather-DSU interface*, section *Throughput and
+latency*, a flush goes to all four slices, and a range query goes to the hier-Z cache. Requests
+go to the slices on one payload bus with a valid for each slice.
 
 The crossbar holds eight credits for each slice, and a flush needs one from all four. It also
 computes the tile's metadata byte offset, the low five bits of ``meta_base + index``. Only the

@@ -108,7 +108,11 @@ module request_crossbar (
   assign accept = req_valid && req_ready;
 
   for (genvar e = 0; e < 2; e++) begin : g_skid
-    assign entry_write[e] = accept && write_pointer == e;
+    // The gate opens for the free entry under the write pointer whether or not a
+    // request comes, so that req_valid from the port never reaches the gate's
+    // enable: the gate's clock runs well ahead of the registers. What a free entry
+    // takes without a request is never read.
+    assign entry_write[e] = req_ready && write_pointer == e;
 
     clock_gate u_clock_gate (
       .clk         (clk),
