@@ -120,3 +120,61 @@ looks for under ``build/signoff``, not in the folder that this slice run wrote. 
 figures in this record are therefore still the former workload's. Not checked either: the
 gate-level runs of the new workload (gatesim) and the IR maps. The bench and power figures in
 ``runs/signoff.csv`` are the former workload's until the next whole run records them.
+
+What the L2 and write-back targets need
+---------------------------------------
+
+To find out whether the stimulus or the design holds the L2 port back, candidate RTL changes
+were tried in a scratch copy of the repository at 0b9e425, with probes in its bench, and each
+variant's workload run was measured. None of these changes is in the design. In the window of
+the current run, 4,303 of the arbiter's 9,646 picks are clear-value reads that send no beat,
+a clear-value read waits for the one in flight in 64% of the cycles, each write-back holds its
+slice's miss sequencer for 49 + 5 cycles, and the slice's two credits let it send two beats
+every 8 to 9 cycles.
+
+With a fraction d of the fills dirty and expansion e, the port carries e(1 + 10d)/4 beats a
+cycle. For 90% at e = 0.9 we need d of at least 0.3, and expansion then stays at 90% only if a
+write-back costs its slice at most 16 (1/0.9 - 1/0.99) / 0.3 = 5.4 cycles of expansion, against
+about 45 today. Each slice must also carry 22.5% of the port, close to the 25% that two credits
+on an 8-cycle loop allow. The targets were reached together only with six changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it does
+   * - A
+     - the fill engine keeps the last clear value per surface and fills clear slots from it, dropped at every flush
+   * - C
+     - plane beats are expanded in the order of their reads (without it, A alone drops expansion to 64%)
+   * - E
+     - a range update waits for a cycle without an execute reservation (a bug fix, now in the design, see the record of the response FIFO)
+   * - B
+     - outside a flush the miss sequencer moves on while the write-back streams out, and the tracker holds lookups of the tile being written back
+   * - FP
+     - fill reads go ahead of write-back beats in the slice's L2 stream
+   * - D
+     - four queue entries and four credits per slice in the L2 arbiter (about 2,400 more flops in the top)
+
+.. code-block:: text
+
+   variant                         mix                   expand   L2   write-back   response   cycles
+   design (0b9e425)                d = 1/36, clean 210       92   28           19         46   25,706
+   design                          every tile dirty          24   66           90         12   23,547
+   A + C + E                       d = 1/36, clean 210       93   29           19         46   24,431
+   A + C + D                       d = 1/3, clean 80         68   73           76         34   17,651
+   A + C + D + B                   d = 1/3, clean 80         84   89           76         42   15,627
+   A + C + B + FP + E, 2 credits   d = 3/10, clean 84        85   83           74         42   16,262
+   A + C + D + B + FP + E          d = 3/10, clean 84        92   91           74         46   15,421
+   same, L2 answering in 1 to 4    d = 3/10, clean 84        89   89           74         45   16,211
+
+With all six, 11 of the 12 bench runs passed and ``scripts/virus_check.py`` passed on the
+workload log. The twelfth, ``core_reset``, failed on the scoreboard's response hold check during
+a core reset, which has since been corrected in the bench. The margins are a point or two, and
+they are lost when L2 answers after up to four cycles. B and D are architecture changes. B
+makes a tile's metadata byte reach L2 before its data beats and a range update overtake
+responses to other tiles, D widens the arbiter's 256-bit select from 8 to 16 ways, and both
+touch the slice's failing write-data region or the top's spine. They would need the design
+review, both Murphi models and new invariants for the slice proof, which fails induction with
+B. No synthesis, timing, power or IR was run on any variant. The L2 port and write-back targets
+therefore stay open under ``virus_check`` in ``signoff/pending``.
