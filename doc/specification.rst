@@ -1264,7 +1264,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=random +seed=2 +pressure=1 +requests=1000``
      - The same rules with 1,000 requests under back-pressure: ``rsp_ready`` high in 55% of cycles, an L2 credit in 35%, reads returned after up to 80 cycles, and more gaps between requests
    * - ``+test=resident``
-     - With ``rsp_ready`` held high, it measures the latency of lone loads to resident tiles and the rate of loads and full-row stores back to back in one slice, and fails when 64 partial stores take longer than one every second cycle. Then, in a slice untouched since reset, loads wait in the queue behind responses held with ``rsp_ready`` low, once with tiles filled while their first loads wait and once after rounds of five and four hits on one tile, while a hit and a miss in consecutive cycles look for a victim; the waiting loads must still read their own tiles
+     - With ``rsp_ready`` held high, it measures the latency of lone loads to resident tiles and the rate of loads and full-row stores back to back in one slice, and fails when 64 partial stores take longer than one every second cycle. Then, in a slice untouched since reset, loads wait in the queue behind responses held with ``rsp_ready`` low, once with tiles filled while their first loads wait and once after rounds of five and four hits on one tile, while a hit and a miss in consecutive cycles look for a victim; the waiting loads must still read their own tiles. Last, in slice 0, 32 rounds queue hits on entries 0 to 6 behind held responses, with one or two idle cycles after each hit, and then a miss, so that a reference count that drifts by a hit or an idle cycle a round reaches zero in some round while its entry is referenced; the queued hits must read their own tiles
    * - ``+test=evict``
      - In every slice: misses back to back (the first right after reset), a hit on a recent tile followed by a miss, dirty tiles evicted and read again at once with reads returned after 1 to 60 cycles, a tile waiting for a dirty victim's write-back stored to twice (the pending key), clean tiles through entries that just wrote back, and runs of hits on hot tiles with misses among them
    * - ``+test=flush``
@@ -1339,8 +1339,8 @@ these facts:
   the update starts from is then set, so holding bit 1 of the value behind
   ``if (pending_valid[index])`` at 1 changes nothing.
 - The write-back engine offers a range only once it is known. The last depth row has passed the
-  reducer well before the two stencil beats are sent, so a last flag held at 1, which only makes
-  the range known earlier, changes nothing.
+  reducer well before the two stencil beats are sent, so a last flag held at 1, or the reducer's
+  ``range_valid`` held at 1, which only make the range known earlier, change nothing.
 - Wherever the metadata cache reads its word register, the register equals the SRAM's read data
   of that cycle and of the cycle before, so reloading it in every cycle (the ``FLUSH_CAPTURE``
   match held at 1) changes nothing.

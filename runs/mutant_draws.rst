@@ -100,3 +100,39 @@ credits do, and it says nothing outside these inputs. No cover run shows its dee
 bounded cover search of the tracker harness was stopped at depth 30. All times were taken at
 -j 2 on a shared machine. CI's own core count and the time of the whole ``make ci`` were not
 measured here.
+
+Draws after the RTL changes of 11158f4 and 185a958
+--------------------------------------------------
+
+The slice's response fix and the top's skid gate change gave both levels new draws. The
+function run in CI on 28d1d1d (``make ci``, clean clone, 12.3 min) passed at both levels with
+new survivors: in the slice's control draw the tracker's reference increment with its constant
+turned to 0 (``tile_tracker.sv:151``) and ``taken`` held at 1 (``tile_tracker.sv:120``), and in
+the top's draw slice 3's reducer ``range_valid`` held at 1 (``depth_range_reducer.sv:72``).
+
+Both slice mutants touch tracker entry 4 of ``u_slice0`` alone, while the bench's queued
+reference case ran only in slice 1. ``+test=resident`` now ends with 32 rounds in slice 0 that
+queue hits on entries 0 to 6 behind held responses, with one or two idle cycles after each hit,
+and then send a miss. A reference count that drifts by one a hit or one an idle cycle reaches
+zero in some round while its entry is still referenced, and the miss then takes it. With
+sign-off's own mutated netlist, built in a scratch folder and run with ``+signoff_mutant=N``:
+
+.. code-block:: text
+
+   no mutant                       BENCH PASS
+   tile_tracker.sv:151, +4'd0      MISMATCH at cycle 8798: response 767 ...
+                                   BENCH FAIL: 1 mismatches in test resident
+   tile_tracker.sv:120, taken = 1  MISMATCH at cycle 7139: response 507 ...
+                                   BENCH FAIL: 2 mismatches in test resident
+
+Both failing responses are the queued hit on entry 4. The run takes 0.6 s instead of 0.3 s,
+and all twelve runs pass. Only the drawn entry was run as a mutant, and entries above 9 cannot
+be reached this way with an eight-deep queue.
+
+The top's survivor only sets the write-back engine's ``range_known`` earlier. A range is never
+offered before ``range_known`` is set, which ``make prove`` proves by induction (it passed on
+185a958, and its broken copies failed), so the range is offered in the same cycles and no output
+changes. This is an argument from that proof and the RTL, not a proof of the mutant itself. With
+the mutant in slice 3 all twelve runs pass, and in 1,419 range offers of the unmutated bench
+the range was known at least 14 cycles ahead. Sign-off's own search will leave it undecided, as
+it does the reducer's last flag. Sign-off's mutant check has not yet been run on the new bench.

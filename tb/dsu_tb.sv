@@ -460,6 +460,9 @@ module dsu_tb;
     // Slice 1 has seen no request since reset
     queued_references(1);
     flush_and_check();
+
+    // Slice 0 again, its lowest entries referenced
+    low_entry_references(0);
   endtask
 
   // Execute held still. We send thirteen hits with rsp_ready low, one more than the rsp_ register,
@@ -567,6 +570,46 @@ module dsu_tb;
       rsp_ready_pct = released_pct;
       drain();
     end
+  endtask
+
+  // Queued hits on entries 0 to 6 while a miss looks for a victim, so that the lowest entry
+  // the miss may take is entry 7. Tile k sits in entry k after the flush, and the miss
+  // alternates between a new tile and tile 7, so entry 7 takes it every round. Each round
+  // executes one more hit on every low entry, and after each hit the tracker idles for one or
+  // two cycles with that hit's key still on the request bus. Sixteen rounds at each pause take
+  // a count that drifts with either of these through every value modulo 16, so it reaches zero
+  // in some round while its entry is still referenced.
+  task automatic low_entry_references(input int slice);
+    int released_pct = rsp_ready_pct;
+    int pause;
+    place_t tiles [$];
+    place_t missed;
+
+    flush_and_check();
+    slice_tiles(0, slice, tiles);
+    for (int k = 0; k < 16; k++) begin
+      put(tile_request(OP_LOAD, 0, tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, k % 8));
+      drain();
+    end
+
+    for (int round = 0; round < 32; round++) begin
+      pause = 1 + round / 16;
+      missed = round % 2 == 0 ? tiles[16] : tiles[7];
+
+      // Twelve responses held, then hits on entries 0 to 6 and the miss
+      rsp_ready_pct = 0;
+      for (int k = 0; k < 12; k++)
+        put(tile_request(OP_LOAD, 0, tiles[15].layer, tiles[15].tile_y, tiles[15].tile_x, k % 8));
+      for (int k = 0; k < 7; k++) begin
+        put(tile_request(OP_LOAD, 0, tiles[k].layer, tiles[k].tile_y, tiles[k].tile_x, (round + k) % 8));
+        repeat (pause) @(posedge clk);
+      end
+      put(tile_request(OP_LOAD, 0, missed.layer, missed.tile_y, missed.tile_x, round % 8));
+      repeat (40) @(posedge clk);
+      rsp_ready_pct = released_pct;
+      drain();
+    end
+    flush_and_check();
   endtask
 
   task automatic test_evict();
