@@ -1,0 +1,63 @@
+Release runs
+============
+
+The release run is one ``make signoff`` in a fresh clone with an empty ``build/`` (a link to a
+folder of its own), at the committed thread counts: eight threads a stage, twelve for the
+slice's detailed routing and fourteen for the top's, four for the top's other stages, and
+``SIGNOFF_CORES=12`` for the sign-off runs. Each stage writes its run time and peak memory
+beside its log, and ``scripts/stage_times.py`` tabulates them.
+
+Clean rebuild of 0b9e425
+------------------------
+
+The first run started from 0b9e425 and built the slice from synthesis to its three timing
+views in 2 h 23 min. Its final stage reports exactly the seventh slice pass with its clock fix,
+which had been built stage by stage in another folder: WNS -35.0 ps, TNS -44.1 ps and hold
++7.6 ps on extracted parasitics, 16,142.2 um2 of cells. Detailed routing took 74 min at a peak
+of 24.5 GB and ended with no marker, so the route fix had nothing to do, and the clock fix
+moved its pins and routed again in 16 min. The flow therefore repeats from a clean checkout.
+
+.. code-block:: text
+
+   stage            run time   peak     WNS (ps)   TNS (ps)   hold (ps)
+   synth              0.9 min   0.3 GB
+   place              6.0 min   1.6 GB     -412.2   -119,226      +10.1   ideal clocks
+   resize             2.0 min   0.8 GB       -4.1       -4.1      +10.1
+   cts                9.8 min   3.4 GB       +2.5          0       +9.6
+   grt               25.3 min   2.7 GB      -34.3     -141.9       +8.5   global-route parasitics
+   route             74.2 min  24.5 GB                                     0 markers
+   clock fix         16.1 min  23.3 GB                                     pins moved, leaves routed again
+   eco                2.7 min   2.1 GB
+   finish             1.9 min   2.4 GB      -35.0      -44.1       +7.6   extracted
+   gds, views         2.2 min
+
+The top followed on those views and reached its clock tree stage (synthesis to resize took
+10.5 min). The run was then stopped, because the slice RTL had changed (11158f4), and a new run
+was started on the later commit.
+
+Release run of 28d1d1d
+----------------------
+
+The second run started at 28d1d1d, which holds the response FIFO fix (11158f4) and the skid
+gate change (185a958). It built the slice to its views in 1 h 47 min. Global routing took
+9 minutes less and detailed routing 12 minutes less than in the first run, and the clock fix
+found no clock pin to move, so it passed the layout on unchanged.
+
+.. code-block:: text
+
+   stage            run time   peak     WNS (ps)   TNS (ps)   hold (ps)
+   synth              0.7 min   0.3 GB
+   place              6.2 min   1.6 GB     -444.9   -145,008       +9.0   ideal clocks
+   resize             2.2 min   0.8 GB      -28.4     -357.9       +9.0
+   cts               10.8 min   3.4 GB      -27.4     -187.3       +4.9
+   grt               16.9 min   2.6 GB      -23.3     -519.6       +9.5   global-route parasitics
+   route             62.0 min  24.6 GB                                     37,144, 10,001, 9,073, 703,
+                                                                           145, 8, 5, 5, 0 markers
+   clock fix          0.5 min   1.1 GB                                     no pin over the limit
+   eco                2.4 min   2.1 GB
+   finish             1.9 min   2.3 GB      -20.5      -68.4       +8.0   extracted
+   gds, views         2.4 min
+
+The worst path is the same as in the seventh pass, from the fill engine's ``writer_slot[0]``
+into bank 1's ``wd_in[228]``, at -20.5 ps instead of -35.0 ps. Cell area is unchanged at
+16,142.2 um2.

@@ -8,10 +8,14 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
 ![Routed unit, sixth top pass repaired after routing with the slice pin-edge keep-outs, on the seventh slice pass with its clock fix (RTL 13dcf5f, top and slice flows of 515cdc2): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS on the frozen RTL (13dcf5f),
-and each miss is listed in `signoff/pending`. The release run that the hand-off calls for
-(`make signoff` from a clean checkout) has not been made, so the figures below come from the
-passes named in each row, built stage by stage in one build folder (see Release 1.0).
+The design is **not signed off**. Both levels are routed to GDS on RTL 13dcf5f, and each miss
+is listed in `signoff/pending`. Two RTL changes have landed since, and no layout has yet been
+made of them. The slice's response FIFO lost a place and a range update whenever a range update
+and an execute response reserved places in the same cycle with two or more free (11158f4, runs/response_fifo.rst).
+The top's request skid no longer takes `req_valid` into its clock gate enables, which was the
+top's last setup miss (185a958). The release run that the hand-off calls for (`make signoff`
+from a clean checkout) was started on 28d1d1d and has not finished (see Release 1.0), so the
+figures below come from the passes named in each row, built stage by stage in one build folder.
 
 The slice's seventh pass (slice flow of ce077f9) with its clock fix (slice flow of 515cdc2)
 routes to no marker. The clock fix moves three decompressor registers, 26 to 29 um from their
@@ -95,7 +99,13 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 - The top reads -21.0 ps of setup at the slow corner on 2 endpoints, req_valid into the
   crossbar clone's two skid clock gate enables. The gates are clocked at 341.3 ps, 211 ps ahead
   of the register that the port budget counts from, and the data path from the port takes
-  275 ps, much of it on long wires (Top routing).
+  275 ps, much of it on long wires (Top routing). Since 185a958 the gates open on `req_ready`
+  and the write pointer alone, and a free entry takes whatever the port carries, so the free
+  entry's registers are clocked in every ready cycle. No top pass has been made of this RTL.
+- Every layout on record was made from RTL with the response FIFO fault that 11158f4 fixes.
+  The fault lost a range update (a legal miss at the ports) and a FIFO place until reset, and a
+  third lost place would have stopped the slice. The bench now counts each slice's held
+  responses at the start and end of four runs, which failed on the old RTL (runs/response_fifo.rst).
 - The top's clock slew stage chose a place for the buffer 10 um towards its loads on placement
   estimates, and legalization put it 2.6 um from where it stood. Rerouting its nets took the
   leaf inputs from 331.1 to 259.9 ps and their arrival 21 ps earlier, where the stage had
@@ -134,7 +144,11 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   19% of it write-backs, against 90% with write-backs in the majority. A clear-value read takes
   an arbiter pick without a beat, and a write-back holds its slice's miss sequencer for about
   50 cycles and costs about 45 cycles of expansion, so no request mix carries both on the frozen
-  RTL (specification, Power virus). The miss stands in signoff/pending under virus_check.
+  RTL (specification, Power virus). In a scratch copy six RTL changes reached 92%, 91%, 74% and
+  46% together, two of them architecture changes (the write-back taken off the miss sequencer,
+  four-entry arbiter queues), with a margin of one or two points. They were not taken, and no
+  synthesis, timing or IR was run on them (runs/virus.rst). The miss stands in signoff/pending
+  under virus_check.
 - Range queries hit rarely in random traffic, so range checks rest mostly on the directed
   sweep of the range run.
 - The Murphi models are cut to the smallest colliding size (see the specification's
@@ -159,8 +173,14 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 ## Release 1.0
 
 Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the release run, one
-`make signoff` from a clean checkout with an empty `build/`, has not been run, so
-`signoff run --release` was not run either. What stands today:
+`make signoff` from a clean checkout with an empty `build/`, has not yet run to its end, so
+`signoff run --release` was not run either. The release run of 28d1d1d built the slice in
+1 h 47 min and was stopped in the top's stages by the end of its session (runs/release.rst).
+Its slice, sign-off run on its own, is OPEN on setup (-20.5 ps at SS on 10 endpoints) and
+FAIL on slew (11 pins at FF, 324.2 ps against 320 ps). A clean rebuild of 0b9e425 before it
+reproduced the seventh slice pass's final figures exactly, so the flow repeats from a clean
+checkout. The table below still describes the passes on RTL 13dcf5f, from which the other
+figures in this README come.
 
 | Item | State | Pass |
 |---|---|---|
