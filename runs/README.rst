@@ -759,3 +759,23 @@ named in the last column.
      - 0
      - 9,988
      - Top routing, slice pin-edge keep-outs and clock slew
+   * - slice
+     - clean rebuild of 0b9e425 in one make signoff, stopped in the top's clock tree stage
+     - final
+     - -35.0
+     - -44.1
+     - +7.6
+     -
+     - 0 markers
+     - 16,142.2 (fill included)
+     - Release runs, clean rebuild of 0b9e425
+   * - slice
+     - release run of 28d1d1d (response FIFO fix of 11158f4)
+     - final
+     - -20.5
+     - -68.4
+     - +8.0
+     -
+     - 0 markers
+     - 16,142.2 (fill included)
+     - Release runs, release run of 28d1d1d

@@ -61,3 +61,32 @@ found no clock pin to move, so it passed the layout on unchanged.
 The worst path is the same as in the seventh pass, from the fill engine's ``writer_slot[0]``
 into bank 1's ``wd_in[228]``, at -20.5 ps instead of -35.0 ps. Cell area is unchanged at
 16,142.2 um2.
+
+The slice's whole sign-off was run on this layout beside the top's stages, from the release
+clone into a folder of its own (``signoff run signoff/dsu_slice.toml -j 8 --out ...``, 33 min).
+It ends at SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 990 s
+           fail slew/func/FF: 11 pins over; worst _45123_/A1 0.3242 ns (at most 0.32), _46328_/A1 0.324 ns (at most 0.32)
+   OPEN  slack        52 of 54 items passed, 992 s
+           fail setup/func/SS: -0.020519 ns (at least 0), u_fill.writer_slot[0]$_DFFE_PP_/QN to u_tile_buffer.u_bank1.u_ram/wd_in[228]; 10 of 22966 endpoints miss, by 0.06842 ns in all
+   PASS  ir           2 of 2 items passed, 1877 s
+   PASS  mutants      2 of 2 items passed, 1977 s
+   SIGNOFF FAIL dsu_slice (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Hold passes (+8.0 ps at FF), IR drop is 0.350% at 42.3 mW, clock slew 35.4 ps and skew 60.2 ps,
+and routing, DRC, LVS, equivalence, gate-level simulation and coverage pass. Electrical fails
+because no pending row covers slew, and its 11 pins at FF, 4.2 ps over the limit, were not
+traced in this session. The mutant draw ran on the release clone's bench, from before the
+resident run gained its low-entry phase, so its control draw still leaves the two tracker
+survivors (15 of 20 caught, at least 14 required).
+
+When this record was written the run was in the top's global routing. Its clock tree stage read
+-86.8 ps on placement parasitics, from the crossbar's ``read_pointer`` to ``out_depth[27]``.
+A session's end stops the run. The slice took 1 h 47 min and 0b9e425's top took 10.5 min to
+its clock tree, and the top's routing and repair stages took about 4 h in the sixth pass, so
+a whole run with both sign-off runs needs about 7 h and does not fit one session. It can be
+taken on from its build folder while that is kept, since make starts again from the first
+stage without a result.

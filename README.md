@@ -66,7 +66,7 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 30 of 30 and 20 of 20; none of the slice's 4 survivors shows at the unit's ports, 3 of them proven by `make prove` | sign-off function run on 0b4a159 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20 (new draw after the RTL changes), top 29 of 30 and 20 of 20; the slice's 4 survivors show at no unit port, 3 of them proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 7063896 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst (flows of 515cdc2) |
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
@@ -175,9 +175,11 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the release run, one
 `make signoff` from a clean checkout with an empty `build/`, has not yet run to its end, so
 `signoff run --release` was not run either. The release run of 28d1d1d built the slice in
-1 h 47 min and was stopped in the top's stages by the end of its session (runs/release.rst).
+1 h 47 min and was in the top's global routing when this was written. A session's end stops
+it, and a whole run needs about 7 h (runs/release.rst).
 Its slice, sign-off run on its own, is OPEN on setup (-20.5 ps at SS on 10 endpoints) and
-FAIL on slew (11 pins at FF, 324.2 ps against 320 ps). A clean rebuild of 0b9e425 before it
+FAIL on slew (11 pins at FF, 324.2 ps against 320 ps), with 26 checks passed, hold (+8.0 ps),
+IR (0.350%), routing, DRC, LVS and equivalence among them. A clean rebuild of 0b9e425 before it
 reproduced the seventh slice pass's final figures exactly, so the flow repeats from a clean
 checkout. The table below still describes the passes on RTL 13dcf5f, from which the other
 figures in this README come.
