@@ -83,10 +83,26 @@ traced in this session. The mutant draw ran on the release clone's bench, from b
 resident run gained its low-entry phase, so its control draw still leaves the two tracker
 survivors (15 of 20 caught, at least 14 required).
 
-When this record was written the run was in the top's global routing. Its clock tree stage read
--86.8 ps on placement parasitics, from the crossbar's ``read_pointer`` to ``out_depth[27]``.
-A session's end stops the run. The slice took 1 h 47 min and 0b9e425's top took 10.5 min to
-its clock tree, and the top's routing and repair stages took about 4 h in the sixth pass, so
-a whole run with both sign-off runs needs about 7 h and does not fit one session. It can be
-taken on from its build folder while that is kept, since make starts again from the first
-stage without a result.
+The run then stopped in the top's global routing, which ended with congestion (GRT-0116) after
+29.5 min, and ``make signoff`` exited with status 2 at 04:30, 2 h 39 min after it started:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              775416        232091           29.93%             4 /  1 / 94
+   M3              917696        556522           60.64%             1 /  9 / 135
+   M4              792097        289902           36.60%             7 /  1 / 113
+   M5              793201        432012           54.46%             1 /  6 / 78
+   M6              625649        176315           28.18%             6 /  0 / 86
+   M7              618208        207055           33.49%             0 /  4 / 46
+   Total          4522267       1893897           41.88%            19 / 21 / 552
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The sixth top pass routed globally with no overflow. This is the first top pass with the slice
+pin-edge keep-outs in place from global routing on, and the first of the RTL with the skid gate
+change, and it sits on the new slice views. Which of these causes the overflow was not traced:
+the congestion map and the overflow's places were not read before the session ended. Its clock
+tree stage read -86.8 ps on placement parasitics, from the crossbar's ``read_pointer`` to
+``out_depth[27]`` (sixth pass -37.9 ps). The slice took 1 h 47 min, and the top's routing and
+repair stages took about 4 h in the sixth pass, so a whole run with both sign-off runs needs
+about 7 h, which does not fit one session.

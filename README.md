@@ -175,8 +175,10 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 Release 1.0 has not been made. Neither level reaches SIGNOFF PASS, and the release run, one
 `make signoff` from a clean checkout with an empty `build/`, has not yet run to its end, so
 `signoff run --release` was not run either. The release run of 28d1d1d built the slice in
-1 h 47 min and was in the top's global routing when this was written. A session's end stops
-it, and a whole run needs about 7 h (runs/release.rst).
+1 h 47 min, and then stopped in the top's global routing, which overflowed on 552 edges
+(GRT-0116). The sixth top pass had none. This run was the first with the slice pin-edge
+keep-outs in place from global routing, and the cause was not traced (runs/release.rst). A
+whole run needs about 7 h.
 Its slice, sign-off run on its own, is OPEN on setup (-20.5 ps at SS on 10 endpoints) and
 FAIL on slew (11 pins at FF, 324.2 ps against 320 ps), with 26 checks passed, hold (+8.0 ps),
 IR (0.350%), routing, DRC, LVS and equivalence among them. A clean rebuild of 0b9e425 before it
