@@ -110,9 +110,10 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   estimates, and legalization put it 2.6 um from where it stood. Rerouting its nets took the
   leaf inputs from 331.1 to 259.9 ps and their arrival 21 ps earlier, where the stage had
   estimated 7 ps and allows 10 ps. The insertion fell, and hold still passes.
-- The slice pin-edge keep-outs are in the top's global routing from 515cdc2, and no top pass
-  has yet been placed and routed with them from the start; on the sixth pass they went in by
-  the edge fix stage on the routed layout.
+- The slice pin-edge keep-outs are in the top's global routing from 515cdc2. On the sixth pass
+  they went in by the edge fix stage on the routed layout. The first pass with them from global
+  routing on, in the release run of 28d1d1d, overflowed on 552 edges and stopped, and the cause
+  was not traced (runs/release.rst).
 - Flat timing fails on the levels' own setup paths at the slow corner in func and bist: -35.0
   ps inside the slices and -21.0 ps at the top's two gate enables, none across a slice
   boundary; hold passes in every mode and corner, +2.9 ps across the boundaries and +4.0 ps inside
