@@ -81,6 +81,37 @@ module ahb_master
     end
   endtask
 
+  // Reads of one register in every hclk cycle, each address phase in the data phase of the one
+  // before, until stop_reading is set. Each value is kept with the time it was taken.
+  bit stop_reading = 0;
+  logic [31:0] read_values [$];
+  real read_times [$];
+
+  task automatic read_every_cycle(input logic [11:0] address);
+    read_values.delete();
+    read_times.delete();
+    @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'b010;
+    @(negedge hclk);
+    do begin
+      @(negedge hclk);
+      if (!sampled_hreadyout || sampled_hresp)
+        fail($sformatf("AHB read of %h in back-to-back reads got an ERROR response", address));
+      read_values.push_back(sampled_hrdata);
+      read_times.push_back($realtime);
+    end while (!stop_reading);
+    ahb_hsel = 0;
+    ahb_htrans = IDLE;
+    @(negedge hclk);
+    read_values.push_back(sampled_hrdata);
+    read_times.push_back($realtime);
+    stop_reading = 0;
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 0);
     logic [31:0] unused;
     bit error;

@@ -146,9 +146,11 @@ module dsu_tb;
     end
   end
 
+  localparam real HCLK_PERIOD_NS = 2.0;
+
   initial begin
     #0.37;
-    forever #1.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD_NS / 2) hclk = ~hclk;
   end
 
   always @(negedge clk)
@@ -178,6 +180,7 @@ module dsu_tb;
   descriptor_t surface_refused;
   descriptor_t surface_pattern;
   descriptor_t surface_inverse;
+  descriptor_t surface_stream;
 
   // Request driver. Inputs change on the falling edge, away from the rising edge that samples them.
   request_t offered_request;
@@ -358,6 +361,15 @@ module dsu_tb;
     commit(1, surface_wrap);
   endtask
 
+  // What a core reset takes away, as the bench predicts it
+  task automatic forget_core_state();
+    expected.delete();
+    gold.delete();
+    writes_forbidden = 0;
+    for (int slot = 0; slot < 8; slot++)
+      table_of_core[slot] = disabled_surface();
+  endtask
+
   // Core reset alone, in mid-traffic
   task automatic core_reset(input int edges);
     @(negedge clk);
@@ -366,11 +378,7 @@ module dsu_tb;
     rst_n = 0;
     repeat (3) @(posedge clk);
     @(negedge clk);
-    expected.delete();
-    gold.delete();
-    writes_forbidden = 0;
-    for (int slot = 0; slot < 8; slot++)
-      table_of_core[slot] = disabled_surface();
+    forget_core_state();
     repeat (edges) @(posedge clk);
     #0.31;
     rst_n = 1;
@@ -463,6 +471,115 @@ module dsu_tb;
 
     // Slice 0 again, its lowest entries referenced
     low_entry_references(0);
+
+    l2_port_rates();
+  endtask
+
+  // L2 port use, from the first request counted to the last
+  bit counting_l2 = 0;
+  longint l2_requests = 0;
+  longint l2_writes = 0;
+  longint l2_first_cycle = 0;
+  longint l2_last_cycle = 0;
+
+  always @(posedge clk)
+    if (counting_l2 && l2_req_valid) begin
+      if (l2_requests == 0)
+        l2_first_cycle = cycle;
+      l2_last_cycle = cycle;
+      l2_requests++;
+      if (l2_req_write)
+        l2_writes++;
+    end
+
+  // Misses back to back in one, two and then four slices, first loads of raw tiles and then
+  // full-row stores to clear tiles that evict dirty ones. L2 answers every read two cycles
+  // after it and grants a credit in every cycle.
+  task automatic l2_misses(input int phase, input bit stores, ref place_t tiles [4][$], ref int taken [4],
+                           output real busy_pct);
+    int slices [3] = '{1, 2, 4};
+    int per_slice = 40;
+    place_t target;
+    counting_l2 = 1;
+    l2_requests = 0;
+    l2_writes = 0;
+    for (int k = 0; k < per_slice; k++)
+      for (int slice = 0; slice < slices[phase]; slice++) begin
+        target = tiles[slice][taken[slice]];
+        taken[slice]++;
+        if (stores)
+          put(full_store(2, target.layer, target.tile_y, target.tile_x, k % 8, depth_row(-1, 0)));
+        else
+          put(tile_request(OP_LOAD, 2, target.layer, target.tile_y, target.tile_x, k % 8));
+      end
+    drain();
+    repeat (40) @(posedge clk);
+    counting_l2 = 0;
+    busy_pct = 100.0 * l2_requests / (l2_last_cycle - l2_first_cycle + 1);
+    if (stores && l2_writes < 10 * per_slice * slices[phase])
+      fail($sformatf("%0d stores to clear tiles wrote back %0d beats, so not every store evicted a dirty tile",
+                     per_slice * slices[phase], l2_writes));
+  endtask
+
+  // One slice alone must get half of the L2 port, and two or more slices must fill it
+  task automatic l2_port_rates();
+    string names [3] = '{"one_slice", "two_slices", "four_slices"};
+    real reads_pct [3];
+    real writebacks_pct [3];
+    place_t raw [4][$];
+    place_t clear [4][$];
+    place_t listed [$];
+    place_t target;
+    int taken [4];
+
+    // Raw depth and raw stencil in layer 0, clear tiles in layer 1, data from the L2 model
+    for (int layer = 0; layer < 2; layer++)
+      for (int tile_y = 0; tile_y < surface_stream.height; tile_y++)
+        for (int tile_x = 0; tile_x < surface_stream.width; tile_x++)
+          l2_write_byte(meta_address(surface_stream, layer, tile_y, tile_x), layer == 0 ? 8'h06 : 8'h00);
+    commit(2, surface_stream);
+    for (int slice = 0; slice < 4; slice++) begin
+      layer_tiles(2, slice, 0, listed);
+      raw[slice] = listed;
+      layer_tiles(2, slice, 1, listed);
+      clear[slice] = listed;
+    end
+    l2_delay_min = 2;
+    l2_delay_max = 2;
+
+    // Loads that miss
+    taken = '{0, 0, 0, 0};
+    for (int phase = 0; phase < 3; phase++)
+      l2_misses(phase, 0, raw, taken, reads_pct[phase]);
+
+    // Every entry dirty, one store at a time after a commit has emptied the tracker
+    commit(2, surface_stream);
+    taken = '{0, 0, 0, 0};
+    for (int slice = 0; slice < 4; slice++)
+      for (int k = 0; k < 16; k++) begin
+        target = clear[slice][taken[slice]];
+        taken[slice]++;
+        put(full_store(2, target.layer, target.tile_y, target.tile_x, k % 8, depth_row(-1, 0)));
+        drain();
+      end
+
+    // Stores that evict
+    for (int phase = 0; phase < 3; phase++)
+      l2_misses(phase, 1, clear, taken, writebacks_pct[phase]);
+    flush_and_check();
+    l2_delay_min = 2;
+    l2_delay_max = 24;
+
+    for (int phase = 0; phase < 3; phase++)
+      $display("FIGURE l2_reads_%s_pct %0.1f", names[phase], reads_pct[phase]);
+    for (int phase = 0; phase < 3; phase++)
+      $display("FIGURE l2_writebacks_%s_pct %0.1f", names[phase], writebacks_pct[phase]);
+    if (reads_pct[0] < 45.0)
+      fail($sformatf("loads that miss in one slice keep the L2 port busy in %0.1f%% of cycles, not half", reads_pct[0]));
+    if (reads_pct[1] < 90.0)
+      fail($sformatf("loads that miss in two slices keep the L2 port busy in %0.1f%% of cycles, not all", reads_pct[1]));
+    if (reads_pct[2] < 90.0)
+      fail($sformatf("loads that miss in four slices keep the L2 port busy in %0.1f%% of cycles, not all", reads_pct[2]));
   endtask
 
   // Execute held still. We send thirteen hits with rsp_ready low, one more than the rsp_ register,
@@ -1548,7 +1665,8 @@ module dsu_tb;
   endtask
 
   // Idle core resets and commits drained across a core reset, each after an even and after an
-  // odd number of COMMIT writes
+  // odd number of COMMIT writes, then both resets with hrst_n released late and a core reset
+  // swept over the end of a commit
   task automatic core_reset_review_cases();
     int slots [$] = '{0, 1};
     fill_surface(surface_held, -1, 0);
@@ -1564,6 +1682,146 @@ module dsu_tb;
     commit(1, surface_wrap);
     random_traffic(200, slots, 1, 4, 10);
     flush_and_check();
+    late_ahb_release_cases();
+    commit_end_reset_sweep();
+  endtask
+
+  // Both resets, hrst_n three clk cycles after rst_n, with rst_n released after 12 hclk cycles
+  // and hrst_n from 0 to 40 clk cycles later. STATUS must read core_reset_seen alone each time.
+  task automatic late_ahb_release_cases();
+    logic [31:0] status;
+    string failed = "";
+    drain();
+    for (int late = 0; late <= 40; late += 2) begin
+      @(negedge clk);
+      #0.2;
+      rst_n = 0;
+      repeat (3) @(posedge clk);
+      #0.1;
+      hrst_n = 0;
+      @(negedge clk);
+      forget_core_state();
+      repeat (12) @(posedge hclk);
+      #0.31;
+      rst_n = 1;
+      repeat (late) @(posedge clk);
+      @(negedge hclk);
+      hrst_n = 1;
+      wait_ready();
+      repeat (150) @(posedge clk);
+      u_ahb.read(12'h034, status);
+      if (status != 32'h2)
+        failed = {failed, $sformatf(" %0d (%h)", late, status)};
+      u_ahb.write(12'h034, 32'h2);
+      u_ahb.expect_read(12'h034, 32'h0);
+    end
+    if (failed != "")
+      fail($sformatf("STATUS after both resets with hrst_n released late, by clk cycles (STATUS):%s; expected 00000002",
+                     failed));
+  endtask
+
+  // A commit of the staged descriptor with STATUS read in every hclk cycle. Unless reset_after_ns
+  // is negative, rst_n falls 0.2 ns after the first clk negedge at least that long after the
+  // call and stays low for 20 clk cycles. The reads go on until the core is out of reset and
+  // busy reads clear.
+  task automatic commit_under_reset(input int slot, input real reset_after_ns);
+    int edges;
+    u_ahb.read_values.delete();
+    fork
+      begin
+        u_ahb.start_commit(slot);
+        u_ahb.read_every_cycle(12'h034);
+      end
+      begin
+        if (reset_after_ns >= 0) begin
+          #(reset_after_ns);
+          @(negedge clk);
+          #0.2;
+          rst_n = 0;
+          repeat (3) @(posedge clk);
+          @(negedge clk);
+          forget_core_state();
+          repeat (17) @(posedge clk);
+          #0.31;
+          rst_n = 1;
+        end
+        wait_ready();
+        for (edges = 0; edges < 4000; edges++) begin
+          @(negedge hclk);
+          if (u_ahb.read_values.size() > 0 && u_ahb.read_values[$][0] == 0 && u_ahb.read_values[$][2] == 0)
+            break;
+        end
+        if (edges == 4000)
+          fail("STATUS.busy never cleared after a commit with a core reset");
+        u_ahb.stop_reading = 1;
+      end
+    join
+  endtask
+
+  // A core reset swept over the last 30 ns of a commit, one clk cycle a step. A commit that STATUS
+  // shows busy while the core is in reset is still pending: busy must stay set until the core has
+  // left reset and carried it out, and the slot must then be bound. A commit whose busy has
+  // cleared by the first read that shows the core in reset was complete, and the reset clears it.
+  task automatic commit_end_reset_sweep();
+    int slot = 5;
+    int steps = 32;
+    real clk_ns = clk_period_ps / 1000.0;
+    real clear_ns = -1.0;
+    real start;
+    int first_in_reset;
+    int pending_cases = 0;
+    int complete_cases = 0;
+    bit complete;
+
+    drain();
+    u_ahb.stage(surface_held);
+
+    // Reference commit, timed from the COMMIT write until busy reads clear
+    start = $realtime;
+    commit_under_reset(slot, -1.0);
+    foreach (u_ahb.read_values[k])
+      if (clear_ns < 0 && !u_ahb.read_values[k][0])
+        clear_ns = u_ahb.read_times[k] - start;
+    table_of_core[slot] = surface_held;
+    put(tile_request(OP_LOAD, slot, 0, 0, 0, 0));
+    drain();
+    $display("commit with no reset: busy reads clear %0.1f ns after the COMMIT write started", clear_ns);
+
+    for (int step = 0; step < steps; step++) begin
+      commit_under_reset(slot, clear_ns - (steps - step) * clk_ns);
+      first_in_reset = -1;
+      foreach (u_ahb.read_values[k])
+        if (first_in_reset < 0 && u_ahb.read_values[k][2])
+          first_in_reset = k;
+      if (first_in_reset < 0) begin
+        fail("STATUS never showed the core in reset during a core reset");
+        continue;
+      end
+
+      complete = 0;
+      for (int k = 0; k <= first_in_reset; k++)
+        if (!u_ahb.read_values[k][0])
+          complete = 1;
+      if (complete) begin
+        complete_cases++;
+      end else begin
+        pending_cases++;
+        for (int k = first_in_reset; k < u_ahb.read_values.size() && u_ahb.read_values[k][2]; k++)
+          if (!u_ahb.read_values[k][0]) begin
+            fail($sformatf("rst_n %0.1f ns before the end of a commit: STATUS reads %h in the core reset after %h, with the commit pending",
+                           (steps - step) * clk_ns, u_ahb.read_values[k], u_ahb.read_values[first_in_reset]));
+            break;
+          end
+        table_of_core[slot] = surface_held;
+      end
+      put(tile_request(OP_LOAD, slot, step % surface_held.layers, step % surface_held.height, step % surface_held.width,
+                       step % 8));
+      drain();
+    end
+    $display("commit end swept by a core reset: %0d resets found the commit pending, %0d found it complete", pending_cases,
+             complete_cases);
+    if (pending_cases == 0 || complete_cases == 0)
+      fail("the core reset sweep did not cross the end of the commit");
   endtask
 
   // A commit held in progress by L2 (read answers withheld, and credits too in round 0) while
@@ -1675,12 +1933,75 @@ module dsu_tb;
     ahb_reset_review_cases();
   endtask
 
-  // hrst_n in the middle of a commit that L2 holds up
+  // hrst_n in the middle of a commit that L2 holds up, and in the data phase of a write
   task automatic ahb_reset_review_cases();
     fill_surface(surface_held, -1, 0);
     commit_across_ahb_reset(0, 3);
     commit_across_ahb_reset(1, 4);
     flush_and_check();
+    writes_cut_by_ahb_reset();
+  endtask
+
+  // One AHB write with hrst_n asserted lead_ns before the edge that ends its data phase, held
+  // for 10 hclk cycles and released in step with hclk
+  task automatic write_during_ahb_reset(input logic [11:0] address, input logic [31:0] value, input real lead_ns);
+    fork
+      u_ahb.write(address, value);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        #(HCLK_PERIOD_NS - lead_ns);
+        hrst_n = 0;
+        repeat (10) @(negedge hclk);
+        hrst_n = 1;
+      end
+    join
+  endtask
+
+  // Writes whose data phase ends after hrst_n fell must change nothing. Each staging register
+  // keeps its old value, and a COMMIT write into a slot that this run never binds starts no
+  // commit. The same COMMIT write then binds the slot when no reset meets it.
+  task automatic writes_cut_by_ahb_reset();
+    logic [11:0] staging [11] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020,
+                                  12'h024, 12'h028};
+    logic [31:0] masks [11] = '{32'hFFFF_FFE0, 32'hFF, 32'hFFFF_FFFF, 32'hFF, 32'hFFFF, 32'hFF_FFFF, 32'h07FF_07FF,
+                                32'h1FF, 32'hFFFF_FFFF, 32'hFF, 32'h1};
+    real leads [5] = '{0.1, 0.5, 0.9, 1.3, 1.7};
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [31:0] slot_before;
+    string failed = "";
+
+    // Staging registers
+    for (int k = 0; k < 11; k++)
+      for (int round = 0; round < 2; round++) begin
+        value = random32();
+        u_ahb.write(staging[k], value);
+        u_ahb.expect_read(staging[k], value & masks[k]);
+        write_during_ahb_reset(staging[k], ~value, leads[(2 * k + round) % 5]);
+        u_ahb.read(staging[k], seen);
+        if (seen !== (value & masks[k]))
+          failed = {failed, $sformatf(" %h (%h, not %h)", staging[k], seen, value & masks[k])};
+      end
+    if (failed != "")
+      fail($sformatf("staging writes whose data phase ended after hrst_n fell took effect:%s", failed));
+
+    // COMMIT with an enabled descriptor staged
+    fill_surface(surface_rebound, -1, 0);
+    u_ahb.stage(surface_rebound);
+    u_ahb.read(12'h030, slot_before);
+    for (int slot = 5; slot < 8; slot++)
+      for (int round = 0; round < 2; round++) begin
+        write_during_ahb_reset(12'h030, 32'(slot), leads[(slot + 2 * round) % 5]);
+        u_ahb.expect_busy(0);
+        u_ahb.expect_read(12'h030, slot_before);
+        put(tile_request(OP_LOAD, slot, 0, 0, 0, round));
+        drain();
+      end
+    u_ahb.start_commit(7);
+    u_ahb.wait_not_busy();
+    table_of_core[7] = surface_rebound;
+    check_binding(7);
   endtask
 
   // Runs cut short by bist_mode falling, each started afresh, which clears bist_fail. When
@@ -2077,6 +2398,7 @@ module dsu_tb;
     surface_refused = make_surface(40'h0A_5A5A_5A40, 40'h0B_0000_0F00, 3, 9, 2, 3, 5, 32'h3E80_0000, 8'h3C);
     surface_pattern = make_surface(40'hB6_9C3E_7A20, 40'h5D_63C1_85DE, 5, 17, 4, 3, 2, 32'h3F33_3333, 8'h96);
     surface_inverse = make_surface(40'h49_63C1_85C0, 40'hA2_9C3E_7A21, 4, 14, 3, 3, 3, 32'h3ECC_CCCC, 8'h69);
+    surface_stream = make_surface(40'h80_0000_0000, 40'h80_8000_0000, 64, 1024, 64, 16, 2, 32'h3F80_0000, 8'h00);
 
     if (pressure != 0) begin
       rsp_ready_pct = 55;

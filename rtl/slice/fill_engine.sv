@@ -1,4 +1,4 @@
-// Issues the L2 reads of one tile at a time into four fill slots, each reserved
+// Issues the L2 reads of one tile at a time into eight fill slots, each reserved
 // before its read goes out, so a returning beat always has room. A writer
 // drains full slots into the tile buffer (a clear value into eight rows, a raw
 // beat into one depth row or four stencil rows) or hands a plane beat to the
@@ -46,6 +46,10 @@ module fill_engine #(
   output logic [15:0]  fill_done
 );
 
+  // Eight slots cover a read's round trip of about 13 cycles at two reads
+  // every four cycles, the most that the top's queue lets one slice send.
+  localparam int SLOTS = 8;
+
   localparam logic [1:0] SLOT_FREE = 2'd0;
   localparam logic [1:0] SLOT_WAIT = 2'd1;
   localparam logic [1:0] SLOT_FULL = 2'd2;
@@ -69,24 +73,30 @@ module fill_engine #(
   logic        issue_pending;
   logic [3:0]  issue_next_beat;
 
-  logic [3:0]        slot_free;
-  logic [1:0]        free_slot;
-  logic [3:0][1:0]   slot_state;
-  logic [3:0][3:0]   slot_entry;
-  logic [3:0][1:0]   slot_kind;
-  logic [3:0]        slot_half;
-  logic [3:0][2:0]   slot_row;
-  logic [3:0]        slot_clear_depth;
-  logic [3:0]        slot_clear_stencil;
-  logic [255:0]      slot_data [4];
+  logic [SLOTS-1:0]       slot_free;
+  logic [2:0]             free_slot;
+  logic [SLOTS-1:0][1:0]  slot_state;
+  logic [SLOTS-1:0][3:0]  slot_entry;
+  logic [SLOTS-1:0][1:0]  slot_kind;
+  logic [SLOTS-1:0]       slot_half;
+  logic [SLOTS-1:0][2:0]  slot_row;
+  logic [SLOTS-1:0]       slot_clear_depth;
+  logic [SLOTS-1:0]       slot_clear_stencil;
+  logic [255:0]           slot_data [SLOTS];
 
   // Writer
   logic        writer_active;
-  logic [1:0]  writer_slot;
-  logic [2:0]  writer_step;
-  logic [3:0]  writer_ready;
-  logic        writer_pick;
-  logic [1:0]  pick_slot;
+  logic [2:0]        writer_slot;
+  logic [SLOTS-1:0]  writer_select;
+  logic [255:0]      writer_data;
+  logic [2:0]        writer_step;
+  logic [SLOTS-1:0]  writer_ready;
+  logic              writer_pick;
+  logic [2:0]        pick_slot;
+  logic [SLOTS-1:0]  plane_ready;
+  logic [SLOTS-1:0]  follow_ready;
+  logic              writer_follow;
+  logic [2:0]        follow_slot;
   logic        writer_last;
   logic [1:0]  writer_kind;
 
@@ -111,7 +121,9 @@ module fill_engine #(
   logic [3:0]       fill_written_entry;
 
   // Command
-  assign command_ready = !issue_active;
+  // The next tile is taken as soon as the last read has gone, so no cycle of
+  // the slice's L2 credits is lost between tiles.
+  assign command_ready = !issue_active || !issue_pending;
   assign issue_pending = issue_clear || issue_beat < issue_depth_beats
                          || (issue_stencil_raw && issue_beat >= 4'd8 && issue_beat <= 4'd9);
 
@@ -163,11 +175,11 @@ module fill_engine #(
 
   // Slot reservation
   always_comb begin
-    free_slot = 2'd0;
-    for (int slot = 3; slot >= 0; slot--) begin
+    free_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       slot_free[slot] = slot_state[slot] == SLOT_FREE;
       if (slot_free[slot]) begin
-        free_slot = 2'(slot);
+        free_slot = 3'(slot);
       end
     end
   end
@@ -176,15 +188,15 @@ module fill_engine #(
   assign l2_clear = issue_clear;
   assign l2_key = issue_key;
   assign l2_beat = issue_clear ? 4'd0 : issue_beat;
-  assign l2_tag = {4'b0000, free_slot};
+  assign l2_tag = {3'b000, free_slot};
 
   // Slots
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       if (!rst_n) begin
         slot_state[slot] <= SLOT_FREE;
       end else begin
-        if (l2_grant && free_slot == 2'(slot)) begin
+        if (l2_grant && free_slot == 3'(slot)) begin
           slot_state[slot] <= SLOT_WAIT;
           slot_entry[slot] <= issue_entry;
           slot_clear_depth[slot] <= issue_clear_depth;
@@ -201,25 +213,25 @@ module fill_engine #(
             slot_kind[slot] <= KIND_DEPTH;
           end
         end
-        if (response_valid && response_tag == {4'b0000, 2'(slot)} && slot_state[slot] == SLOT_WAIT) begin
+        if (response_valid && response_tag == {3'b000, 3'(slot)} && slot_state[slot] == SLOT_WAIT) begin
           slot_state[slot] <= SLOT_FULL;
         end
-        if (writer_last && writer_slot == 2'(slot)) begin
+        if (writer_last && writer_slot == 3'(slot)) begin
           slot_state[slot] <= SLOT_FREE;
         end
-        if (expand_start && pick_slot == 2'(slot)) begin
+        if (expand_start && pick_slot == 3'(slot)) begin
           slot_state[slot] <= SLOT_FREE;
         end
       end
     end
   end
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic         load_enable;
     logic         slot_clk;
     logic [255:0] stored;
 
-    assign load_enable = response_valid && response_tag == {4'b0000, 2'(slot)};
+    assign load_enable = response_valid && response_tag == {3'b000, 3'(slot)};
 
     clock_gate u_gate (
       .clk         (clk),
@@ -237,21 +249,41 @@ module fill_engine #(
 
   // Writer slot choice
   // A plane beat waits for the decompressor, and other full slots may pass it.
+  // One that can go is taken first, so the decompressor never waits behind a
+  // run of raw or clear beats.
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      writer_ready[slot] = slot_state[slot] == SLOT_FULL
-                           && (slot_kind[slot] != KIND_PLANE || !expand_busy);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      plane_ready[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] == KIND_PLANE && !expand_busy;
+      writer_ready[slot] = slot_state[slot] == SLOT_FULL && (slot_kind[slot] != KIND_PLANE || !expand_busy);
     end
-    pick_slot = 2'd0;
-    for (int slot = 3; slot >= 0; slot--) begin
-      if (writer_ready[slot]) begin
-        pick_slot = 2'(slot);
+    pick_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (|plane_ready ? plane_ready[slot] : writer_ready[slot]) begin
+        pick_slot = 3'(slot);
       end
     end
   end
 
   assign writer_pick = !writer_active && |writer_ready;
   assign expand_start = writer_pick && slot_kind[pick_slot] == KIND_PLANE;
+
+  // A raw or clear beat follows the last write of the one before it without a
+  // gap. Plane beats wait for an idle writer, so the late tile buffer grant
+  // never reaches the decompressor's start.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      follow_ready[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] != KIND_PLANE
+                           && writer_slot != 3'(slot);
+    end
+    follow_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (follow_ready[slot]) begin
+        follow_slot = 3'(slot);
+      end
+    end
+  end
+
+  assign writer_follow = writer_last && |follow_ready && !(|plane_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,6 +292,11 @@ module fill_engine #(
       if (writer_pick && !expand_start) begin
         writer_active <= 1'b1;
         writer_slot <= pick_slot;
+        writer_select <= SLOTS'(1) << pick_slot;
+        writer_step <= 3'd0;
+      end else if (writer_follow) begin
+        writer_slot <= follow_slot;
+        writer_select <= SLOTS'(1) << follow_slot;
         writer_step <= 3'd0;
       end else if (writer_last) begin
         writer_active <= 1'b0;
@@ -270,12 +307,20 @@ module fill_engine #(
   end
 
   // Tile buffer writes
+  // The data comes through a one-hot select, so the wider slot choice adds no
+  // decode ahead of the tile buffer's write data.
+  always_comb begin
+    writer_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      writer_data = writer_data | ({256{writer_select[slot]}} & slot_data[slot]);
+    end
+  end
+
   assign writer_kind = slot_kind[writer_slot];
   assign fill_request = writer_active;
   assign fill_entry = slot_entry[writer_slot];
-  assign fill_depth = writer_kind == KIND_CLEAR ? {8{slot_data[writer_slot][31:0]}} : slot_data[writer_slot];
-  assign fill_stencil = writer_kind == KIND_CLEAR ? {8{slot_data[writer_slot][39:32]}}
-                                                  : slot_data[writer_slot][64*writer_step[1:0] +: 64];
+  assign fill_depth = writer_kind == KIND_CLEAR ? {8{writer_data[31:0]}} : writer_data;
+  assign fill_stencil = writer_kind == KIND_CLEAR ? {8{writer_data[39:32]}} : writer_data[64*writer_step[1:0] +: 64];
 
   always_comb begin
     fill_depth_write = 1'b0;

@@ -60,8 +60,10 @@ module slice_l2_request (
   logic [255:0] data;
   logic         data_clk;
 
-  // Credits
-  assign issue = credits != 2'd0 && (writeback_valid || meta_valid || marker_valid || fill_valid);
+  // Credits. A credit that the port register holds can be spent in the same
+  // cycle, so a request lands in the top's queue on the fourth edge after the
+  // pick that returned its credit.
+  assign issue = (credits != 2'd0 || credit) && (writeback_valid || meta_valid || marker_valid || fill_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,6 +3,10 @@
 // an L2 request only while an L2 credit is held, and the address is built over
 // the next two cycles. An entry stays in its queue until its request is sent, so
 // the data is read from the queue at the output and never carried down the pipe.
+// The slice's credit is returned at the pick: the entry is read on the third
+// edge after it, and the slice's next request lands in it on the fourth at the
+// earliest (the credit register, the slice's credit port register, its request
+// port register and the entry).
 // Clear-value reads are answered from the descriptor table on the read-data bus,
 // and a flush marker that reaches the output reports its slice's share.
 module l2_arbiter (
@@ -49,7 +53,8 @@ module l2_arbiter (
   input  logic [255:0]        l2_rsp_data
 );
 
-  // slice port registers
+  // The queue entries are the slice port registers: a request lands in its
+  // entry on the edge after the slice's own port register sends it.
   logic [3:0]        port_valid;
   logic [3:0][2:0]   port_kind;
   logic [3:0][2:0]   port_surface;
@@ -60,24 +65,15 @@ module l2_arbiter (
   logic [3:0][5:0]   port_tag;
   logic [3:0][255:0] port_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= '0;
-    end else begin
-      port_valid <= running ? slice_valid : 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    port_kind <= slice_kind;
-    port_surface <= slice_surface;
-    port_layer <= slice_layer;
-    port_tile_x <= slice_tile_x;
-    port_tile_y <= slice_tile_y;
-    port_beat <= slice_beat;
-    port_tag <= slice_tag;
-    port_data <= slice_data;
-  end
+  assign port_valid = running ? slice_valid : 4'd0;
+  assign port_kind = slice_kind;
+  assign port_surface = slice_surface;
+  assign port_layer = slice_layer;
+  assign port_tile_x = slice_tile_x;
+  assign port_tile_y = slice_tile_y;
+  assign port_beat = slice_beat;
+  assign port_tag = slice_tag;
+  assign port_data = slice_data;
 
   // queues
   logic [7:0] queue_valid;
@@ -100,9 +96,11 @@ module l2_arbiter (
       logic entry_clk;
       logic entry_write;
 
-      // Icarus misreads a genvar compared inside a port connection, so the
-      // enable is a net of its own.
-      assign entry_write = port_valid[k] && write_pointer[k] == j;
+      // The entry that the write pointer names takes the port on every edge
+      // while it is free, so the gate enable comes from registers alone and no
+      // slice output reaches it. Icarus misreads a genvar compared inside a
+      // port connection, so the enable is a net of its own.
+      assign entry_write = write_pointer[k] == j && !queue_valid[2 * k + j];
 
       clock_gate u_clock_gate (
         .clk         (clk),
@@ -409,7 +407,7 @@ module l2_arbiter (
       // Falls with the link, a cycle ahead of the arbiter's own reset
       l2_req_valid <= send && sync_rst_n;
       for (int k = 0; k < 4; k++) begin
-        slice_credit[k] <= index_valid && index_slice == k;
+        slice_credit[k] <= pick && winner == k;
         flush_report[k] <= index_valid && index_kind[2] && index_kind[0] && index_slice == k;
       end
     end

@@ -1,10 +1,14 @@
 // AHB-Lite slave on hclk with the staging descriptor, the commit request and the
 // status. OKAY transfers complete without wait states, and read data comes from
 // the registers in the data phase. A COMMIT write raises commit_req, which stays
-// high until the core's acknowledge is seen, and the unit is busy until that
-// acknowledge has fallen again. The staging descriptor, the slot, the request and
-// the status reset only while the core is in reset too, so an AHB reset alone
-// leaves a commit in progress intact.
+// high until the core's acknowledge is seen, and the unit is busy until one hclk
+// cycle after that acknowledge has fallen again. A core reset seen while the
+// acknowledge is high, or in that cycle, may have cleared the acknowledge and the
+// copied slot, so the request is raised again once the acknowledge has fallen and
+// the commit runs after the reset. The staging descriptor, the slot, the request
+// and the status reset only while the core is in reset too, so an AHB reset alone
+// leaves a commit in progress intact. No data-phase write takes effect while
+// hrst_n is low.
 module register_block (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -54,6 +58,8 @@ module register_block (
 
   // core side levels
   logic ack_seen;
+  logic ack_tail;
+  logic commit_again;
   logic running_seen;
   logic core_resetting;
   logic clear_all;
@@ -90,7 +96,7 @@ module register_block (
 
   // A COMMIT write still in its data phase already counts as busy.
   assign commit_pending = data_valid && data_write && data_mapped && data_word == COMMIT;
-  assign busy = commit_req || ack_seen;
+  assign busy = commit_req || ack_seen || ack_tail || commit_again;
 
   assign start = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign mapped = ahb_haddr[11:6] == 6'd0;
@@ -125,7 +131,7 @@ module register_block (
   logic [15:0] register_write;
 
   for (genvar r = 0; r < 16; r++) begin : g_write
-    assign register_write[r] = data_valid && data_write && data_mapped && data_word == r;
+    assign register_write[r] = hrst_n && data_valid && data_write && data_mapped && data_word == r;
   end
 
   // staging registers
@@ -189,15 +195,25 @@ module register_block (
   logic reset_seen;
 
   always_ff @(posedge hclk) begin
+    ack_tail <= ack_seen;
+  end
+
+  always_ff @(posedge hclk) begin
     if (clear_all) begin
       commit_req <= 1'b0;
+      commit_again <= 1'b0;
       commit_slot <= '0;
-      reset_seen <= 1'b0;
+      reset_seen <= 1'b1;
     end else begin
       if (ack_seen) begin
         commit_req <= 1'b0;
-      end else if (register_write[COMMIT]) begin
+      end else if (register_write[COMMIT] || commit_again || (ack_tail && core_resetting)) begin
         commit_req <= 1'b1;
+      end
+      if (ack_seen && core_resetting) begin
+        commit_again <= 1'b1;
+      end else if (!ack_seen) begin
+        commit_again <= 1'b0;
       end
       if (register_write[COMMIT]) begin
         commit_slot <= ahb_hwdata[2:0];
