@@ -184,12 +184,11 @@ Ports and budgets
 -----------------
 
 Every functional port of the unit is registered right at the unit's edge, except that
-``req_valid`` also enables the clock gates of the request skid's two entries and ``rsp_ready``
-the return window's output clock gate, each through a few gates. The budgets below are the
-time allowed outside the unit, from the mean clock arrival at the unit's port
-registers. The inside figure is the period less the outside budget and 30 ps of setup
-uncertainty. The hold budget is zero at every port, so a neighbour's output may change no
-earlier than the clock edge at the unit's port registers.
+``rsp_ready`` also enables the return window's output clock gate through a few gates. The
+budgets below are the time allowed outside the unit, from the mean clock arrival at the
+unit's port registers. The inside figure is the period less the outside budget and 30 ps of
+setup uncertainty. The hold budget is zero at every port, so a neighbour's output may change
+no earlier than the clock edge at the unit's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +334,7 @@ The L2 port is credit-based and the unit never refuses a read beat. L2 must keep
    * - Rule
      - Obligation of L2
    * - credits
-     - Raise ``l2_req_credit`` for one cycle per credit, with at most 32 credits of this unit outstanding.
+     - Raise ``l2_req_credit`` for one cycle per credit, with at most 32 credits of this unit granted and not yet used.
    * - link-up
      - Grant credits only while ``l2_link_up`` is high, counting from zero each time it rises.
    * - link-down
@@ -356,7 +355,8 @@ Other writers of a surface
 The unit keeps no coherence with other agents in L2. An agent that writes tiles of a surface
 that the unit uses, such as a copy engine, must follow the rule of *Heather-DSU interface*,
 section *Flush*. It writes a tile only after the unit's stores to that tile have been followed
-by an answered flush, and the unit sees the new data only after the next flush.
+by an answered flush, and only while no request of the unit to that tile is waiting for its
+answer. The unit sees the new data only after the next flush.
 
 AHB fabric
 ~~~~~~~~~~
@@ -446,11 +446,15 @@ Memory BIST
 
 To run the memory test, hold ``bist_mode`` high, raise ``bist_start``, wait for ``bist_done``,
 read ``bist_fail`` (bit k for slice k, bit 4 for the top), then lower ``bist_start``. The four
-slice controllers and the top's run together, each a March C- over its own SRAMs. On the final
-netlists of the sixth top pass with the pin-edge keep-outs and the seventh slice pass with its
-clock fix, the test took 5,129 cycles, about 4.8 us at 1.06 GHz (``make gate-bist``). The unit
-accepts no request while ``bist_mode`` is high. The test overwrites every SRAM, so raise
-``bist_mode`` only while the unit is idle and assert ``rst_n`` before functional use.
+slice controllers and the top's run together, each a March C- over its own SRAMs. The test
+takes 5,127 cycles, about 4.8 us at 1.06 GHz, from the ``clk`` edge that first samples
+``bist_start`` high to the edge after which ``bist_done`` is high (bench, test=bist, on the
+RTL). The bench's own count runs through the first edge that samples ``bist_done`` high and
+prints 5,129, on the RTL and on the final netlists of the sixth top pass with the pin-edge
+keep-outs and the seventh slice pass with its clock fix (``make gate-bist``). ``req_ready``
+is low from the second ``clk`` edge that samples ``bist_mode`` high. The test overwrites every
+SRAM, so raise ``bist_mode`` only while the unit is idle and assert ``rst_n`` before
+functional use.
 
 Power and IR drop
 -----------------

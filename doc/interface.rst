@@ -44,7 +44,7 @@ Shader pipe requests
    * - ``req_valid``
      - in
      - 1
-     - A request is offered.
+     - A request is offered. It may fall again before the request is accepted.
    * - ``req_ready``
      - out
      - 1
@@ -180,16 +180,19 @@ flush or commit. The write-backs that a flush itself makes produce no range.
 Flush
 ~~~~~
 
-A flush writes every modified tile and metadata byte back to L2, forgets every tile,
-metadata byte and range that the unit holds, and is answered once every one of those writes
-has been sent on ``l2_req``. Requests after the flush are executed after it. A flush is the
-way to see data that another agent has written to L2.
+A flush writes every modified tile and metadata byte back to L2 and forgets every tile,
+metadata byte and range that the unit holds. Every one of those writes has been sent on
+``l2_req`` before the flush's response is offered, and the flush counts as answered from
+then. Requests after the flush are executed after it. A flush is the way to see data that
+another agent has written to L2.
 
 Another agent may write a tile in L2 only once every store that the unit accepted to that
-tile has been followed by a flush that has been answered. What it writes is then seen by
-every request accepted after the next flush. A load of that tile that is accepted before the
-next flush and answered after the write may return the old data, the new data or a mix of old
-and new rows, and which of these it returns is not specified.
+tile has been followed by a flush that has been answered, and only while no request of the
+unit to that tile has been accepted and not yet answered. The unit reads a tile's metadata
+byte and its data beats as separate L2 reads, so a write that lands between them would be
+read under the wrong format. What the agent writes is then seen by every request accepted
+after the next flush. A load of that tile that is accepted before the next flush returns
+either the old or the new data, never a mix.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +226,9 @@ Where requests meet
    * - Two flushes back to back
      - Answered in order. Each is answered only after all four slices have finished it.
    * - Request during a commit
-     - Not accepted (``req_ready`` low) until the commit has finished.
+     - Not accepted (``req_ready`` low) until the commit has finished. Requests accepted
+       before ``req_ready`` falls for the commit use the old descriptor, and those accepted
+       after it rises again use the new one.
    * - Load after a commit that rebinds its surface
      - Reads the new surface. No tile, metadata or range of the old binding is used.
    * - Descriptor write while a commit is busy
@@ -289,11 +294,11 @@ L2 port
      - 1
      - Register output. High while the unit can take credits and beats.
 
-L2 holds at most 32 credits of this unit outstanding. Reads may return in any order. L2
-keeps the order of requests to one address. ``l2_link_up`` falls within three ``clk`` cycles
-of ``rst_n`` falling and rises again only once the top and all four slices have left reset.
-L2 grants credits from zero each time it rises, and when it falls L2 drops every read of this
-unit that it has not answered and sends no beat until it rises again.
+L2 keeps at most 32 credits of this unit granted and not yet used. Reads may return in any
+order. L2 keeps the order of requests to one address. ``l2_link_up`` falls within three
+``clk`` cycles of ``rst_n`` falling and rises again only once the top and all four slices
+have left reset. L2 grants credits from zero each time it rises, and when it falls L2 drops
+every read of this unit that it has not answered and sends no beat until it rises again.
 
 Surface layout in memory
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,9 +399,9 @@ AHB-Lite register block
      - 32
      - Read data, in the data phase
 
-Every OKAY transfer completes with no wait state. A non-word transfer, and a descriptor or
-COMMIT write while STATUS.busy is set, get a two-cycle ERROR response and change nothing.
-Unmapped addresses read as zero and ignore writes.
+Every OKAY transfer completes with no wait state. A non-word transfer at any address, and a
+descriptor or COMMIT write while STATUS.busy is set, get a two-cycle ERROR response and
+change nothing. Unmapped addresses read as zero and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -458,7 +463,9 @@ Unmapped addresses read as zero and ignore writes.
      - R, W1C
      - 0 busy (read only), 1 core reset seen (write 1 to clear), 2 core in reset (read only)
 
-Registers 0x00 to 0x28 form the staging descriptor. Unused bits read as zero.
+Registers 0x00 to 0x28 form the staging descriptor. Unused bits read as zero. A read
+returns the value left by every earlier write, including a write whose data phase ends as
+the read's address phase does.
 
 Commit
 ~~~~~~
@@ -478,22 +485,29 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every request in flight is dropped without a response, and modified tiles are lost.
+     - Every request whose response has not been taken before ``rsp_valid`` falls is
+       dropped, and modified tiles are lost.
        Within three ``clk`` cycles of ``rst_n`` falling, ``req_ready``, ``rsp_valid`` and
        ``l2_req_valid`` are low and ``l2_link_up`` falls. A tile or metadata byte whose
        write-back was cut short holds undefined data in L2.
-       The descriptor table is cleared (every surface disabled). STATUS.core_reset_seen is set.
-       The staging descriptor and a pending commit are kept, and the commit is carried out
-       once the core leaves reset. The first request can be offered in the first cycle that
-       ``req_ready`` is high.
+       The descriptor table is cleared (every surface disabled). STATUS.core_in_reset reads
+       1 within three ``clk`` and three ``hclk`` cycles of ``rst_n`` falling, and
+       STATUS.core_reset_seen is set one ``hclk`` cycle later. STATUS.core_in_reset reads 0
+       within three ``hclk`` cycles of ``req_ready`` rising.
+       The staging descriptor and a pending commit are kept. A commit that STATUS shows busy
+       together with core_in_reset is carried out once the core leaves reset. A commit that
+       the core finished just before the reset reached it is cleared with the table. The
+       first request can be offered in the first cycle that ``req_ready`` is high.
    * - ``hrst_n`` alone
      - The AHB transfer state is reset. While ``hrst_n`` is low every transfer is ignored,
-       and ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. The staging descriptor, the commit slot and a commit in progress are kept, and
+       and so is a write whose data phase ends at an edge at which ``hrst_n`` is low.
+       ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. The staging descriptor, the commit
+       slot, STATUS.core_reset_seen and a commit in progress are kept, and
        STATUS.busy stays correct through the reset. Core traffic goes on. A transfer is
        accepted in the first cycle after ``hrst_n`` rises.
    * - both
      - As both of the above, and the staging descriptor and the slot are cleared.
-       STATUS.core_reset_seen is set.
+       STATUS.core_reset_seen reads 1 afterwards, whichever reset is released first.
 
 Test ports
 ----------
@@ -520,7 +534,7 @@ Test ports
    * - ``bist_mode``
      - in
      - 1
-     - Memory BIST mode. No request is accepted while it is high.
+     - Memory BIST mode. ``req_ready`` is low from the second ``clk`` edge that samples it high.
    * - ``bist_start``
      - in
      - 1
@@ -569,7 +583,9 @@ active-low reset that the top drives from a register.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Core clock and synchronous reset
+     - Core clock and synchronous reset. Every output except ``rsp_depth``, ``rsp_stencil``,
+       ``l2_req_data`` and ``scan_out`` is low from the second edge that samples ``rst_n``
+       low, and the top sends no request, credit or beat while ``rst_n`` is low.
    * - ``req_valid``
      - in
      - 1
@@ -653,11 +669,13 @@ active-low reset that the top drives from a register.
    * - ``l2_req_credit``
      - in
      - 1
-     - One entry of the top's queue freed. The slice starts with 2 credits after reset.
+     - The arbiter has taken an entry of the top's queue for this slice. The entry is free
+       again before a request sent on that credit can reach it. The slice starts with 2
+       credits after reset.
    * - ``l2_rsp_valid``, ``l2_rsp_tag``, ``l2_rsp_data``
      - in
      - 1, 6, 256
-     - A read beat for this slice. A clear-value read is answered with the clear depth at bits 31:0 and the clear stencil at 39:32.
+     - A read beat for this slice. A clear-value read is answered with the clear depth at bits 31:0, the clear stencil at 39:32 and zero above.
    * - ``scan_en``, ``test_mode``, ``bist_mode``, ``bist_start``
      - in
      - 1 each

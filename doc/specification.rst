@@ -179,7 +179,10 @@ The victim is chosen a cycle ahead. Both candidates are computed from the table 
 at the start of the previous cycle, and they have different indices. Each is a free entry or a
 resident entry with no references. The first candidate is used unless the lookup in the
 previous cycle touched it, and then the second is used. The order in which eligible entries
-are replaced is free. The RTL takes the lowest eligible index, free entries first.
+are replaced is free at the ports. In the RTL the first candidate is the lowest free entry, or
+the lowest eligible entry when none is free, and the second is the highest eligible entry
+other than the first, free or resident. When two misses come back to back, the second can
+therefore replace a resident tile while free entries remain.
 
 A victim always exists, because only entries referenced by requests that have been looked up
 are ineligible. An entry in fill or write-back always carries the reference of the request
@@ -262,7 +265,10 @@ One clear-value read serves both a clear depth and a clear stencil.
 A clear-value read goes through the slice's L2 stream like a data read, and the arbiter answers
 it from the descriptor table without an L2 access. Every read has room reserved for its beat
 before it is issued, so the slice never refuses a beat. The slice's six-bit read tags name those
-places.
+places. The fill engine has eight of them. A read holds its place for about 13 cycles with L2
+answering in two, from its issue until its beat is written into the tile buffer, so eight
+places keep up with the two requests every four cycles that the top's queue takes from one
+slice (see `L2 arbiter`_).
 
 Decompressor
 ~~~~~~~~~~~~
@@ -423,10 +429,12 @@ L2 arbiter
 ~~~~~~~~~~
 
 Each slice pushes its L2 requests into its own two-entry queue in the top, paced by
-``l2_req_credit`` (two credits after reset). The arbiter takes turns round-robin among the
-queues whose head can go. A head that goes to L2 is popped only when the unit holds an L2
-credit. A clear-value read and a flush marker need no credit. Requests of one slice leave in
-order.
+``l2_req_credit`` (two credits after reset). The queue entries are the top's port registers
+for the slice's requests. The free entry under the write pointer is clocked on every edge, so
+its clock gate's enable comes from top registers alone and no slice output reaches it. The
+arbiter takes turns round-robin among the queues whose head can go. A head that goes to L2 is
+popped only when the unit holds an L2 credit. A clear-value read and a flush marker need no
+credit. Requests of one slice leave in order.
 
 The arbiter turns (kind, surface, layer, tile, beat) into a 40-bit byte address in a pipelined
 multiply-add, following *Heather-DSU interface*, section *Surface layout in memory*. For the
@@ -441,10 +449,14 @@ the unit never refuses one, so the clear value waits in the arbiter for the firs
 a beat. Read data is broadcast to the four slices with one valid each, chosen by tag bits 7:6.
 When a flush marker reaches issue, the arbiter reports it to the return unit.
 
-The arbiter counts L2 credits from zero each time ``l2_link_up`` rises. From the pop of a queue
-entry until the slice's next request lands in it, four registers pass, two for the credit and
-two for the request. A slice with two entries therefore issues at most two requests every four
-cycles. One slice alone gets at most half the L2 port, and two or more slices can fill it.
+The arbiter counts L2 credits from zero each time ``l2_link_up`` rises. It returns a slice's
+credit when it picks that slice's head, and the entry's data is read on the third edge after
+the pick. The slice can spend a credit in the cycle in which its credit port register holds
+it. From the pick until the slice's next request lands in the freed entry, four registers
+pass: the top's credit register, the slice's credit port register, the slice's request port
+register and the entry. The new request therefore lands on the fourth edge at the earliest,
+after the entry has been read. A slice with two entries issues at most two requests every
+four cycles. One slice alone gets at most half the L2 port, and two or more slices can fill it.
 
 Register block and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,7 +481,7 @@ each synchronized into the other domain by two flip-flops.
      - Latch the slot and set ``commit_req``.
    * - 2
      - ``clk``
-     - request seen high, ``commit_ack`` low, core idle
+     - request seen high, ``commit_ack`` low, core out of reset
      - Stop accepting, wait until every accepted request is answered, flush all four slices, clear every hier-Z valid bit, copy the staging descriptor into the slot, set ``commit_ack``.
    * - 3
      - ``hclk``
@@ -480,10 +492,11 @@ each synchronized into the other domain by two flip-flops.
      - request seen low
      - Clear ``commit_ack``.
 
-STATUS.busy is ``commit_req`` or the synchronized acknowledge, so it stays set until step 4
-has been seen on ``hclk``. Staging and COMMIT writes are refused while busy. The staging
-descriptor therefore stays still from before ``commit_req`` rises until the commit is over, and
-the core copies it across the domain boundary without synchronizing each bit.
+STATUS.busy is set while ``commit_req`` or the synchronized acknowledge is high and for one
+``hclk`` cycle after the acknowledge has fallen, so it stays set until step 4 has been seen on
+``hclk``. Staging and COMMIT writes are refused while busy. The staging descriptor therefore
+stays still from before ``commit_req`` rises until the commit is over, and the core copies it
+across the domain boundary without synchronizing each bit.
 
 The reset rules keep the handshake whole when one side is reset alone.
 
@@ -492,8 +505,13 @@ The reset rules keep the handshake whole when one side is reset alone.
   progress finishes with the descriptor it started with and STATUS.busy stays right.
 - A core reset clears ``commit_ack``, the commit state and the descriptor table. If
   ``commit_req`` is still high afterwards, the commit runs again from step 2.
+- If the synchronized core-in-reset level is seen while the synchronized acknowledge is high,
+  or in the extra busy cycle after it falls, the reset may have cleared the copied slot. The
+  commit is then kept pending, and ``commit_req`` rises again once the acknowledge has fallen,
+  so the commit runs again after the core leaves reset.
 - STATUS.core_reset_seen is set in every ``hclk`` cycle in which the synchronized
-  core-in-reset level is high.
+  core-in-reset level is high, whether or not ``hrst_n`` is low, and nothing but a W1C write
+  clears it.
 
 Levels, not toggles, carry the handshake because a toggle's parity is lost when one side is
 reset. The other side then either waits forever or sees a commit that nobody asked for. A commit
@@ -1013,12 +1031,13 @@ run counts its figures at the unit's ports over the window.
 **Expansion.** At ``LANES`` = 4 a slice expands a tile in 16 cycles, so back to back the unit
 needs four plane beats every 16 cycles. A tile with plane depth and a clear stencil (metadata
 8'h01) costs one L2 beat and a clear-value read. A raw stencil (8'h05) costs two more beats and
-takes three of the fill engine's four slots, so we use clear stencils. A metadata miss puts an
+takes three of the fill engine's eight slots, so we use clear stencils. A metadata miss puts an
 L2 read and its round trip into the miss sequencer ahead of the data read. The former workload
 missed on every tile and filled one tile in about 49 cycles of each slice (32% expansion). The
 run therefore reads every tile once before the window, and no metadata lookup in the window
 misses. The cycle counts inside the slice below come from a trace of the run in a scratch copy
-of the bench, since the bench itself reads only the ports.
+of the bench, since the bench itself reads only the ports. The fill read's round trip is
+counted from the registers on its path.
 
 **L2 port.** The arbiter picks one request a cycle, and a clear-value read takes a pick though
 it sends no beat. In 16 cycles four clear-stencil fills take 8 of the 16 picks, which leaves 8
@@ -1044,7 +1063,7 @@ quarter of them write-backs. With every tile dirty the four sequencers bring the
 
 **Responses.** Loads and stores execute in order, so the input queue's eight entries hold every
 request from the tile being expanded to the last tile looked up. A lookup must lead its tile's
-expansion by about 27 cycles: 7 in the miss sequencer with a metadata hit, 12 for the fill
+expansion by about 26 cycles: 7 in the miss sequencer with a metadata hit, 11 for the fill
 read's round trip with L2 answering in one cycle, about 6 from an executed request through the
 credit to the next request's lookup, and 2 until the entry is resident. That is more than one
 tile's 16 cycles, so while a slice expands one tile, the tile two ahead must already be looked
@@ -1264,7 +1283,7 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=random +seed=2 +pressure=1 +requests=1000``
      - The same rules with 1,000 requests under back-pressure: ``rsp_ready`` high in 55% of cycles, an L2 credit in 35%, reads returned after up to 80 cycles, and more gaps between requests
    * - ``+test=resident``
-     - With ``rsp_ready`` held high, it measures the latency of lone loads to resident tiles and the rate of loads and full-row stores back to back in one slice, and fails when 64 partial stores take longer than one every second cycle. Then, in a slice untouched since reset, loads wait in the queue behind responses held with ``rsp_ready`` low, once with tiles filled while their first loads wait and once after rounds of five and four hits on one tile, while a hit and a miss in consecutive cycles look for a victim; the waiting loads must still read their own tiles. Last, in slice 0, 32 rounds queue hits on entries 0 to 6 behind held responses, with one or two idle cycles after each hit, and then a miss, so that a reference count that drifts by a hit or an idle cycle a round reaches zero in some round while its entry is referenced; the queued hits must read their own tiles
+     - With ``rsp_ready`` held high, it measures the latency of lone loads to resident tiles and the rate of loads and full-row stores back to back in one slice, and fails when 64 partial stores take longer than one every second cycle. Then, in a slice untouched since reset, loads wait in the queue behind responses held with ``rsp_ready`` low, once with tiles filled while their first loads wait and once after rounds of five and four hits on one tile, while a hit and a miss in consecutive cycles look for a victim; the waiting loads must still read their own tiles. Last, in slice 0, 32 rounds queue hits on entries 0 to 6 behind held responses, with one or two idle cycles after each hit, and then a miss, so that a reference count that drifts by a hit or an idle cycle a round reaches zero in some round while its entry is referenced; the queued hits must read their own tiles. Last, with L2 answering every read after two cycles and granting a credit in every cycle, 40 back-to-back missing loads of raw tiles go to each of one, two and four slices. The L2 port must carry requests in at least 45% of cycles with one slice and 90% with two or four. The same with evicting stores prints the write-back rates.
    * - ``+test=evict``
      - In every slice: misses back to back (the first right after reset), a hit on a recent tile followed by a miss, dirty tiles evicted and read again at once with reads returned after 1 to 60 cycles, a tile waiting for a dirty victim's write-back stored to twice (the pending key), clean tiles through entries that just wrote back, and runs of hits on hot tiles with misses among them
    * - ``+test=flush``
@@ -1274,9 +1293,9 @@ Unless a run says otherwise, L2 returns reads after 2 to 24 cycles in any order 
    * - ``+test=commit``
      - Register values after reset, field widths, unmapped addresses and non-word transfers, then a surface with resident and dirty tiles and valid ranges rebound in mid-traffic, with staging and COMMIT writes refused while busy, and loads and range queries that see only the new binding. Slots 6 and 7 then take two surfaces whose bases are each other's inverse, first one way round and then the other, and every tile of each is read and some are stored to
    * - ``+test=core_reset +seed=2``
-     - ``rst_n`` alone four times in mid-traffic with reads outstanding and credits held, a commit written while the core is in reset, a request offered before ``req_ready`` rises, and STATUS.core_reset_seen set and cleared
+     - ``rst_n`` alone four times in mid-traffic with reads outstanding and credits held, a commit written while the core is in reset, a request offered before ``req_ready`` rises, and STATUS.core_reset_seen set and cleared. Then ``rst_n`` swept in ``clk`` steps over the last 30 ns of a commit with STATUS read in every ``hclk`` cycle: where busy and core_in_reset read together, busy must stay set and the committed slot must serve a load after the reset. Last, both resets with ``hrst_n`` released 0 to 40 ``clk`` cycles after ``rst_n``, after which STATUS must read core_reset_seen
    * - ``+test=ahb_reset``
-     - ``hrst_n`` alone while core traffic runs, once with no commit and once during a commit that must complete with the staged descriptor, each followed by a transfer in the first cycle after the reset
+     - ``hrst_n`` alone while core traffic runs, once with no commit and once during a commit that must complete with the staged descriptor, each followed by a transfer in the first cycle after the reset. Then staging and COMMIT writes whose data phase ends 0.1 to 1.7 ns after ``hrst_n`` falls, which must change no register and start no commit
    * - ``+test=bist``
      - BIST mode entered with ``bist_start`` already high, which starts nothing and keeps the tiles, three runs aborted by ``bist_mode`` falling (see `Test`_), then all five controllers with the unit idle, no request accepted meanwhile, ``bist_done`` held until ``bist_start`` falls, and traffic after a core reset
    * - ``+test=bist_run``
