@@ -2,9 +2,18 @@
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_LEVELS := dsu_slice dsu_top
-SIGNOFF_CHECKS := flat-timing slice-scan-check top-scan-check slice-clock-check-final top-clock-check-final
+SIGNOFF_CHECKS := flat-timing slice-scan-check top-scan-check slice-clock-check-final top-clock-check-final \
+	xcheck-netlist vt-share-final
 
-.PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
+.PHONY: layouts signoff vt-share-final $(SIGNOFF_LEVELS:%=signoff-%)
+
+# SLVT share of both final netlists, which the sign-off command doesn't measure
+vt-share-final:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		python3 scripts/vt_share.py --level $$level $(BUILD)/$$level/final.v || failed=1; \
+	done; \
+	exit $$failed
 
 # The top's make file picks the slice views that exist when it is read, so the
 # slice is finished in a make of its own before the top is built on its views

@@ -251,7 +251,7 @@ Yices. Python tests use pytest, and the IR maps matplotlib, which
 | `make xcheck` | four-state reset check in Icarus |
 | `make prove` | induction proof over the slice for three mutants of its draw, and its failing runs on three broken copies |
 | `make slice-gds slice-views`, `make top-grt` | a level's flow up to that stage, under `build/` |
-| `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks |
+| `make signoff` | both levels to GDS, sign-off of each, flat timing, scan shift and clock checks, and on both final netlists the four-state reset check and the SLVT share (`make xcheck-netlist vt-share-final`) |
 | `make flat-timing` | the top with the four slices as netlists in OpenSTA, each mode and corner |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, bump map, IR maps and power tables under `build/handoff/`, each view read back |
 | `make handoff-docs` | the hand-off's IR maps and tables copied into `runs/` and `doc/` |
