@@ -779,3 +779,13 @@ named in the last column.
      - 0 markers
      - 16,142.2 (fill included)
      - Release runs, release run of 28d1d1d
+   * - top
+     - seventh pass (RTL ee21d8e), slice pin-edge keep-outs, early slice views from a slice clock tree stage
+     - grt
+     - -28.7
+     - -283
+     - 5.1
+     - 0
+     -
+     - 9,482
+     - Top routing, seventh top pass to global routing, on early slice views

@@ -136,3 +136,25 @@ changes. This is an argument from that proof and the RTL, not a proof of the mut
 the mutant in slice 3 all twelve runs pass, and in 1,419 range offers of the unmutated bench
 the range was known at least 14 cycles ahead. Sign-off's own search will leave it undecided, as
 it does the reducer's last flag. Sign-off's mutant check has not yet been run on the new bench.
+
+Draw on 8cdd9fd
+---------------
+
+``make ci`` in a clean clone of 8cdd9fd with an empty HOME (14.0 min), after the register
+block, L2 arbiter and fill engine changes of ee21d8e:
+
+.. code-block:: text
+
+   dsu_slice  mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   dsu_slice  mutants control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+              survivors 10 (metadata_cache.sv:167), 90 (tile_tracker.sv:170), 102 (depth_range_reducer.sv:82)
+   dsu_slice  coverage lines 99.572 %, branches 99.297 %
+   dsu_top    mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   dsu_top    mutants control 100 % (at least 70), 20 of 20 caught
+              survivor 11 (depth_range_reducer.sv:72, u_slice3 range_valid held at 1)
+   dsu_top    coverage lines 99.734 %, branches 99.38 %
+   ci: 7 passed, 0 failed
+
+The slice's three survivors are the three that ``make prove`` settles, and it passed on ee21d8e
+with its broken copies failing. The write-back engine's flush flag survivor of the earlier
+draws is caught in this one. The top's survivor is the one argued above.

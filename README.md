@@ -9,11 +9,16 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 ![Routed unit, sixth top pass repaired after routing with the slice pin-edge keep-outs, on the seventh slice pass with its clock fix (RTL 13dcf5f, top and slice flows of 515cdc2): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on RTL 13dcf5f, and each miss
-is listed in `signoff/pending`. Two RTL changes have landed since, and no layout has yet been
-made of them. The slice's response FIFO lost a place and a range update whenever a range update
+is listed in `signoff/pending`. Three RTL changes have landed since, and no routed layout has
+yet been made of them. The slice's response FIFO lost a place and a range update whenever a range update
 and an execute response reserved places in the same cycle with two or more free (11158f4, runs/response_fifo.rst).
 The top's request skid no longer takes `req_valid` into its clock gate enables, which was the
-top's last setup miss (185a958). The release run that the hand-off calls for (`make signoff`
+top's last setup miss (185a958). In ee21d8e the register block keeps a commit that a core reset
+meets at its end, sets core_reset_seen after both resets in either order and ignores writes
+cut by `hrst_n`, and one slice now reaches half the L2 port with missing loads (49.4%, two
+slices 98.5%) where it reached a quarter: the arbiter returns a slice's credit at the pick,
+its queue entries are the slice port registers, and the fill engine has eight slots with a
+writer that takes beats back to back (runs/register_and_l2_rate.rst). The release run that the hand-off calls for (`make signoff`
 from a clean checkout) was started on 28d1d1d and has not finished (see Release 1.0), so the
 figures below come from the passes named in each row, built stage by stage in one build folder.
 
@@ -60,14 +65,15 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.315% (sign-off, seventh pass with its clock fix, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, clock fix |
 | Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass with its clock fix; SRAMs from Liberty only, an estimate) | Slice routing, clock fix |
 | Unit power at the virus workload | | 203.4 mW (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c; estimate) | Top routing, slice pin-edge keep-outs and clock slew |
-| Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 92% (lowest slice), responses 46%, L2 port 28% with 19% write-backs (badfe0c) | bench, test=workload; specification, Power virus |
+| L2 port with missing loads | one slice up to half the port, two or more fill it | one slice 49.4%, two 98.5%, four 99.4%; write-backs 18.6%, 36.9% and 70.3% (ee21d8e; 24.9% and 49.7% with loads before) | bench, test=resident; runs/register_and_l2_rate.rst |
+| Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 91% (lowest slice), responses 45%, L2 port 28% with 19% write-backs (ee21d8e) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass with its clock fix), top 4.3% (sixth top pass with the pin-edge keep-outs) of all cells, fill and taps included | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c) | Top routing, slice pin-edge keep-outs and clock slew |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20 (new draw after the RTL changes), top 29 of 30 and 20 of 20; the slice's 4 survivors show at no unit port, 3 of them proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 7063896 |
-| Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | sign-off function run on 0b4a159 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the slice's 3 survivors show at no unit port and are proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 8cdd9fd |
+| Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on 8cdd9fd |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst (flows of 515cdc2) |
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
 
@@ -113,7 +119,9 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 - The slice pin-edge keep-outs are in the top's global routing from 515cdc2. On the sixth pass
   they went in by the edge fix stage on the routed layout. The first pass with them from global
   routing on, in the release run of 28d1d1d, overflowed on 552 edges and stopped, and the cause
-  was not traced (runs/release.rst).
+  was not traced (runs/release.rst). The top of ee21d8e, placed and globally routed with them on
+  early slice views, had no overflow, with 8.5% less demand (Top routing, seventh top pass). No
+  pass on the final slice views has confirmed it.
 - Flat timing fails on the levels' own setup paths at the slow corner in func and bist: -35.0
   ps inside the slices and -21.0 ps at the top's two gate enables, none across a slice
   boundary; hold passes in every mode and corner, +2.9 ps across the boundaries and +4.0 ps inside
@@ -125,31 +133,38 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   their records). make
   deletes the result of a stage that fails (.DELETE_ON_ERROR), so a later make runs it again
   rather than building on it. The cause of the old exits was not found.
-- Four mutants of the slice's draw survive in the function sign-off on 0b4a159
-  (`signoff run signoff/dsu_slice.toml --only lock,design,bench,mutants,coverage`), as before.
-  Three are proven by `make prove` to change no output of the slice: the tracker's state bit
+- Three mutants of the slice's draw survive in the function sign-off of `make ci` on 8cdd9fd.
+  They are proven by `make prove` to change no output of the slice: the tracker's state bit
   after a write-back with no pending key, the reducer's last flag and the metadata word reload.
   The proof takes the slice from reset with the scan and BIST pins low and at most eight
   requests queued, and leaves every other input free. Sign-off's own search stops undecided on
-  them, so they still count as survivors there. The fourth holds the write-back engine's flush
-  flag at 0. The slice then sends range updates for a flush's write-backs, which the top drops
-  while a flush is in flight, so no unit port shows it and no test sees it. This is read from
-  the RTL and not proven.
-- The top's draw has no survivor on 0b4a159. top_bist's fail_seen[0] stuck at 0 is caught by
-  the aborted BIST runs of test=bist, whose outcome the interface now specifies, and the miss
-  sequencer's meta_done match stuck at 0 by test=flush, which checks that a flush writing back
-  one tile takes as long from the first tracker entry as from the last.
+  them, so they still count as survivors there. The earlier draws' fourth survivor, the
+  write-back engine's flush flag held at 0, is caught in this draw, but no test was written for
+  it and a later draw may leave it again (it shows at no unit port).
+- The top's draw on 8cdd9fd has one survivor, slice 3's reducer `range_valid` held at 1. It only
+  sets the write-back engine's `range_known` earlier, and a range is never offered before
+  `range_known` is set, which `make prove` proves. This is an argument from that proof, not a
+  proof of the mutant (runs/mutant_draws.rst).
 - Both levels are far above the cell estimates (see Sizing of the slice and Top placement).
-- The power-virus run (test=workload) keeps every slice's decompressor evaluating 92% of its
-  window and the return path busy 46% of it, against 50% derived. The L2 port carries only 28%,
+- The power-virus run (test=workload, ee21d8e) keeps every slice's decompressor evaluating 91%
+  of its window and the return path busy 45% of it, against 50% derived. The L2 port carries only 28%,
   19% of it write-backs, against 90% with write-backs in the majority. A clear-value read takes
   an arbiter pick without a beat, and a write-back holds its slice's miss sequencer for about
   50 cycles and costs about 45 cycles of expansion, so no request mix carries both on the frozen
-  RTL (specification, Power virus). In a scratch copy six RTL changes reached 92%, 91%, 74% and
+  RTL (specification, Power virus). In a scratch copy of the RTL before ee21d8e six RTL changes reached 92%, 91%, 74% and
   46% together, two of them architecture changes (the write-back taken off the miss sequencer,
   four-entry arbiter queues), with a margin of one or two points. They were not taken, and no
   synthesis, timing or IR was run on them (runs/virus.rst). The miss stands in signoff/pending
   under virus_check.
+- One slice writes back at 18.6% of the L2 port (two slices 36.9%, four 70.3%), where its
+  missing loads reach 49.4%. The write-back engine reads one row at a time and the miss
+  sequencer handles one victim at a time, which ee21d8e left as they were.
+- The bench's sweep of a core reset over the end of a commit cannot tell a commit lost just
+  before the reset shows in STATUS from one that finished, so it checks only the resets that
+  STATUS shows together with busy. The checks that each new case of ee21d8e actually ran (the
+  sweep crossing the commit's end, the reset showing in STATUS, busy clearing in time, ten
+  write-back beats for each evicting store, the back-to-back read's ERROR) have not been seen
+  to fail on a bad input. The cases' own checks failed on the RTL before that commit.
 - Range queries hit rarely in random traffic, so range checks rest mostly on the directed
   sweep of the range run.
 - The Murphi models are cut to the smallest colliding size (see the specification's
@@ -207,11 +222,14 @@ slew and edge fix stages and the slice's clock fix have each run on these passes
 
 ## RTL freeze
 
-The RTL is frozen at 13dcf5f (slice RTL; the top RTL last changed in 30d03b3). After the
-freeze an RTL change needs a reason from a report, a review finding or a failing test. One
+The RTL was frozen at 13dcf5f (slice RTL; the top RTL then last changed in 30d03b3). After the
+freeze an RTL change needs a reason from a report, a review finding or a failing test. Three
+have been made: the response FIFO's reservation (11158f4, a failing bench count), the skid
+gate enables (185a958, the top's sign-off report), and the register block's reset and commit
+faults with the slice's L2 request rate (ee21d8e, bench cases that failed before it). One
 change was tried since, in 0f69271, from the slice's fourth-pass sign-off report (a copy of
 each partial-store merge select for every 8 write-data bits). It made the slice's global
-route 79 ps worse and was taken back, so the RTL stands at 13dcf5f (see Slice routing). The
+route 79 ps worse and was taken back (see Slice routing). The
 measured outlines are 128.448 x 166.320 um for the slice (21,363 um2) and 336.906 x
 339.120 um for the unit (114,252 um2).
 
