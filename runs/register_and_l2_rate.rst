@@ -93,6 +93,23 @@ which were not committed.
   runs of clear beats, and the power virus's expansion fell from 91% to 85%. A plane beat that
   can go is now taken first.
 
+The eighth slot made the writer's slot decode one level deeper, and the slice's global route
+on that state read -71.6 ps (-9.5 ps with four slots), from ``writer_slot`` through the
+beat's kind, a slot field chosen by it, into bank 1's write data:
+
+.. code-block:: text
+
+   Startpoint: u_fill.writer_slot[0]$_DFFE_PP_
+   Endpoint: u_tile_buffer.u_bank1.u_ram
+     454.6 v u_fill.writer_slot[0]$_DFFE_PP_/QN
+     544.5 v u_fill._29608_/Y (OA222x2_ASAP7_75t_SL)
+     ...
+    1271.8 v u_tile_buffer.u_bank1.u_ram/wd_in[117] (fakeram7_64x256)
+                             -71.6   slack (VIOLATED)
+
+The writer now takes the beat's kind, entry, row and clear flags into registers of its own
+when it takes the slot, so only the one-hot data select lies ahead of the write data.
+
 Write-backs are not changed. The write-back engine reads one row at a time, two cycles for a
 depth beat, and the miss sequencer handles one victim at a time (specification, Power virus),
 so one slice writes back at 18.6% of the port.

@@ -99,6 +99,12 @@ module fill_engine #(
   logic [2:0]        follow_slot;
   logic        writer_last;
   logic [1:0]  writer_kind;
+  logic [3:0]  writer_entry;
+  logic [2:0]  writer_row;
+  logic        writer_half;
+  logic        writer_clear_depth;
+  logic        writer_clear_stencil;
+  logic [2:0]  next_slot;
 
   logic         expand_start;
   logic         expand_busy;
@@ -285,6 +291,21 @@ module fill_engine #(
 
   assign writer_follow = writer_last && |follow_ready && !(|plane_ready);
 
+  // The beat's fields are taken with the slot, so no slot decode lies ahead of
+  // the tile buffer's write data and row.
+  assign next_slot = writer_active ? follow_slot : pick_slot;
+
+  always_ff @(posedge clk) begin
+    if ((writer_pick && !expand_start) || writer_follow) begin
+      writer_kind <= slot_kind[next_slot];
+      writer_entry <= slot_entry[next_slot];
+      writer_row <= slot_row[next_slot];
+      writer_half <= slot_half[next_slot];
+      writer_clear_depth <= slot_clear_depth[next_slot];
+      writer_clear_stencil <= slot_clear_stencil[next_slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writer_active <= 1'b0;
@@ -316,9 +337,8 @@ module fill_engine #(
     end
   end
 
-  assign writer_kind = slot_kind[writer_slot];
   assign fill_request = writer_active;
-  assign fill_entry = slot_entry[writer_slot];
+  assign fill_entry = writer_entry;
   assign fill_depth = writer_kind == KIND_CLEAR ? {8{writer_data[31:0]}} : writer_data;
   assign fill_stencil = writer_kind == KIND_CLEAR ? {8{writer_data[39:32]}} : writer_data[64*writer_step[1:0] +: 64];
 
@@ -329,18 +349,18 @@ module fill_engine #(
     writer_last = 1'b0;
     case (writer_kind)
       KIND_CLEAR: begin
-        fill_depth_write = slot_clear_depth[writer_slot];
-        fill_stencil_write = slot_clear_stencil[writer_slot];
+        fill_depth_write = writer_clear_depth;
+        fill_stencil_write = writer_clear_stencil;
         writer_last = fill_grant && writer_step == 3'd7;
       end
       KIND_STENCIL: begin
         fill_stencil_write = 1'b1;
-        fill_row = {slot_half[writer_slot], writer_step[1:0]};
+        fill_row = {writer_half, writer_step[1:0]};
         writer_last = fill_grant && writer_step == 3'd3;
       end
       default: begin
         fill_depth_write = 1'b1;
-        fill_row = slot_row[writer_slot];
+        fill_row = writer_row;
         writer_last = fill_grant;
       end
     endcase
