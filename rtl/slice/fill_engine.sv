@@ -90,10 +90,12 @@ module fill_engine #(
   logic [SLOTS-1:0]  writer_select;
   logic [255:0]      writer_data;
   logic [2:0]        writer_step;
-  logic [SLOTS-1:0]  writer_ready;
+  logic [SLOTS-1:0]  plane_full;
+  logic [SLOTS-1:0]  data_full;
+  logic [2:0]        plane_slot;
+  logic [2:0]        data_slot;
+  logic              expand_go;
   logic              writer_pick;
-  logic [2:0]        pick_slot;
-  logic [SLOTS-1:0]  plane_ready;
   logic [SLOTS-1:0]  follow_ready;
   logic              writer_follow;
   logic [2:0]        follow_slot;
@@ -225,7 +227,7 @@ module fill_engine #(
         if (writer_last && writer_slot == 3'(slot)) begin
           slot_state[slot] <= SLOT_FREE;
         end
-        if (expand_start && pick_slot == 3'(slot)) begin
+        if (expand_start && plane_slot == 3'(slot)) begin
           slot_state[slot] <= SLOT_FREE;
         end
       end
@@ -256,30 +258,35 @@ module fill_engine #(
   // Writer slot choice
   // A plane beat waits for the decompressor, and other full slots may pass it.
   // One that can go is taken first, so the decompressor never waits behind a
-  // run of raw or clear beats.
+  // run of raw or clear beats. Both choices come from registers alone, and
+  // the decompressor's busy flag only gates the start.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      plane_ready[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] == KIND_PLANE && !expand_busy;
-      writer_ready[slot] = slot_state[slot] == SLOT_FULL && (slot_kind[slot] != KIND_PLANE || !expand_busy);
+      plane_full[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] == KIND_PLANE;
+      data_full[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] != KIND_PLANE;
     end
-    pick_slot = 3'd0;
+    plane_slot = 3'd0;
+    data_slot = 3'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (|plane_ready ? plane_ready[slot] : writer_ready[slot]) begin
-        pick_slot = 3'(slot);
+      if (plane_full[slot]) begin
+        plane_slot = 3'(slot);
+      end
+      if (data_full[slot]) begin
+        data_slot = 3'(slot);
       end
     end
   end
 
-  assign writer_pick = !writer_active && |writer_ready;
-  assign expand_start = writer_pick && slot_kind[pick_slot] == KIND_PLANE;
+  assign expand_go = |plane_full && !expand_busy;
+  assign expand_start = !writer_active && expand_go;
+  assign writer_pick = !writer_active && |data_full && !expand_go;
 
   // A raw or clear beat follows the last write of the one before it without a
   // gap. Plane beats wait for an idle writer, so the late tile buffer grant
   // never reaches the decompressor's start.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      follow_ready[slot] = slot_state[slot] == SLOT_FULL && slot_kind[slot] != KIND_PLANE
-                           && writer_slot != 3'(slot);
+      follow_ready[slot] = data_full[slot] && writer_slot != 3'(slot);
     end
     follow_slot = 3'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -289,14 +296,14 @@ module fill_engine #(
     end
   end
 
-  assign writer_follow = writer_last && |follow_ready && !(|plane_ready);
+  assign writer_follow = writer_last && |follow_ready && !expand_go;
 
   // The beat's fields are taken with the slot, so no slot decode lies ahead of
   // the tile buffer's write data and row.
-  assign next_slot = writer_active ? follow_slot : pick_slot;
+  assign next_slot = writer_active ? follow_slot : data_slot;
 
   always_ff @(posedge clk) begin
-    if ((writer_pick && !expand_start) || writer_follow) begin
+    if (writer_pick || writer_follow) begin
       writer_kind <= slot_kind[next_slot];
       writer_entry <= slot_entry[next_slot];
       writer_row <= slot_row[next_slot];
@@ -310,10 +317,10 @@ module fill_engine #(
     if (!rst_n) begin
       writer_active <= 1'b0;
     end else begin
-      if (writer_pick && !expand_start) begin
+      if (writer_pick) begin
         writer_active <= 1'b1;
-        writer_slot <= pick_slot;
-        writer_select <= SLOTS'(1) << pick_slot;
+        writer_slot <= data_slot;
+        writer_select <= SLOTS'(1) << data_slot;
         writer_step <= 3'd0;
       end else if (writer_follow) begin
         writer_slot <= follow_slot;
@@ -374,7 +381,7 @@ module fill_engine #(
     .rst_n       (rst_n),
     .test_enable (clock_test_enable),
     .start       (expand_start),
-    .plane_beat  (slot_data[pick_slot]),
+    .plane_beat  (slot_data[plane_slot]),
     .busy        (expand_busy),
     .row_valid   (expand_valid),
     .row_valid_next (expand_valid_next),
@@ -403,14 +410,14 @@ module fill_engine #(
       owner_tail <= owner_tail ^ owner_write;
     end
     if (owner_write) begin
-      expand_owner[owner_tail] <= slot_entry[pick_slot];
+      expand_owner[owner_tail] <= slot_entry[plane_slot];
     end
   end
 
   // The expanded row's bank one cycle ahead, from the next values of
   // expand_request and of the head owner's entry, for the tile buffer's
   // replicated select registers
-  assign expand_entry_next = (owner_write && owner_tail == owner_head_next) ? slot_entry[pick_slot]
+  assign expand_entry_next = (owner_write && owner_tail == owner_head_next) ? slot_entry[plane_slot]
                                                                             : expand_owner[owner_head_next];
   assign expand_bank_next = {2{expand_valid_next}} & (expand_entry_next[0] ? 2'b10 : 2'b01);
 
