@@ -158,3 +158,8 @@ block, L2 arbiter and fill engine changes of ee21d8e:
 The slice's three survivors are the three that ``make prove`` settles, and it passed on ee21d8e
 with its broken copies failing. The write-back engine's flush flag survivor of the earlier
 draws is caught in this one. The top's survivor is the one argued above.
+
+``make ci`` on ea1b916 (the writer's registered fields, 14.3 min) drew again: slice 29 of 30 and
+18 of 20 with the same three survivors (numbered 10, 90 and 103 in that draw), top 29 of 30 and
+20 of 20 with survivor 11; slice lines and branches 99.576% and 99.304%, top 99.736% and
+99.384%.

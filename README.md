@@ -72,7 +72,7 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the slice's 3 survivors show at no unit port and are proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 8cdd9fd |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the slice's 3 survivors show at no unit port and are proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 8cdd9fd and ea1b916 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on 8cdd9fd |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst (flows of 515cdc2) |
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
@@ -199,8 +199,12 @@ Its slice, sign-off run on its own, is OPEN on setup (-20.5 ps at SS on 10 endpo
 FAIL on slew (11 pins at FF, 324.2 ps against 320 ps), with 26 checks passed, hold (+8.0 ps),
 IR (0.350%), routing, DRC, LVS and equivalence among them. A clean rebuild of 0b9e425 before it
 reproduced the seventh slice pass's final figures exactly, so the flow repeats from a clean
-checkout. The table below still describes the passes on RTL 13dcf5f, from which the other
-figures in this README come.
+checkout. The RTL has changed since that run (ee21d8e and the fill engine commits after it),
+so its layouts are superseded. Of the current RTL, the top has been placed and globally routed
+on early slice views, with no overflow, and the slice has been built to global routing
+(runs/register_and_l2_rate.rst); no level of it has been routed or signed off. The table
+below still describes the passes on RTL 13dcf5f, from which the other figures in this README
+come.
 
 | Item | State | Pass |
 |---|---|---|
