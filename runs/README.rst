@@ -789,3 +789,13 @@ named in the last column.
      -
      - 9,482
      - Top routing, seventh top pass to global routing, on early slice views
+   * - slice
+     - RTL b3c764f (eight fill slots, register-only picks), slice flow unchanged
+     - grt
+     - -39.8
+     - -980
+     - 8.8
+     - 0
+     -
+     - 9,870
+     - Register block resets and the L2 request rate

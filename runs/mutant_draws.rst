@@ -163,3 +163,10 @@ draws is caught in this one. The top's survivor is the one argued above.
 18 of 20 with the same three survivors (numbered 10, 90 and 103 in that draw), top 29 of 30 and
 20 of 20 with survivor 11; slice lines and branches 99.576% and 99.304%, top 99.736% and
 99.384%.
+
+``make ci`` on b1a5be5 (the fill engine's register-only picks, 14.4 min): slice 29 of 30 and 17
+of 20 with four survivors, the three proven ones (10, 90, 101) and the write-back engine's flush
+flag held at 0 (110, ``writeback_engine.sv:63``), which this draw leaves again; top 29 of 30 and
+20 of 20 with survivor 11; slice lines and branches 99.577% and 99.307%, top 99.736% and
+99.386%. The flush flag survivor shows at no unit port, for the reason given above, and no test
+or proof covers it.

@@ -110,6 +110,47 @@ beat's kind, a slot field chosen by it, into bank 1's write data:
 The writer now takes the beat's kind, entry, row and clear flags into registers of its own
 when it takes the slot, so only the one-hot data select lies ahead of the write data.
 
+The writer's registered fields took that path away, and the global route of ea1b916 read
+-54.0 ps from the decompressor's busy flag through the plane-first pick into the
+decompressor's issue clock gate enable. In b3c764f the lowest full plane slot and the lowest
+full data slot are chosen from the slot states alone, and the busy flag only gates the start.
+
+.. list-table:: Slice to global routing, slice flow unchanged, eight threads
+   :header-rows: 1
+
+   * - RTL
+     - Cells synthesized
+     - cts WNS (ps)
+     - grt WNS / TNS (ps)
+     - Worst path at grt
+   * - credit change, four slots (not committed)
+     - 48,829
+     - +2.6
+     - -9.5 / -49
+     - decompressor slope registers
+   * - ee21d8e (eight slots, writer decoding its slot)
+     - 52,135
+     - +8.7
+     - -71.6 / -11,206
+     - writer_slot into bank 1 write data
+   * - ea1b916
+     - 52,402
+     - -11.8
+     - -54.0 / -7,706
+     - decompressor busy into its issue gate enable
+   * - b3c764f
+     - 52,366
+     - -25.8
+     - -39.8 / -980
+     - input queue head_depth_mask into the tile buffer's take registers
+
+The global route of b3c764f has no overflow (M2 49.4%, M3 55.9% used) and reads +8.8 ps of
+hold. Its worst paths no longer pass through the fill engine. They run from the input queue's
+head depth mask into the tile buffer's take registers, a path of every earlier pass that the
+larger fill engine now lengthens. The run stopped after global routing. It has not been
+routed, so no final figure or sign-off of this RTL exists. The release run of 28d1d1d read
+-23.3 ps at the same stage.
+
 Write-backs are not changed. The write-back engine reads one row at a time, two cycles for a
 depth beat, and the miss sequencer handles one victim at a time (specification, Power virus),
 so one slice writes back at 18.6% of the port.
@@ -117,7 +158,7 @@ so one slice writes back at 18.6% of the port.
 Power virus
 -----------
 
-``make bench`` on ee21d8e, 12 of 12 runs passing:
+``make bench`` on ee21d8e, 12 of 12 runs passing (the same figures on ea1b916 and b3c764f):
 
 .. code-block:: text
 

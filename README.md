@@ -72,8 +72,8 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the slice's 3 survivors show at no unit port and are proven by `make prove`, and the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on 8cdd9fd and ea1b916 |
-| Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on 8cdd9fd |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven; the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on b1a5be5 |
+| Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on b1a5be5 |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst (flows of 515cdc2) |
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
 
@@ -116,6 +116,10 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   estimates, and legalization put it 2.6 um from where it stood. Rerouting its nets took the
   leaf inputs from 331.1 to 259.9 ps and their arrival 21 ps earlier, where the stage had
   estimated 7 ps and allows 10 ps. The insertion fell, and hold still passes.
+- The slice of b3c764f reads -39.8 ps at global routing (TNS -980 ps), against -23.3 ps for the
+  release run of 28d1d1d at that stage. Its fill engine changes add about 3,500 cells, and its
+  worst paths now run from the input queue's head depth mask into the tile buffer's take
+  registers. It has not been routed (runs/register_and_l2_rate.rst).
 - The slice pin-edge keep-outs are in the top's global routing from 515cdc2. On the sixth pass
   they went in by the edge fix stage on the routed layout. The first pass with them from global
   routing on, in the release run of 28d1d1d, overflowed on 552 edges and stopped, and the cause
@@ -133,15 +137,17 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   their records). make
   deletes the result of a stage that fails (.DELETE_ON_ERROR), so a later make runs it again
   rather than building on it. The cause of the old exits was not found.
-- Three mutants of the slice's draw survive in the function sign-off of `make ci` on 8cdd9fd.
-  They are proven by `make prove` to change no output of the slice: the tracker's state bit
+- Four mutants of the slice's draw survive in the function sign-off of `make ci` on b1a5be5.
+  Three are proven by `make prove` to change no output of the slice: the tracker's state bit
   after a write-back with no pending key, the reducer's last flag and the metadata word reload.
   The proof takes the slice from reset with the scan and BIST pins low and at most eight
   requests queued, and leaves every other input free. Sign-off's own search stops undecided on
-  them, so they still count as survivors there. The earlier draws' fourth survivor, the
-  write-back engine's flush flag held at 0, is caught in this draw, but no test was written for
-  it and a later draw may leave it again (it shows at no unit port).
-- The top's draw on 8cdd9fd has one survivor, slice 3's reducer `range_valid` held at 1. It only
+  them, so they still count as survivors there. The fourth holds the write-back engine's flush
+  flag at 0 (caught in the draws on 8cdd9fd and ea1b916, left in this one). The slice then
+  sends range updates for a flush's write-backs, which the top drops while a flush is in
+  flight, so no unit port shows it and no test sees it. This is read from the RTL and not
+  proven.
+- The top's draw on b1a5be5 has one survivor, slice 3's reducer `range_valid` held at 1. It only
   sets the write-back engine's `range_known` earlier, and a range is never offered before
   `range_known` is set, which `make prove` proves. This is an argument from that proof, not a
   proof of the mutant (runs/mutant_draws.rst).
