@@ -9,8 +9,8 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 ![Routed unit, sixth top pass repaired after routing with the slice pin-edge keep-outs, on the seventh slice pass with its clock fix (RTL 13dcf5f, top and slice flows of 515cdc2): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on RTL 13dcf5f, and each miss
-is listed in `signoff/pending`. Three RTL changes have landed since, and no routed layout has
-yet been made of them. The slice's response FIFO lost a place and a range update whenever a range update
+is listed in `signoff/pending`. The RTL has changed since, and no routed layout has yet been
+made of it. The slice's response FIFO lost a place and a range update whenever a range update
 and an execute response reserved places in the same cycle with two or more free (11158f4, runs/response_fifo.rst).
 The top's request skid no longer takes `req_valid` into its clock gate enables, which was the
 top's last setup miss (185a958). In ee21d8e the register block keeps a commit that a core reset
@@ -18,7 +18,9 @@ meets at its end, sets core_reset_seen after both resets in either order and ign
 cut by `hrst_n`, and one slice now reaches half the L2 port with missing loads (49.4%, two
 slices 98.5%) where it reached a quarter: the arbiter returns a slice's credit at the pick,
 its queue entries are the slice port registers, and the fill engine has eight slots with a
-writer that takes beats back to back (runs/register_and_l2_rate.rst). The release run that the hand-off calls for (`make signoff`
+writer that takes beats back to back (runs/register_and_l2_rate.rst). ea1b916 and b3c764f
+then took the fill engine's slot choices off the slice's critical paths without changing its
+cycles. The release run that the hand-off calls for (`make signoff`
 from a clean checkout) was started on 28d1d1d and has not finished (see Release 1.0), so the
 figures below come from the passes named in each row, built stage by stage in one build folder.
 
