@@ -155,6 +155,32 @@ Write-backs are not changed. The write-back engine reads one row at a time, two 
 depth beat, and the miss sequencer handles one victim at a time (specification, Power virus),
 so one slice writes back at 18.6% of the port.
 
+Guard checks seen to fail
+-------------------------
+
+Each new case has checks that it actually exercised what it was written for. Each was seen to
+fail once on a bad input, in a scratch copy of the bench at 49f42ec that was not committed:
+five lines, each active under a plusarg of its own, broke one case's stimulus or the design's
+busy, and each run used the bench program built from that copy.
+
+.. code-block:: text
+
+   bad input (plusarg)                          run                 first message, verdict
+   no full stores before the evicting ones      test=resident       40 stores to clear tiles wrote back
+     (sab_clean)                                                    240 beats, so not every store evicted
+                                                                    a dirty tile; BENCH FAIL, 3 mismatches
+   rst_n never lowered in the sweep             test=core_reset     STATUS never showed the core in reset
+     (sab_noreset)                                                  during a core reset; BENCH FAIL
+   sweep moved after the end of the commit      test=core_reset     the core reset sweep did not cross the
+     (sab_late)                                                     end of the commit; BENCH FAIL, 1 mismatch
+   register block busy forced to 1 (sab_busy)   test=core_reset     STATUS.busy never cleared after a commit
+                                                                    with a core reset; BENCH FAIL
+   back-to-back STATUS reads with HSIZE of      test=core_reset     AHB read of 034 in back-to-back reads got
+     16 bits (sab_err)                                              an ERROR response; BENCH FAIL
+
+The sweep's blind point, a commit whose busy clears just before the reset shows in STATUS,
+stays: no check covers it.
+
 Power virus
 -----------
 

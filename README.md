@@ -171,8 +171,9 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   before the reset shows in STATUS from one that finished, so it checks only the resets that
   STATUS shows together with busy. The checks that each new case of ee21d8e actually ran (the
   sweep crossing the commit's end, the reset showing in STATUS, busy clearing in time, ten
-  write-back beats for each evicting store, the back-to-back read's ERROR) have not been seen
-  to fail on a bad input. The cases' own checks failed on the RTL before that commit.
+  write-back beats for each evicting store, the back-to-back read's ERROR) were each seen to
+  fail on a bad input in a scratch copy of the bench (runs/register_and_l2_rate.rst, Guard
+  checks seen to fail). The cases' own checks failed on the RTL before that commit.
 - Range queries hit rarely in random traffic, so range checks rest mostly on the directed
   sweep of the range run.
 - The Murphi models are cut to the smallest colliding size (see the specification's
