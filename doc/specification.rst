@@ -27,7 +27,7 @@ outlines of the two levels are the basis of their area goals:
    * - ``dsu_slice``
      - 128.448 x 166.320
      - 21,363
-     - 54% starting utilization at 1.3:1 (1.295:1 on the placement grid)
+     - 54% starting utilization at 1.3:1 (1.295:1 on the placement grid) at RTL freeze, kept since
    * - ``dsu_top``
      - 336.906 x 339.120
      - 114,252
@@ -814,6 +814,12 @@ Slice outline
 
 Starting utilization is the standard-cell area plus the SRAM area over the core area, and the
 requirements set it at 54% with a 1.3:1 outline. This is an estimate from a cell count.
+
+The synthesis at RTL freeze set the outline, 128.448 x 166.320 um, and the slice flow keeps it
+from then on, so that the unit's outline holds for integration. Later RTL fills the same
+outline: the fixes of ee21d8e to b3c764f added about 3,500 cells, and the slice now starts at
+56.4%. The floorplan check fails on an outline other than the frozen one, and on a starting
+utilization under 53%, which would mean an outline larger than the target needs.
 
 .. list-table::
    :header-rows: 1

@@ -174,8 +174,11 @@ def main():
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = float(settings["slice_aspect"])
-    check("outline", height > width and abs(height / width - aspect) <= 0.01 * aspect,
-          f"{width:.3f} x {height:.3f} um, {height / width:.3f}:1 against {aspect}:1, long side vertical")
+    frozen = (float(settings["slice_die_width"]), float(settings["slice_die_height"]))
+    check("outline", height > width and abs(height / width - aspect) <= 0.01 * aspect
+          and abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+          f"{width:.3f} x {height:.3f} um, {height / width:.3f}:1 against {aspect}:1, long side vertical, "
+          f"frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     # Starting utilization from synthesis
     with open(args.synth_stat) as handle:
@@ -187,8 +190,11 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     target = 100.0 * float(settings["slice_utilization"])
     starting = 100.0 * synthesized / core_area
-    check("starting utilization", abs(starting - target) <= 1.0,
-          f"{starting:.1f}% (cells and SRAMs at synthesis over the core), target {target:.0f}%")
+    # The frozen outline was set for the target; later RTL may fill it further, but
+    # an outline larger than the target needs (a lower utilization) costs die area
+    check("starting utilization", starting >= target - 1.0,
+          f"{starting:.1f}% (cells and SRAMs at synthesis over the core of the frozen outline), "
+          f"target {target:.0f}% at the first synthesis, at least {target - 1.0:.0f}% now")
 
     instances = layout["instances"]
     macros = [inst for inst in instances if inst["block"]]

@@ -15,7 +15,7 @@ platform_set_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
+# Outline as frozen; the synthesized area gives its starting utilization
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -27,16 +27,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $sram_area) / $slice_utilization}]
-
-# Die width w solves (w - 2m)(a w - 2m) = core area for aspect a and margin m
-set a $slice_aspect
 set m $slice_core_margin
-set p [expr {-2.0 * $m * (1.0 + $a)}]
-set q [expr {4.0 * $m * $m - $core_target}]
-set die_width [expr {(-$p + sqrt($p * $p - 4.0 * $a * $q)) / (2.0 * $a)}]
-set die_width [expr {round($die_width / $slice_width_step) * $slice_width_step}]
-set die_height [expr {round($a * $die_width / $slice_height_step) * $slice_height_step}]
+set die_width $slice_die_width
+set die_height $slice_die_height
 initialize_floorplan -site $platform_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]

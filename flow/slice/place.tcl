@@ -32,6 +32,38 @@ global_placement -timing_driven -density $slice_place_density \
 source [file join [file dirname [info script]] scan_chains.tcl]
 unset_case_analysis [get_ports scan_in*]
 
+# A tie cell for each load, beside it. Synthesis gives each module one tie
+# cell for all its constants, and on the routed slice of b3c764f one such net
+# ran 90 um to 22 loads, 14 of them over the slew limit.
+foreach tie [list $platform_tie_low $platform_tie_high] {
+    lassign $tie tie_cell tie_port
+    set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+    repair_tie_fanout $tie_library/$tie_cell/$tie_port
+}
+# A tie cell whose load stands in a fence joins that fence, so that
+# legalization keeps it beside the load
+set tie_masters [list [lindex $platform_tie_low 0] [lindex $platform_tie_high 0]]
+set fenced_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_masters || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set group [[$load getInst] getGroup]
+            if {$load ne $iterm && $group ne "NULL"} {
+                $group addInst $inst
+                incr fenced_ties
+                break
+            }
+        }
+    }
+}
+puts "tie cells added to their loads' fences: $fenced_ties"
+
 estimate_parasitics -placement
 repair_design
 

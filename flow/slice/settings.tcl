@@ -29,10 +29,14 @@ proc slice_read_flow_constraints {} {
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
-# Outline
+# Outline. The first synthesis set it for 54% starting utilization, and it
+# stays as frozen with the RTL: later RTL fills the same outline, so that the
+# top and the unit keep their outlines (architecture, floorplan)
 set slice_utilization 0.54
 set slice_aspect 1.3
 set slice_core_margin 1.08
+set slice_die_width 128.448
+set slice_die_height 166.320
 
 # The outline is a whole number of M3, M5 and M7 pitches wide and of rows and
 # M4 pitches tall, so that mirrored copies at the top stay on track
