@@ -799,3 +799,23 @@ named in the last column.
      -
      - 9,870
      - Register block resets and the L2 request rate
+   * - slice
+     - eighth pass (RTL b3c764f), outline from its own synthesis (131.328 x 170.640 um), slice flow of 49f42ec
+     - final
+     - -37.2
+     - -590.9
+     - 8.2
+     - 0
+     - 0 markers
+     - 9,801 (sign-off)
+     - Slice routing, eighth pass
+   * - top
+     - eighth pass (RTL ee21d8e), on the eighth slice pass's views, top flow of 49f42ec
+     - grt
+     - -3.7
+     - -7.7
+     - 5.1
+     - 0
+     -
+     - 9,395
+     - Top routing, eighth top pass to global routing
