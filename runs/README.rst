@@ -819,3 +819,23 @@ named in the last column.
      -
      - 9,395
      - Top routing, eighth top pass to global routing
+   * - slice
+     - ninth pass (RTL b3c764f), frozen outline and tie fanout repair, slice flow of 71be5a4
+     - final
+     - -45.1
+     - -924.8
+     - 8.0
+     - 0
+     - 0 markers
+     - 9,713 (sign-off)
+     - Slice routing, ninth pass
+   * - top
+     - ninth pass (RTL ee21d8e), on the ninth slice pass's views, top flow of 71be5a4
+     - grt
+     - -74.5
+     - -82.6
+     - 5.1
+     - 0
+     -
+     - 9,388
+     - Top routing, ninth top pass to global routing

@@ -9,8 +9,11 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 ![Routed unit, sixth top pass repaired after routing with the slice pin-edge keep-outs, on the seventh slice pass with its clock fix (RTL 13dcf5f, top and slice flows of 515cdc2): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS on RTL 13dcf5f, and each miss
-is listed in `signoff/pending`. The RTL has changed since, and no routed layout has yet been
-made of it. The slice's response FIFO lost a place and a range update whenever a range update
+is listed in `signoff/pending`. The RTL has changed since. The slice of the current RTL
+(b3c764f) is routed to GDS on the outline frozen with the RTL (ninth slice pass), and the top
+of the current RTL is placed and globally routed on its views, but not routed; so the unit is
+not yet laid out on one RTL, and the figures of the routed unit below still come from the
+earlier passes. The slice's response FIFO lost a place and a range update whenever a range update
 and an execute response reserved places in the same cycle with two or more free (11158f4, runs/response_fifo.rst).
 The top's request skid no longer takes `req_valid` into its clock gate enables, which was the
 top's last setup miss (185a958). In ee21d8e the register block keeps a commit that a core reset
@@ -23,6 +26,14 @@ then took the fill engine's slot choices off the slice's critical paths without 
 cycles. The release run that the hand-off calls for (`make signoff`
 from a clean checkout) was started on 28d1d1d and has not finished (see Release 1.0), so the
 figures below come from the passes named in each row, built stage by stage in one build folder.
+
+The slice's ninth pass (RTL b3c764f, slice flow of 71be5a4) keeps the outline frozen with the
+RTL and gives each constant load a tie cell of its own. It routes to no marker, and its whole
+sign-off run ends at SIGNOFF OPEN on setup alone: -45.1 ps at the slow corner on 38
+endpoints, from the fill engine's write select into bank 1's write data over long wires.
+Routing, DRC, LVS, IR (VDD 0.345%, VSS 0.298%), hold (+8.0 ps at FF), slew, clocks, the die
+goal, mutants and coverage pass. The top of the current RTL, placed and globally routed on
+its views, has no overflow and reads -74.5 ps at global routing (Top routing, ninth top pass).
 
 The slice's seventh pass (slice flow of ce077f9) with its clock fix (slice flow of 515cdc2)
 routes to no marker. The clock fix moves three decompressor registers, 26 to 29 um from their
@@ -56,23 +67,23 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Load latency, resident tile | at most 11 cycles | 9 cycles | bench, test=resident |
 | Resident loads and full-row stores | one per cycle per slice | 100% | bench, test=resident |
 | Partial-mask stores | one every second cycle | met (the run fails on a slower rate) | bench, test=resident |
-| Slice cells | about 27,000 (estimate) | 48,850 synthesized at LANES = 4 (13dcf5f) | Sizing of the slice, Slice placement |
+| Slice cells | about 27,000 (estimate) | 48,850 synthesized at LANES = 4 (13dcf5f); 52,366 (b3c764f) | Sizing of the slice, Slice placement |
 | Top cells of its own | about 16,000 (estimate) | 42,235 synthesized (30d03b3) | Top placement, Top routing |
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
-| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -35.0 ps at SS on 23 endpoints; hold met at every corner, +7.6 ps at FF (sign-off, seventh pass with its clock fix) | Slice routing, clock fix |
+| Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup -45.1 ps at SS on 38 endpoints; hold met at every corner, +8.0 ps at FF (sign-off, ninth pass, RTL b3c764f; the seventh pass on 13dcf5f read -35.0 ps) | Slice routing, ninth pass |
 | Top routed timing, every mode and corner | setup and hold slack at least 0 | setup -21.0 ps at SS on 2 endpoints, two clock gate enables (unrepaired -90.1 ps); hold met at every corner, +4.9 ps at FF (sign-off, sixth top pass with the pin-edge keep-outs) | Top routing, slice pin-edge keep-outs and clock slew |
-| Slice clock insertion / skew | at most 350 ps / 80 ps | 333.3 / 67.7 ps (`make slice-clock-check-final`); clock slew 31.5 ps at TT against 60 ps (sign-off; 60.5 ps before the clock fix) | Slice routing, clock fix |
+| Slice clock insertion / skew | at most 350 ps / 80 ps | 309.8 / 45.0 ps (`make slice-clock-check-final`, ninth pass); clock slew 49.5 ps at TT against 60 ps (sign-off) | Slice routing, ninth pass |
 | Top clock insertion / skew across slices | at most 600 ps / 100 ps | 583.8 / 13.5 ps (`make top-clock-check-final`, sixth top pass with the pin-edge keep-outs and clock slew stage; 602.9 ps unrepaired) | Top routing, slice pin-edge keep-outs and clock slew |
-| Slice static IR drop | at most 0.4% at virus power | VDD 0.351%, VSS 0.315% (sign-off, seventh pass with its clock fix, power virus of badfe0c; sixth pass VSS 0.512%) | Slice routing, clock fix |
-| Slice power at the virus workload | | 42.2 mW (sign-off, seventh pass with its clock fix; SRAMs from Liberty only, an estimate) | Slice routing, clock fix |
+| Slice static IR drop | at most 0.4% at virus power | VDD 0.345%, VSS 0.298% (sign-off, ninth pass, power virus of ee21d8e; eighth pass VSS 0.437%) | Slice routing, ninth pass |
+| Slice power at the virus workload |  | 42.1 mW (sign-off, ninth pass; SRAMs from Liberty only, an estimate) | Slice routing, ninth pass |
 | Unit power at the virus workload | | 203.4 mW (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c; estimate) | Top routing, slice pin-edge keep-outs and clock slew |
 | L2 port with missing loads | one slice up to half the port, two or more fill it | one slice 49.4%, two 98.5%, four 99.4%; write-backs 18.6%, 36.9% and 70.3% (ee21d8e; 24.9% and 49.7% with loads before) | bench, test=resident; runs/register_and_l2_rate.rst |
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 91% (lowest slice), responses 45%, L2 port 28% with 19% write-backs (ee21d8e) | bench, test=workload; specification, Power virus |
-| SLVT share | at most 32% a level | final netlists: slice 8.1% (seventh pass with its clock fix), top 4.3% (sixth top pass with the pin-edge keep-outs) of all cells, fill and taps included | `scripts/vt_share.py` |
+| SLVT share | at most 32% a level | final netlists: slice 7.8% (ninth pass), top 4.3% (sixth top pass with the pin-edge keep-outs) of all cells, fill and taps included | `scripts/vt_share.py` |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, sixth top pass with the pin-edge keep-outs, power virus of badfe0c) | Top routing, slice pin-edge keep-outs and clock slew |
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | worst points added: VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power; power from sign-off, an estimate) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png (flows of 515cdc2) |
-| Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% | Slice placement |
+| Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% at RTL freeze; kept since, where the RTL of b3c764f starts at 56.4% (ninth slice pass) | Slice placement; Slice routing, ninth pass |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven; the top's rests on the fact that `make prove` proves (runs/mutant_draws.rst) | `make ci` on b1a5be5 |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on b1a5be5 |
@@ -80,13 +91,17 @@ shift through the 21 unit chains and the reset check pass on their final netlist
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains, every control output known after reset (`scan_out` left out) | `make gate-bench unit-scan-check xcheck-netlist` (flows of 515cdc2) |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
-behind each. The slice's come from its seventh pass (RTL 13dcf5f, slice flow of ce077f9)
-with its clock fix (slice flow of 515cdc2). The top's come from its sixth pass (RTL 30d03b3,
+behind each. The slice's timing, clock, IR, power and SLVT rows come from its ninth pass (RTL
+b3c764f, slice flow of 71be5a4), whose whole sign-off run is in runs/signoff.csv and
+runs/excerpts/slice_signoff_pass9.txt. The unit's rows (flat timing, BIST and the other
+netlist runs, the unit IR sum, the hand-off) come from the seventh slice pass (RTL 13dcf5f,
+slice flow of ce077f9) with its clock fix (slice flow of 515cdc2), the last one with a routed
+top. The top's come from its sixth pass (RTL 30d03b3,
 placed and routed with the top flow of 805f1e4 on the sixth slice pass's views, repaired after
 routing with the top flows of 98186bf and 515cdc2, finished on the clock-fixed seventh slice
-pass's views). Each level's whole sign-off run is recorded in runs/signoff.csv and in
-runs/excerpts/slice_signoff_pass7_clockfix.txt and top_signoff_pass6_edges.txt. Power and IR
-use the power virus of badfe0c. The hand-off's tables in doc/handoff_tables.rst,
+pass's views), whose whole sign-off run is in runs/excerpts/top_signoff_pass6_edges.txt;
+runs/signoff.csv holds the top's figures of that run. The top's power and IR, and the seventh
+slice pass's, use the power virus of badfe0c. The hand-off's tables in doc/handoff_tables.rst,
 doc/port_timing.rst and runs/handoff_tables.md, and the IR maps in runs/, come from `make
 handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
 
@@ -118,16 +133,36 @@ handoff` on these passes (Hand-off). Placed slack is on placement parasitics.
   estimates, and legalization put it 2.6 um from where it stood. Rerouting its nets took the
   leaf inputs from 331.1 to 259.9 ps and their arrival 21 ps earlier, where the stage had
   estimated 7 ps and allows 10 ps. The insertion fell, and hold still passes.
-- The slice of b3c764f reads -39.8 ps at global routing (TNS -980 ps), against -23.3 ps for the
-  release run of 28d1d1d at that stage. Its fill engine changes add about 3,500 cells, and its
-  worst paths now run from the input queue's head depth mask into the tile buffer's take
-  registers. It has not been routed (runs/register_and_l2_rate.rst).
+- The slice of the current RTL, b3c764f, routes to no marker in its ninth pass, on the outline
+  frozen with the RTL, and its whole sign-off ends at SIGNOFF OPEN on setup alone: -45.1 ps at
+  the slow corner on 38 endpoints (TNS -924.8 ps), hold +8.0 ps at FF, IR VDD 0.345% and VSS
+  0.298%, slew 301.0 ps worst, die 21,363 um2 (Slice routing, ninth pass;
+  runs/excerpts/slice_signoff_pass9.txt). The worst paths write bank 1 from the fill engine's
+  writer_select, with about 256 ps of the path on long wires, since the write-data
+  multiplexer's last stages stand away from the bank's pins; the input queue's head depth mask
+  into the tile buffer's take registers follows at -39.0 ps. Neither has been repaired: the
+  routed-database repair only swaps flavours.
+- The slice flow set the outline from each synthesis until 71be5a4, so the eighth pass of
+  b3c764f grew to 131.328 x 170.640 um and failed the die goal, and the unit with it. The
+  outline is now kept as frozen, and the RTL of b3c764f starts at 56.4% in it, where the
+  requirements' 54% held for the synthesis at RTL freeze (specification, Slice outline).
+- Synthesis gives each module a single tie cell for all its constants. The eighth pass had one
+  tie net across the slice with 14 pins over the slew limit; placement now gives each load a
+  tie cell of its own (71be5a4), and the ninth pass passes slew.
+- In the ninth pass the slice eco stage's closing line read -1,110.4 ps of setup after its
+  last round had read -45.1 ps, which the final stage's extraction confirms. That closing
+  figure was not traced.
 - The slice pin-edge keep-outs are in the top's global routing from 515cdc2. On the sixth pass
   they went in by the edge fix stage on the routed layout. The first pass with them from global
   routing on, in the release run of 28d1d1d, overflowed on 552 edges and stopped, and the cause
   was not traced (runs/release.rst). The top of ee21d8e, placed and globally routed with them on
-  early slice views, had no overflow, with 8.5% less demand (Top routing, seventh top pass). No
-  pass on the final slice views has confirmed it.
+  early slice views, had no overflow, with 8.5% less demand (Top routing, seventh top pass).
+  Placed and globally routed on the final views of the ninth slice pass, on the frozen outline
+  of the release run, it again has no overflow (1.69 M of demand against 1.89 M); the top flow
+  is unchanged since 28d1d1d, so the fewer port registers of ee21d8e and the newer slice views
+  are the differences left (Top routing, ninth top pass). That pass reads -74.5 ps after
+  repair at global routing, on rsp_ready into the return window's output clock gate enable,
+  and has not been routed.
 - Flat timing fails on the levels' own setup paths at the slow corner in func and bist: -35.0
   ps inside the slices and -21.0 ps at the top's two gate enables, none across a slice
   boundary; hold passes in every mode and corner, +2.9 ps across the boundaries and +4.0 ps inside
@@ -209,19 +244,22 @@ FAIL on slew (11 pins at FF, 324.2 ps against 320 ps), with 26 checks passed, ho
 IR (0.350%), routing, DRC, LVS and equivalence among them. A clean rebuild of 0b9e425 before it
 reproduced the seventh slice pass's final figures exactly, so the flow repeats from a clean
 checkout. The RTL has changed since that run (ee21d8e and the fill engine commits after it),
-so its layouts are superseded. Of the current RTL, the top has been placed and globally routed
-on early slice views, with no overflow, and the slice has been built to global routing
-(runs/register_and_l2_rate.rst); no level of it has been routed or signed off. The table
-below still describes the passes on RTL 13dcf5f, from which the other figures in this README
-come.
+so its layouts are superseded. Of the current RTL, the slice is routed and signed off to
+SIGNOFF OPEN on setup alone (ninth pass, on the frozen outline; the eighth pass, whose outline
+had grown, failed the die goal, slew and IR), and the top has been placed and globally routed
+on its views, with no overflow on the outline of the release run, but not routed. The table
+below gives the ninth slice pass's run and otherwise still describes the passes on RTL
+13dcf5f, from which the unit's figures in this README come.
 
 | Item | State | Pass |
 |---|---|---|
-| `dsu_slice` whole sign-off | OPEN on setup alone (-35.0 ps at SS on 23 endpoints); 27 checks pass, routing, DRC, LVS, IR, hold, slew and clock slew among them | seventh slice pass with its clock fix |
+| `dsu_slice` whole sign-off | OPEN on setup alone (-45.1 ps at SS on 38 endpoints); 27 checks pass, routing, DRC, LVS, IR, hold, slew, clock slew and the die goal among them | ninth slice pass (RTL b3c764f) |
+| `dsu_slice` whole sign-off, RTL 13dcf5f | OPEN on setup alone (-35.0 ps at SS on 23 endpoints); 27 checks pass | seventh slice pass with its clock fix |
 | `dsu_top` whole sign-off | OPEN on setup (-21.0 ps at SS on 2 endpoints) and levels; 27 checks pass, routing, LVS, DRC, electrical, clocks, IR (1.77%) and hold (+4.9 ps) among them | sixth top pass with the pin-edge keep-outs and clock slew stage |
 | Flat timing | fails on the levels' own setup paths, -35.0 ps at SS inside the slices and -21.0 ps at the top's gate enables; hold passes everywhere (+2.9 ps at FF); shift passes (see Flat timing) | both, flows of 515cdc2 |
 | Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; unit: 21 chains, 57,601 flops, shifted on the netlists | both, flows of 515cdc2 |
 | Clock checks | slice 333.3 / 67.7 ps, PASS; top 583.8 / 13.5 ps, PASS | both, flows of 515cdc2 |
+| Slice clock check, RTL b3c764f | slice-clock-check-final 309.8 / 45.0 ps, PASS | ninth slice pass |
 | Hand-off views, IR maps, power tables | built and read back by `make handoff` (Hand-off) | both, flows of 515cdc2 |
 | Netlist simulations | BIST, broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both, flows of 515cdc2 |
 
