@@ -259,7 +259,7 @@ below gives the ninth slice pass's run and otherwise still describes the passes 
 | Flat timing | fails on the levels' own setup paths, -35.0 ps at SS inside the slices and -21.0 ps at the top's gate enables; hold passes everywhere (+2.9 ps at FF); shift passes (see Flat timing) | both, flows of 515cdc2 |
 | Scan shift | slice: 4 chains, 11,121 flops; top: 5 chains, 13,117 flops; unit: 21 chains, 57,601 flops, shifted on the netlists | both, flows of 515cdc2 |
 | Clock checks | slice 333.3 / 67.7 ps, PASS; top 583.8 / 13.5 ps, PASS | both, flows of 515cdc2 |
-| Slice clock check, RTL b3c764f | slice-clock-check-final 309.8 / 45.0 ps, PASS | ninth slice pass |
+| Slice clock and scan checks, RTL b3c764f | slice-clock-check-final 309.8 / 45.0 ps, PASS; slice-scan-check, 4 chains (3,054 to 3,055 flops, 12,217 in all) shifted through the final netlist, PASS | ninth slice pass |
 | Hand-off views, IR maps, power tables | built and read back by `make handoff` (Hand-off) | both, flows of 515cdc2 |
 | Netlist simulations | BIST, broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both, flows of 515cdc2 |
 
