@@ -265,8 +265,10 @@ below gives the ninth slice pass's run and otherwise still describes the passes 
 
 Every open item stands in `signoff/pending` with its figure and cause, and the list above
 and the open items above follow it. The flow at the current commit has parts that no pass
-has run end to end in one chain. The top's pin-edge keep-outs have not yet been in place from
-global routing on; on the sixth pass the edge fix stage added them after routing. The top's
+has run end to end in one chain. The top's pin-edge keep-outs have been in place from global
+routing on only in passes that stopped at global routing (the eighth and ninth); on the routed
+sixth pass the edge fix stage added them after routing. The slice flow's frozen outline and tie
+repair have run end to end in the ninth slice pass. The top's
 ECO round ran with its marker pass started from the round's written database. The slice's
 rerouting repair is outside the chain. The top's route fix, ECO round, flavour swaps, clock
 slew and edge fix stages and the slice's clock fix have each run on these passes.
