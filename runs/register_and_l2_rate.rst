@@ -147,8 +147,9 @@ full data slot are chosen from the slot states alone, and the busy flag only gat
 The global route of b3c764f has no overflow (M2 49.4%, M3 55.9% used) and reads +8.8 ps of
 hold. Its worst paths no longer pass through the fill engine. They run from the input queue's
 head depth mask into the tile buffer's take registers, a path of every earlier pass that the
-larger fill engine now lengthens. The run stopped after global routing. It has not been
-routed, so no final figure or sign-off of this RTL exists. The release run of 28d1d1d read
+larger fill engine now lengthens. The run stopped after global routing. The same build was
+routed and signed off later (Slice routing, eighth pass), and the ninth pass laid the RTL out
+on the frozen outline (Slice routing, ninth pass). The release run of 28d1d1d read
 -23.3 ps at the same stage.
 
 Write-backs are not changed. The write-back engine reads one row at a time, two cycles for a
