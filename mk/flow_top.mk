@@ -130,8 +130,10 @@ $(TOP_BUILD)/route.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/route_f
 	$(call TOP_EXTRACT,$(TOP_BUILD)/route_fixed.odb,$@,route)
 
 # Rounds of repair on the extracted layout, each routing the nets it changed
-# again, until a round finds nothing to repair or changes nothing
-TOP_ECO_ROUNDS ?= 3
+# again, until a round finds nothing to repair or changes nothing. Each
+# round's route takes about an hour here, so one round runs, and the flavour
+# swaps after it take the small setup misses that it leaves.
+TOP_ECO_ROUNDS ?= 1
 TOP_THREADS_eco = $(TOP_ROUTE_THREADS)
 TOP_THREADS_edge_fix = $(TOP_ROUTE_THREADS)
 TOP_ECO_ROUND = ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/eco_$$round.odb \
@@ -140,15 +142,29 @@ TOP_ECO_ROUND = ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$(TOP_B
 	-threads $(TOP_THREADS_eco) -exit -log $(TOP_BUILD)/logs/eco_$$round.log flow/top/eco.tcl \
 	> $(TOP_BUILD)/logs/eco_$$round.out 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_$$round.out; exit 1; }
 
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/eco_vt.tcl flow/eco_vt.tcl flow/reroute.tcl flow/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/route.spef
+# The markers that a round's route leaves, routed again in a session of their
+# own (flow/top/route_fix.tcl): after the router stops with DRT-1231, a later
+# route in the same session can keep the markers of the stopped attempt
+TOP_ECO_FIX = ROUTE_FIX_IN=eco_$$round ROUTE_FIX_OUT=eco_$${round}_fixed \
+	TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS_eco) TOP_NETLIST=$(TOP_BUILD)/synth/dsu_top.v SLICE_LEF=$(TOP_SLICE_LEF) \
+	SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) $(call TOP_TIME,eco_$${round}_fix) \
+	openroad -no_init -no_splash -threads $(TOP_THREADS_eco) -exit -log $(TOP_BUILD)/logs/eco_$${round}_fix.log \
+	flow/top/route_fix.tcl > $(TOP_BUILD)/logs/eco_$${round}_fix.out 2>&1 \
+	|| { tail -5 $(TOP_BUILD)/logs/eco_$${round}_fix.out; exit 1; }
+
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/route_fix.tcl flow/top/eco_vt.tcl flow/eco_vt.tcl flow/reroute.tcl flow/extract.tcl $(TOP_SCRIPTS) \
+		$(TOP_SDC) $(TOP_BUILD)/route.spef
 	@input=route_fixed; spef=$(TOP_BUILD)/route.spef; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 		echo "eco round $$round on $$input.odb"; \
 		$(TOP_ECO_ROUND); \
 		input=eco_$$round; \
 		if [ "$$(cat $(TOP_BUILD)/eco_$$round.odb.status)" != repaired ]; then break; fi; \
-		spef=$(TOP_BUILD)/eco_$$round.spef; \
-		$(call TOP_EXTRACT,$(TOP_BUILD)/eco_$$round.odb,$$spef,eco_$$round); \
+		echo "eco round $$round route fix"; \
+		$(TOP_ECO_FIX); \
+		input=eco_$${round}_fixed; \
+		spef=$(TOP_BUILD)/$$input.spef; \
+		$(call TOP_EXTRACT,$(TOP_BUILD)/$$input.odb,$$spef,$$input); \
 	done; \
 	echo "eco flavour swaps on $$input.odb"; \
 	ECO_IN_DB=$(TOP_BUILD)/$$input.odb ECO_SPEF=$$spef ECO_OUT_DB=$@ $(call TOP_OPENROAD,eco_vt)

@@ -120,6 +120,9 @@ puts "eco round $round: detailed routing left $violations violations"
 # Markers left: their nets lose their wires and are routed again, as in the
 # route fix. On the sixth top pass the round's route ended on one short of a
 # top net's via at a slice pin on M6 (5 markers), as the first route had.
+# Where the route stopped with DRT-1231 and started again, this pass can
+# keep the stopped attempt's markers, so the make file routes the markers
+# that remain once more in a session of their own (route_fix.tcl).
 if {$violations > 0} {
     lassign [reroute_marker_nets $out/reports/eco_$round.drc.rpt] markers nets
     reroute_destroy_wires $nets
