@@ -59,7 +59,8 @@ puts [format "eco vt clock: latest register %.1f ps, %d leaves to the fastest fl
 # Setup, then hold, on the flow's constraints
 read_top_flow_sdc
 puts [format "eco vt before: setup_wns_ps %.1f hold_wns_ps %.1f" [corner_worst_slack slow max] [corner_worst_slack fast min]]
-set setup_swaps [eco_vt_repair max slow fast $top_hold_margin $top_eco_vt_rounds $top_eco_vt_paths]
+set setup_swaps [eco_vt_repair max slow fast $top_hold_margin $top_eco_vt_rounds $top_eco_vt_paths \
+    $top_eco_vt_setup_target]
 set hold_swaps [eco_vt_repair min fast slow $top_setup_margin $top_eco_vt_rounds $top_eco_vt_paths]
 puts "eco vt: $setup_swaps cells to a faster flavour, $hold_swaps to a slower one"
 puts [format "eco vt after: setup_wns_ps %.1f hold_wns_ps %.1f" [corner_worst_slack slow max] [corner_worst_slack fast min]]

@@ -77,6 +77,10 @@ set top_clock_insertion_margin 5.0
 # Rounds and failing paths of the flavour swaps after the last rerouting round
 set top_eco_vt_rounds 4
 set top_eco_vt_paths 1000
+# Setup paths within this many ps of failing also take swaps: sign-off
+# extracts the layout itself and chose its own reference register for the port
+# budgets, and read the slice 7.7 ps worse than its flow did
+set top_eco_vt_setup_target 10
 
 proc read_lefs {} {
     platform_read_lefs
