@@ -153,7 +153,10 @@ if {$::env(ABSTRACT_STEP) eq "write"} {
     }
     if {$same} {
         puts "slice abstract: the layout's is the views' own"
+        # The copy keeps its source's time cut to whole seconds, which make
+        # reads as older than the source: touch gives it the copy's own time
         file copy -force $input $output
+        exec touch $output
         exit
     }
     set marks {}
