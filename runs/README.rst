@@ -879,3 +879,23 @@ named in the last column.
      -
      - 9,296
      - Top routing, tenth top pass to global routing
+   * - top
+     - tenth pass routed and repaired on the tenth slice pass's final views: one eco round, its markers routed again in a session of their own, flavour swaps aimed at 10 ps, top flow of b369e75
+     - final
+     - +1.9 (sign-off +0.2, PASS)
+     - 0
+     - 5.1
+     - 0
+     - 0 markers
+     - 9,349.9
+     - Top routing, tenth top pass, routed and repaired
+   * - both
+     - flat timing: tenth top pass with four copies of the tenth slice pass
+     - flat timing
+     - +0.2
+     - 0
+     - -0.3 (FF)
+     -
+     -
+     -
+     - Flat timing

@@ -538,3 +538,38 @@ two skid gate enables from req_valid, -21.0 and -9.9 ps. No path across a slice 
 fails. Hold passes in every mode and corner. Inside the copies it now reads +4.0 ps at FF (was +0.3 ps): the slice alone reads
 +7.6 ps, so flat timing reads it 3.6 ps worse, as before. Across the boundaries it reads
 +2.9 ps (was +3.0 ps). Every flip-flop is clocked in shift.
+
+Tenth top pass on the tenth slice pass
+--------------------------------------
+
+make flat-timing on the final netlists and parasitics of the tenth top pass, routed and
+repaired with the top flow of b369e75 (Top routing, tenth top pass, routed and repaired), and
+of the tenth slice pass after its second eco stage (Slice routing, tenth pass):
+
+.. code-block:: text
+
+   corner mode    setup_wns  setup_tns  hold_wns  hold_tns  setup_across  hold_across  hold_inside  verdict
+   slow   func         0.2        0.0      16.0       0.0          52.7         35.3         16.0   PASS
+   slow   shift     4411.7        0.0      16.0       0.0        4411.7         35.3         16.0   PASS
+   slow   bist         0.2        0.0      16.0       0.0          52.7         35.3         16.0   PASS
+   fast   func       170.8        0.0      -0.3      -0.5         449.6         -0.3          5.8   FAIL
+   fast   shift     4610.0        0.0      -0.3      -0.5        4610.0         -0.3          5.8   FAIL
+   fast   bist       170.8        0.0      -0.3      -0.5         449.6         -0.3          5.8   FAIL
+
+Setup passes in every mode and corner. The worst path is the top's own, from ``req_data[333]``
+to the crossbar's ``skid_layer_stride[5]`` (+0.2 ps; the top's final stage read +1.9 ps on it).
+Inside the copies the slices' own paths pass.
+
+Hold fails at FF by 0.3 ps on 2 endpoints across slice 0's boundary:
+
+.. code-block:: text
+
+   u_crossbar.out_depth[23]  clocked at 292.4 ps through the crossbar's payload gate clone
+   -> u_crossbar._24346_ (INVx4, R) -> slice 0 req_depth[23] -> two hold buffers and the
+   input buffer inside the slice -> u_queue.entry[1623] and entry[2423], clocked at 384.0 ps
+   through the queue's entry gate; arrival 395.8 ps against 396.1 ps required
+
+The top's flow reads hold of at least +5.1 ps at FF on every path, through the slice's
+Liberty view, and its repair keeps no margin for the difference that flat timing shows. The
+inverter is already of the slowest flavour, so the top's hold swaps could not have slowed it.
+Inside the copies hold reads +5.8 ps at FF, where the slice alone reads +8.2 ps.

@@ -184,3 +184,7 @@ round on set 19. ``signoff run signoff/dsu_top.toml --only bench,mutants`` with 
 16 of 16, top 29 of 30 (survivor 11) and 20 of 20, mutant 91 caught by test=flush. The slice's
 draw in the tenth pass's whole sign-off (bench of 820e883) is 29 of 30 and 17 of 20 with the
 four survivors listed above.
+
+The whole sign-off of the tenth top pass (bench of e4bc425, with the fifth round of
+test=flush) drew top 29 of 30 and 20 of 20, with survivor 11 alone (slice 3's reducer
+``range_valid`` held at 1, argued above); lines and branches 99.736% and 99.386%.

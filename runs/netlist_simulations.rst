@@ -152,3 +152,21 @@ back to its 12 runs:
    gate-bench       12 of 12 pass
    unit-scan-check  all 21 unit chains shift through (57,601 flops), PASS
    xcheck-netlist   every control output known after reset, PASS
+
+Tenth top pass on the tenth slice pass
+--------------------------------------
+
+make netlist-sims (NETLIST_THREADS=2) on the final netlists of the tenth top pass, routed and
+repaired with the top flow of b369e75, and of the tenth slice pass after its second eco stage,
+with the bench of e4bc425. It ran beside the top's whole sign-off run.
+
+.. code-block:: text
+
+   gate-build       built in 1,032 s, two threads
+   gate-bist        test=bist: BENCH PASS, memory BIST took 5,129 cycles
+   gate-bist-fault  test=bist_run with bit 0 of every depth bank's last word inverted:
+                    BENCH FAIL as required, "memory BIST failed: bist_fail 01111"
+   gate-bench       12 of 12 pass
+   unit-scan-check  21 chains listed with 61,779 flops; had not ended when this record was
+                    written
+   xcheck-netlist   not yet started when this record was written
