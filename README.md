@@ -44,10 +44,10 @@ named in each row, each built stage by stage in a build folder of its own.
 The hand-off (`make handoff`: views, stand-alone SDC, IR maps and power tables) has not been
 built again on these layouts. doc/handoff_tables.rst, doc/port_timing.rst,
 runs/handoff_tables.md and the IR maps in runs/ still describe the earlier passes of RTL
-13dcf5f (seventh slice pass, sixth top pass). On the final netlists of both tenth passes the
-memory BIST, the broken-bank BIST (which fails as it must) and the bench pass (`make
-netlist-sims`); its unit scan shift and reset check had not ended when these records were
-written.
+13dcf5f (seventh slice pass, sixth top pass). On the final netlists of both tenth passes, `make
+netlist-sims` passes: memory BIST in 5,129 cycles, the broken-bank BIST failing as it must, the
+bench (12 of 12), the shift through the unit's 21 chains (61,779 flops) and the four-state
+reset check.
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ written.
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 (survivor 11, argued below); of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven (runs/mutant_draws.rst) | slice: sign-off, tenth pass (bench of 820e883); top: sign-off, tenth top pass (bench of e4bc425) |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on b1a5be5 |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must (tenth passes) | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst |
-| Bench, scan shift and reset check on the final netlists | | bench 12 of 12 on the tenth passes' netlists; the shift through the 21 unit chains and the reset check on them had not ended when this table was written, and last passed on the earlier passes (flows of 515cdc2) | `make gate-bench unit-scan-check xcheck-netlist` |
+| Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains (61,779 flops), every control output known after reset (`scan_out` left out); tenth passes | `make gate-bench unit-scan-check xcheck-netlist` |
 
 Figures come from the runs recorded in `runs/`, whose table names the stage and reports
 behind each.
@@ -238,7 +238,7 @@ The layouts of the current RTL, each built stage by stage:
 | Scan shift | slice: 4 chains, 12,466 flops; top: 5 chains, 11,915 flops; both shifted through their final netlists | both tenth passes |
 | Clock checks | slice 306.3 / 48.0 ps, PASS; top 549.9 / 7.5 ps, PASS | both tenth passes |
 | SLVT share | slice 6.6%, top 5.1% (limit 32%) | both tenth passes |
-| Netlist simulations | BIST (5,129 cycles), broken-bank BIST (fails as it must) and bench (12 of 12) pass; unit scan shift and reset check not finished (runs/netlist_simulations.rst) | both tenth passes |
+| Netlist simulations | BIST (5,129 cycles), broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both tenth passes |
 | Hand-off views, IR maps, power tables | not built on the tenth passes; last built on the seventh slice and sixth top passes (RTL 13dcf5f) | flows of 515cdc2 |
 
 Every open item stands in `signoff/pending` with its figure and cause, and the list above and
