@@ -125,7 +125,7 @@ $(SLICE_BUILD)/final.gds: flow/slice/gds.py $(SLICE_BUILD)/final.odb
 		-rd empty='fakeram.*' -rd gds=$@ > $(SLICE_BUILD)/logs/gds.log 2>&1
 
 # Timing views, one session a corner
-$(SLICE_BUILD)/views/dsu_slice_%.lib: flow/slice/views.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/final.odb
+$(SLICE_BUILD)/views/dsu_slice_%.lib: flow/slice/views.tcl flow/slice/view_clock.tcl $(SLICE_SCRIPTS) $(SLICE_SDC_ALL) $(SLICE_BUILD)/final.odb
 	@mkdir -p $(SLICE_BUILD)/views
 	VIEW_CORNER=$* $(call SLICE_OPENROAD,views_$*,views)
 

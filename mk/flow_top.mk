@@ -44,7 +44,7 @@ TOP_OPENROAD = TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(or $(TOP_THREADS_$(1)),$(TOP_T
 	-log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).out 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/$(1).out; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-route-fix top-eco top-clock-slew top-edge-fix top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-resize top-cts top-grt top-route top-route-fix top-eco top-clock-slew top-edge-fix top-hold-swap top-finish top-gds \
 	top-image top-report top-ir-early top-bumps top-early top-clock-check top-clock-check-final top-scan-check \
 	top-clean
 
@@ -60,6 +60,7 @@ top-route-fix: $(TOP_BUILD)/route_fixed.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-clock-slew: $(TOP_BUILD)/clock_slewed.odb
 top-edge-fix: $(TOP_BUILD)/edge_fixed.odb
+top-hold-swap: $(TOP_BUILD)/hold_swapped.odb
 top-finish: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/final.png
@@ -185,16 +186,25 @@ $(TOP_BUILD)/edge_fixed.odb: flow/top/edge_fix.tcl flow/top/slice_edges.tcl flow
 		$(TOP_BUILD)/clock_slewed.odb
 	$(call TOP_OPENROAD,edge_fix)
 
+# Hold into the slices by flavour swaps on the last routed layout, timed on
+# the slice views in use (flow/top/hold_swap.tcl)
+$(TOP_BUILD)/edge_fixed.spef: flow/extract.tcl flow/platform.tcl $(TOP_BUILD)/edge_fixed.odb
+	$(call TOP_EXTRACT,$(TOP_BUILD)/edge_fixed.odb,$@,edge_fixed)
+
+$(TOP_BUILD)/hold_swapped.odb: flow/top/hold_swap.tcl flow/eco_vt.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+		$(TOP_BUILD)/edge_fixed.spef
+	HOLD_SWAP_SPEF=$(TOP_BUILD)/edge_fixed.spef HOLD_SWAP_OUT=$@ $(call TOP_OPENROAD,hold_swap)
+
 # The repaired layout on the slice abstract of the views in use: unchanged
 # when it is the one the top was placed with, else read again through DEF
 # when only the obstructions have shrunk (flow/top/abstract.tcl)
-TOP_ABSTRACT = ABSTRACT_STEP=$(1) ABSTRACT_IN=edge_fixed ABSTRACT_OUT=eco_abstract TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+TOP_ABSTRACT = ABSTRACT_STEP=$(1) ABSTRACT_IN=hold_swapped ABSTRACT_OUT=eco_abstract TOP_OUT=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
 	$(call TOP_TIME,abstract_$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	-log $(TOP_BUILD)/logs/abstract_$(1).log flow/top/abstract.tcl > $(TOP_BUILD)/logs/abstract_$(1).out 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/abstract_$(1).out; exit 1; }
 
-$(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LEF) $(TOP_BUILD)/edge_fixed.odb
+$(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LEF) $(TOP_BUILD)/hold_swapped.odb
 	$(call TOP_ABSTRACT,write)
 	$(call TOP_ABSTRACT,read)
 

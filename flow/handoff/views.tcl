@@ -1,6 +1,7 @@
 # Hand-off views of one level at one corner: timing model, and the abstract at the slow corner
 
 source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] .. slice view_clock.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
 
 set level $::env(HANDOFF_LEVEL)
@@ -45,6 +46,9 @@ read_spef $::env(HANDOFF_SPEF)
 
 # The model carries the tree's latency from the clock pin, not a source latency
 set_clock_latency -source 0 [all_clocks]
+if {$level eq "dsu_slice"} {
+    slice_view_clock_edge
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 if {$corner eq "slow"} {

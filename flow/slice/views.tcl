@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] view_clock.tcl]
 set_thread_count $::env(THREADS)
 
 # One corner a session, because with several loaded every model gets the
@@ -21,6 +22,7 @@ read_spef $slice_build/final.spef
 
 # The model carries the tree's latency from the clock pin, not a source latency
 set_clock_latency -source 0 [all_clocks]
+slice_view_clock_edge
 file mkdir $slice_build/views
 write_timing_model -library_name dsu_slice_$corner -cell_name dsu_slice $slice_build/views/dsu_slice_$corner.lib
 

@@ -70,7 +70,7 @@ $(TOP_OUT)/dsu_top_%.spef: $(TOP_FINAL)/final.spef
 
 # Timing models, one session a corner, and the abstracts; the top's are
 # written on the slice's hand-off views
-$(SLICE_OUT)/dsu_slice_%.lib: flow/handoff/views.tcl constraints/dsu_slice_common.sdc $(SLICE_FINAL)/final.odb \
+$(SLICE_OUT)/dsu_slice_%.lib: flow/handoff/views.tcl flow/slice/view_clock.tcl constraints/dsu_slice_common.sdc $(SLICE_FINAL)/final.odb \
 		$(SLICE_FINAL)/final.spef
 	@mkdir -p $(@D)
 	HANDOFF_LEVEL=dsu_slice HANDOFF_CORNER=$* HANDOFF_OUT=$(SLICE_OUT) HANDOFF_SLICE_OUT=$(SLICE_OUT) \
