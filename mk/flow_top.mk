@@ -211,7 +211,10 @@ $(TOP_BUILD)/eco_abstract.odb: flow/top/abstract.tcl $(TOP_SCRIPTS) $(TOP_SLICE_
 $(TOP_BUILD)/final.odb: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/eco_abstract.odb
 	$(call TOP_OPENROAD,finish)
 
+# With a recipe, make looks at their times again after the finish stage, and
+# streams the GDS in the same run
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	test -s $@
 
 TOP_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_IMAGE_LEFS := $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
