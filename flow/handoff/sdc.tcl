@@ -25,19 +25,66 @@ foreach corner $corners {
     read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
 
+# A register's clock reaches it through a clock gate when a gate drives its
+# clock net or one of the buffers and inverters ahead of it
+proc behind_clock_gate {pin} {
+    set seen {}
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_full_name $net] in $seen} {
+            return 0
+        }
+        lappend seen [get_full_name $net]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} {
+            return 0
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set pin [lindex $inputs 0]
+    }
+}
+
 # The reference pin is the register nearest the clock's mean arrival at all
-# three corners together. Sign-off picks it at each corner alone, so its pin
-# may differ by the spread of the arrivals around the mean.
+# three corners together, among the registers that no clock gate feeds.
+# Sign-off picks it at each corner alone and counts gated registers too. In
+# the test modes the gates' test enable is held at 1, and a timer with the
+# kit's Liberty then passes no clock through them, so a gated reference left
+# every scan port of the top untimed in shift.
 set ::clock_tree_built 1
 source constraints/${level}_func.sdc
 set references {}
 set reference_pins {}
-foreach name [array names ::clock_arrival::chosen] {
-    set clock [lindex [split $name ,] 0]
-    set pin $::clock_arrival::chosen($name)
+sta::worst_slack_cmd max
+foreach clock [lsort -unique [lmap name [array names ::clock_arrival::chosen] {lindex [split $name ,] 0}]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set ranked {}
+    dict for {pin pin_corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name] || [behind_clock_gate $pin]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "$clock reaches no register outside a clock gate"
+    }
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
     # Brackets in a flop's name are escaped, so that they read as part of the name
     dict set references $clock [string map {[ \\[ ] \\]} [get_full_name $pin]]
     dict set reference_pins $clock $pin
+    puts "reference of $clock: [get_full_name $pin], [llength $ranked] registers outside clock gates"
 }
 if {![dict size $references]} {
     error "the functional constraints measured no clock reference"
