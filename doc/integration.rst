@@ -7,12 +7,15 @@ single block with one set of views. What the unit does at its ports is fixed in 
 interface*, and how it is built in *Heather-DSU specification*. These notes collect what the
 neighbours and the chip's floorplan must provide, and what the hand-off holds.
 
-The unit is **not signed off**. Every figure below names the run that made it. The layouts
-are the seventh slice pass with its clock fix (RTL 13dcf5f, slice flow of 515cdc2) and the
-sixth top pass, repaired after routing, with the slice pin-edge keep-outs and clock slew
-stage (top flow of 515cdc2), on the seventh slice pass with its clock fix. Each has its whole
-sign-off run, which ends at SIGNOFF OPEN for both levels. The hand-off was built from them by
-``make handoff`` and ``make handoff-docs``. The open items close these notes.
+The unit is **not released**. Every figure below names the run that made it. The layouts are
+the tenth slice pass (RTL 87f4870, slice flow of 71be5a4 with the eco stage of 820e883), whose
+timing views were written again by the slice flow of 0a47e87 at a clock-pin transition of
+111 ps, and the tenth top pass with its hold swaps (top RTL ee21d8e, routed and repaired with
+the top flow of b369e75, hold swaps and final stages with the top flow of 043f367). Each level's
+whole sign-off run ends at SIGNOFF PASS, with 28 checks for the slice and 29 for the top, and
+flat timing of the unit (``make flat-timing``) passes in every mode and corner. The hand-off
+was built from these layouts by ``make handoff`` and ``make handoff-docs``. The open items
+close these notes, and the first two of them keep the unit from release.
 
 Views handed over
 -----------------
@@ -57,6 +60,12 @@ models also carry the scan and BIST arcs. ASAP7 has one set of extraction rules,
 of each corner is the same extraction. The SRAM Liberty views are typical only and are
 derated by 10%, so every timing figure that passes through an SRAM is an estimate.
 
+The slice's models are scalar, so each assumes one transition at the slice's clock pin. They
+are written at 111 ps, the largest that the unit's wire gives one of the four slice pins
+(``u_slice0``, the others 62 to 108 ps), so that hold into the slices and setup out of them are
+timed with the slower slice tree. The unit's own models are written with an ideal edge at the
+unit's ``clk`` pin.
+
 Outline, pins and layers
 ------------------------
 
@@ -70,7 +79,7 @@ Outline, pins and layers
      - Layers
    * - ``dsu_top``
      - 336.906 x 339.120 um
-     - 756 on the upper edge (479 on M5, 277 on M7) and 745 on the lower edge (365 on M5, 380
+     - 756 on the upper edge (381 on M5, 375 on M7) and 745 on the lower edge (433 on M5, 312
        on M7), all between x = 129.5 and 207.4 um, where the spine meets the edges
      - VDD and VSS on M9, 39 straps of 1.6 um each over the whole height, and small shapes
        where the M8 straps and one M6 rail of each net meet the left and right edges
@@ -85,7 +94,7 @@ The upper edge faces the shader pipe and carries ``req_``, ``rsp_``, ``clk`` and
 The lower edge faces L2 and the fabric and carries ``l2_``, ``ahb_``, ``hclk``, ``hrst_n`` and
 the test pins. The unit routes signals on M1 to M7 over its whole outline, and M8 and M9
 carry its power mesh, so the chip routes nothing across it. The pin figures above are read
-from the hand-off abstracts of these passes. Inside the unit the slices stand
+from the hand-off abstracts of these layouts. Inside the unit the slices stand
 two on each side of an 80 um spine, slices 0 and 2 on the left in R0, and 1 and 3 on the
 right mirrored about the y axis, with a 6.5 um channel between the upper and lower slice of
 each side. The M9 supply straps reach 9 nm past the outline at the lower and upper edges
@@ -117,9 +126,10 @@ flip-flop resets synchronously.
 
 The chip balances the texture and L1 units to the unit's clock insertion, so that the port
 budgets hold. The figures below are at the slow corner from ``make top-clock-check-final`` on
-the sixth top pass with the pin-edge keep-outs and clock slew stage, and from ``make
-slice-clock-check-final`` on the seventh slice pass with its clock fix. The mean arrivals
-are those of each level's sign-off run on the same passes.
+the tenth top pass with its hold swaps, and from ``make slice-clock-check-final`` on the tenth
+slice pass. The top's check takes the slices' latency from their models, and the slice's check
+has an ideal edge at the slice's pin. The mean arrivals are those of each level's sign-off run
+on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -128,35 +138,36 @@ are those of each level's sign-off run on the same passes.
      - Measured
      - Target
    * - ``clk`` from the unit's pin to any flop
-     - 583.8 ps
+     - 562.3 ps
      - at most 600 ps
    * - ``clk`` from the unit's pin to the four slice clock pins
-     - 237.0 to 250.5 ps
+     - 225.2 to 232.7 ps
      -
    * - skew across the slices
-     - 13.5 ps
+     - 7.5 ps
      - at most 100 ps
    * - ``clk`` from a slice's pin to its flops
-     - 264.3 to 332.0 ps, and 333.3 ps at the depth bank 0 SRAM
+     - 258.3 to 306.3 ps, SRAMs included (263.9 to 329.6 ps in the slice's models)
      - at most 350 ps
    * - skew within a slice
-     - 67.7 ps
+     - 48.0 ps
      - at most 80 ps
    * - top's own registers from the unit's pin
-     - 502.7 to 569.5 ps, mean 525.3 ps
+     - 465.4 to 549.9 ps, mean 486.8 ps
      -
-   * - mean arrival of ``clk`` at the unit's registers, slow, typical and fast
-     - 513.9, 403.3 and 339.8 ps
+   * - mean arrival of ``clk`` at the top's own registers, slow, typical and fast
+     - 475.8, 371.9 and 312.1 ps
      -
-   * - mean arrival of ``hclk`` at the unit's registers, slow, typical and fast
-     - 197.6, 143.9 and 114.7 ps
+   * - mean arrival of ``hclk`` at the top's own registers, slow, typical and fast
+     - 198.9, 145.1 and 115.8 ps
      -
    * - mean arrival of ``clk`` at a slice's registers from the slice pin
-     - 317.5, 242.9 and 201.3 ps
+     - 299.5, 226.7 and 185.9 ps
      -
 
-A neighbour that launches into the unit or captures from it sees the unit's registers at
-the mean arrival, so it balances its own tree to about 514 ps at the slow corner.
+A neighbour that launches into the unit or captures from it sees the unit's port registers,
+which are the top's own, at the mean arrival, so it balances its own tree to about 476 ps at
+the slow corner.
 
 Resets and sequencing
 ---------------------
@@ -222,12 +233,11 @@ no earlier than the clock edge at the unit's port registers.
 The table below gives what was met, as the worst slack of each group's paths in mode
 ``func`` with the hand-off constraints, setup at the slow corner and hold at the fast corner.
 The flat columns time both final netlists together with their parasitics, the model columns
-the unit's own Liberty model (``make handoff``, part model-check, on the sixth top pass with
-the pin-edge keep-outs and the seventh slice pass with its clock fix). Every group meets its
-budget flat except the shader pipe's inputs, which miss setup by 18.4 ps (21.0 ps in
-sign-off, see Constraints). Their worst path is sign-off's, from ``req_valid`` to the enable
-of a skid clock gate in the crossbar's clone. The L2 inputs meet setup with 22.8 ps to
-spare.
+the unit's own Liberty model (``make handoff``, part model-check, on the tenth top pass with
+its hold swaps and the tenth slice pass). Every group meets its budget flat. The shader pipe's
+inputs have the least setup in hand, 4.7 ps (0.2 ps in sign-off, see Constraints), on
+sign-off's worst path from ``req_data[333]`` to the crossbar's ``skid_layer_stride[5]``. The
+L2 inputs meet setup with 20.8 ps to spare.
 
 .. include:: port_timing.rst
 
@@ -241,8 +251,11 @@ Constraints
 -----------
 
 Each mode's SDC in the hand-off stands alone. The budgets count from the register nearest
-the clock's mean arrival, measured on the final layout with all three corners loaded, and the
-SDC names that register's clock pin as the reference of every port delay.
+the clock's mean arrival, measured on the final layout with all three corners loaded, among
+the registers that no clock gate feeds. The SDC names that register's clock pin as the
+reference of every port delay. A gated reference would lose its clock in ``shift`` and
+``bist`` in a timer that passes no edge through a gate whose test enable is held at 1, and
+every port delay with it.
 
 .. list-table::
    :header-rows: 1
@@ -252,30 +265,35 @@ SDC names that register's clock pin as the reference of every port delay.
      - Reference pin
    * - ``dsu_top``
      - ``clk``
-     - ``u_return.update_range\[152\]$_DFF_P_/CLK`` (515.1, 403.1 and 338.6 ps)
+     - ``u_return.port_kind\[2\]$_DFF_P_/CLK`` (475.8, 372.5 and 312.7 ps)
    * - ``dsu_top``
      - ``hclk``
-     - ``staging_meta_base\[2\]$_DFF_P_/CLK`` (197.6, 143.9 and 114.6 ps)
+     - ``u_registers.running_seen$_DFF_P_/CLK`` (199.8, 148.0 and 119.5 ps)
    * - ``dsu_slice``
      - ``clk``
-     - ``u_queue.entry\[64\]$_DFF_P_/CLK`` (317.5, 242.7 and 201.3 ps)
+     - ``u_queue.head\[1\]$_SDFF_PN0_/CLK`` (298.8, 227.2 and 186.5 ps)
 
 The arrivals in parentheses are those of the reference pin at the slow, typical and fast
 corners, from the clock reference files of the hand-off. Sign-off picks the reference at each
-corner alone, so its pin may differ from these by the spread of the arrivals around the
-mean. ``make handoff`` reads each SDC back on its level's netlist and parasitics in OpenROAD.
-In ``func`` and ``bist`` the slice gave the sign-off run's slack to 0.7 ps at every corner
-(setup -35.0 ps at SS, hold 7.6 ps at FF). The top gave setup -18.4 ps at SS, where sign-off
-reads -21.0 ps, and the same hold (4.9 ps at FF). Its worst path starts at ``req_valid``,
-whose input delay counts from the reference register. Sign-off's register at SS alone
-(``u_crossbar.skid_depth[443]``) is reached at 552.5 ps, 2.5 ps after the late arrival of the
-hand-off's (550.0 ps), which moves the slack by about the same amount.
+corner alone and among all registers, so its pin may differ from these by the spread of the
+arrivals around the mean. ``make handoff`` reads each SDC back on its level's netlist and parasitics in OpenROAD.
+In ``func`` and ``bist`` the slice gives the sign-off run's slack at the slow and fast corners
+(setup 10.2 ps at SS, hold 8.2 ps at FF) and every hold figure. At the typical corner it gives
+107.9 ps of setup, where sign-off reads 108.4 ps, since the worst path there starts at a port
+and sign-off takes another reference register. The top gives setup 4.7 ps at SS, where
+sign-off reads 0.2 ps, and the same hold at every corner (5.1 ps at FF). Its worst path
+starts at ``req_data[333]``, whose input delay counts from the reference register. Sign-off's
+register at SS alone (``u_crossbar.skid_depth[258]``) is reached at 512.5 ps, 4.4 ps after the
+late arrival of the hand-off's (508.1 ps), which moves the slack by about the same amount. At
+the typical and fast corners the top's figures differ from sign-off's by 2.5 and 0.8 ps.
 
 In ``shift``, OpenSTA passes no rising edge through a clock gate whose test enable is held
 at 1, so registers behind clock gates go untimed there. The read-back of the ``shift``
-constraints reads 8.4 ps of hold at FF on the slice and 5.1 ps on the top, where sign-off,
-which times those registers, reads 7.6 and 4.9 ps. Both of sign-off's worst paths end behind
-a clock gate. A tool that times the ``shift`` constraints must be checked for this.
+constraints reads 10.1 ps of hold at FF on the slice and 7.3 ps on the top, where sign-off,
+which times those registers, reads 8.2 and 5.1 ps. Both of sign-off's worst paths end behind
+a clock gate. A tool that times the ``shift`` constraints must be checked for this. The port
+paths are timed, since the reference registers stand outside the gates: the top's worst
+``shift`` setup reads 4407.9 ps at SS, against sign-off's 4412.3 ps at ``scan_out[3]``.
 
 A tool that times the unit by its Liberty model has no register pins. There each input
 delay grows by the reference register's arrival at that corner, its late arrival for the
@@ -287,30 +305,87 @@ Liberty model against flat timing
 ---------------------------------
 
 The unit's Liberty model does not match flat timing at its ports (table in Ports and budgets).
-The model check of ``make handoff`` on the sixth top pass with the pin-edge keep-outs and the
-seventh slice pass with its clock fix reads the following. At every input the model is
-optimistic, by up to 35.1 ps of setup at the slow corner (``bist_start``, 33.3 ps at the L2
-inputs), up to 24.1 ps of hold at the fast corner (shader pipe inputs) and up to 35.5 ps of
-hold at the slow corner (L2 inputs). At the AHB outputs it is optimistic too, by 18.4 ps of
-setup at the slow corner and up to 5.2 ps of hold. At the other outputs it is pessimistic, by
-up to 21.5 ps of setup and 16.3 ps of hold. The model turns every path into one arc against
-the unit's clock pin, and the early and late arrivals of the unit's own tree (480.2 and 550.0
-ps at SS at the reference register, under 5% OCV each way) seem to enter those arcs
-differently from flat timing, which times each register against its own clock arrival. The
-cause has not been traced further. An integrator who times the unit by its model must keep 36
-ps of setup and 36 ps of hold in hand at the unit's inputs and 19 ps of setup and 6 ps of hold
-at its AHB outputs, or time the unit flat from its netlists, parasitics and constraints. The
-slice's models were written the same way, and the top's sign-off times the slices by them, so
-the same kind of error may sit at the slice boundaries. Flat timing reads the paths across
-them directly (+117.7 ps of setup at SS and +2.9 ps of hold at FF).
+The model check of ``make handoff`` on the tenth top pass with its hold swaps and the tenth
+slice pass times each port group in mode ``func`` both ways at both corners. The table gives
+the model's worst slack less the flat one in ps, so a positive figure is the model's optimism.
 
-The project's own flat timing (``make flat-timing``, on the same passes) sources the
-constraints with the sign-off helper in a flat session. Its port budgets count from the
-top's own registers (mean arrival 513.9 ps at SS, against 538.5 ps over the whole unit), and
-at SS it takes sign-off's reference register, ``u_crossbar.skid_depth[443]``. Its -21.0 ps
-at ``req_valid`` is therefore sign-off's figure, and -18.4 ps against the hand-off's
-reference. Its worst misses, -35.0 ps at bank 1's write data and -9.1 ps at lane 3's plane
-registers in every slice, do not depend on the reference.
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+     - Setup at FF
+   * - shader_in
+     - +43.7
+     - +21.7
+     - +31.5
+     - +29.3
+   * - shader_out
+     - -16.1
+     - -11.6
+     - -14.8
+     - -10.9
+   * - l2_in
+     - +34.3
+     - +20.6
+     - +33.1
+     - +23.3
+   * - l2_out
+     - -17.8
+     - -9.2
+     - -11.0
+     - -12.4
+   * - ahb_in
+     - +16.9
+     - +11.1
+     - +23.9
+     - +17.0
+   * - ahb_out
+     - +25.8
+     - -1.9
+     - -4.8
+     - +10.0
+   * - bist_in
+     - +34.9
+     - +20.3
+     - +33.2
+     - +20.9
+   * - test_out
+     - -17.8
+     - -8.2
+     - -10.6
+     - -13.6
+
+At every input the model is optimistic in both setup and hold, by up to 43.7 ps of setup at
+the slow corner (shader pipe inputs) and up to 33.2 ps of hold at the slow corner
+(``bist_start``, 33.1 ps at the L2 inputs). At the AHB outputs it is optimistic in setup, by
+25.8 ps at the slow corner, and pessimistic in hold. At the other outputs it is pessimistic in
+both, by up to 17.8 ps of setup and 14.8 ps of hold. The model turns every path into one arc
+against the unit's clock pin, and the early and late arrivals of the unit's own tree (443.5
+and 508.1 ps at SS at the reference register, under 5% OCV each way) seem to enter those arcs
+differently from flat timing, which times each register against its own clock arrival. The
+cause has not been traced. An integrator who times the unit by its model must keep 44 ps of
+setup and 34 ps of hold in hand at the unit's inputs and 26 ps of setup at its AHB outputs, or
+time the unit flat from its netlists, parasitics and constraints.
+
+The slice's models are built the same way, and the top's sign-off times the slices by them,
+so the same kind of error sits at the slice boundaries. A one-off comparison on the tenth top
+pass before its hold swaps found the top's timing on those models up to 8.6 ps more
+optimistic in hold than flat timing at the 215 slice input pins compared (run record *Flat
+timing*, section *Tenth top pass with its hold swaps into the slices*). Its cause has not been
+traced either.
+Flat timing reads the paths across the boundaries directly (+52.7 ps of setup at SS and
++3.2 ps of hold at FF).
+
+The project's own flat timing (``make flat-timing``, on the same layouts) sources the
+constraints with the sign-off helper in a flat session. Its port budgets count from the top's
+own registers (mean arrival 475.8 ps at SS, against 507.9 ps over the whole unit), and at SS it
+takes sign-off's reference register, ``u_crossbar.skid_depth[258]``. Its 0.2 ps at
+``req_data[333]`` is therefore sign-off's figure, and 4.7 ps against the hand-off's reference.
+Its worst hold, 3.2 ps at FF from the crossbar's ``out_depth[150]`` into ``u_slice0``, runs
+between registers and does not depend on the reference.
 
 Obligations of the neighbours
 -----------------------------
@@ -409,12 +484,12 @@ it is unknown after reset until the chains are shifted. The chip must ignore it 
 Scan chains
 -----------
 
-There are 21 chains with 57,601 scan flops in all, as listed by ``make handoff`` on the
-current passes. Each slice's four chains reach unit ports
-unchanged, through buffers only, which ``scripts/unit_chains.py`` traces in the top's netlist
-for the hand-off's chain list. Shift runs at 100 MHz on both clocks, so the longest chain
-loads in 32.3 us. ASAP7's scan flip-flop has only an inverted output, so data is inverted at
-every stage, and a chain of odd length returns its input inverted.
+There are 21 chains with 61,779 scan flops in all, as listed by ``make handoff`` on these
+layouts. Each slice's four chains reach unit ports unchanged, through buffers only, which
+``scripts/unit_chains.py`` traces in the top's netlist for the hand-off's chain list. Shift
+runs at 100 MHz on both clocks, so the longest chain loads in 31.2 us. ASAP7's scan flip-flop
+has only an inverted output, so data is inverted at every stage, and a chain of odd length
+returns its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -426,21 +501,20 @@ every stage, and a chain of odd length returns its input inverted.
    * - ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]``, k = 0 to 3
      - slice k (``u_slice0`` to ``u_slice3``)
      - ``clk``
-     - 2,780, 2,780, 2,780 and 2,781
+     - 3,116, 3,117, 3,116 and 3,117
    * - ``scan_in[19:16]`` to ``scan_out[19:16]``
      - the top's own
      - ``clk``
-     - 3,228 each
+     - 2,927 each
    * - ``scan_in[20]`` to ``scan_out[20]``
      - the top's register block
      - ``hclk``
-     - 205
+     - 207
 
 No chain mixes ``clk`` and ``hclk``, and no chain ends on a synchronizer's first stage.
 ``make unit-scan-check`` shifts a random sequence through all 21 chains from the unit's ports
-on both final netlists together, and passed on the current passes (run record *Netlist
-simulations*, section *Sixth top pass with the slice pin-edge keep-outs, seventh slice pass
-with its clock fix*).
+on both final netlists together, and it passed on those of these layouts (``make
+netlist-sims``, all 61,779 flops).
 
 Memory BIST
 -----------
@@ -448,12 +522,11 @@ Memory BIST
 To run the memory test, hold ``bist_mode`` high, raise ``bist_start``, wait for ``bist_done``,
 read ``bist_fail`` (bit k for slice k, bit 4 for the top), then lower ``bist_start``. The four
 slice controllers and the top's run together, each a March C- over its own SRAMs. The test
-takes 5,127 cycles, about 4.8 us at 1.06 GHz, from the ``clk`` edge that first samples
+takes 5,129 cycles, about 4.8 us at 1.06 GHz, from the ``clk`` edge that first samples
 ``bist_start`` high to the edge after which ``bist_done`` is high (bench, test=bist, on the
-RTL). ``req_ready``
-is low from the second ``clk`` edge that samples ``bist_mode`` high. The test overwrites every
-SRAM, so raise ``bist_mode`` only while the unit is idle and assert ``rst_n`` before
-functional use.
+RTL in the top's sign-off run and on the final netlists). ``req_ready`` is low from the second
+``clk`` edge that samples ``bist_mode`` high. The test overwrites every SRAM, so raise
+``bist_mode`` only while the unit is idle and assert ``rst_n`` before functional use.
 
 Power and IR drop
 -----------------
@@ -482,22 +555,25 @@ specification's access figure, so power and IR drop are estimates.
 
 .. include:: handoff_tables.rst
 
-The unit reads 2.047% on VDD and 2.082% on VSS at virus power, 2.558% and 2.602% at 1.25
-times, within the specification's 3%. Each level is within its share. The slice reads 0.351%
-on VDD and 0.315% on VSS against 0.4%, and the top 1.696% and 1.766% against 2.0%. The hot
+The unit reads 2.046% on VDD and 2.111% on VSS at virus power, 2.557% and 2.639% at 1.25
+times, within the specification's 3%. Each level is within its share. The slice reads 0.349%
+on VDD and 0.338% on VSS against 0.4%, and the top 1.696% and 1.773% against 2.0%. The hot
 spots below are read from the IR tables of the two sign-off runs:
 
-- In the slice, the worst points are clock tree leaf buffers in the lower left, just right of
-  the metadata array (VDD at ``clkbuf_leaf_133_clk_regs``, 35.2 and 25.1 um, and VSS at
-  ``clkbuf_leaf_138_clk_regs``, 31.8 and 7.6 um). The decompressor lanes stay under 1.4 mV and
-  the tile buffer's logic under 1.5 mV. The stencil array's own supply pins read 2.1 mV.
+- In the slice, VDD drops most, 2.45 mV, among buffers of the placement repair near the
+  middle of the slice (``place5835`` and its neighbours, 68.4 and 70.5 um). VSS drops most,
+  2.37 mV, at two clock tree leaf buffers in the lower left, right of the metadata array
+  (``clkbuf_leaf_14_clk_regs`` and ``clkbuf_leaf_9_clk_regs``, 35.2 and 45.4 um). The
+  decompressor lanes' cells stay under 1.6 mV and the tile buffer's logic under 0.9 mV. The
+  stencil array's own supply pins read 2.1 mV on VDD and 2.0 mV on VSS.
 - At the top, the slices draw most of the current, and the worst drop is at their pins. It
   is uneven between the sides. VSS drops 11.8 and 12.4 mV at slices 0 and 2 and 7.8 and
-  8.2 mV at slices 1 and 3, while VDD drops 9.8 and 10.3 mV at slices 0 and 2 and 11.3 and
+  8.2 mV at slices 1 and 3, while VDD drops 9.9 and 10.4 mV at slices 0 and 2 and 11.3 and
   11.9 mV at slices 1 and 3. Each bump's straps lie on one side of its centre, which may
   explain the mirrored pattern. This has not been checked. The spine's own cells peak at
-  7.4 mV on VDD, at the clock trunk buffer ``clktrunk_branch2``, and 6.6 mV on VSS, at the
-  clock buffer of a hier-Z SRAM, both at y = 222 um just below the hier-Z SRAMs.
+  6.6 mV on VDD, at the clock trunk buffer ``clktrunk_branch2``, and 6.1 mV on VSS, at the
+  clock tree buffers ``clkbuf_4_13__f_clk_regs`` and ``clkbuf_3_6_0_clk_regs``, both at
+  y = 222 um just below the hier-Z SRAMs.
 - In the unit, the worst points are the slice hot spots above, in slice 3 for VDD and in
   slice 2 for VSS.
 
@@ -508,32 +584,26 @@ runs named in the tables and copied by ``make handoff-docs``.
 Open items
 ----------
 
-These stand open on the layouts that the hand-off comes from. The first five stand in
-``signoff/pending`` with their figures, and the rest are weaknesses of the hand-off. Routing,
-LVS, electrical and clocks pass at both levels in their sign-off runs.
+These stand open on the layouts that the hand-off comes from. Both levels' sign-off runs pass
+every check, and flat timing passes in every mode and corner. The first two items keep the
+unit from release, the second standing in ``signoff/pending`` with its figures. The rest are
+weaknesses of the hand-off.
 
-- Slice setup misses by 35.0 ps at the slow corner on 23 endpoints (TNS -240.5 ps), from the
-  fill engine's ``writer_slot`` select to bank 1's write data and into lane 3's gated plane
-  registers. The routed layout read -93.5 ps before the flavour swaps, which are all that
-  the routed-database repair does. Hold passes (+7.6 ps at FF).
-- The top misses setup at the slow corner by 21.0 ps on 2 endpoints (TNS -30.9 ps), from
-  ``req_valid`` into the enables of the crossbar clone's two skid clock gates. The gates are
-  clocked at 341.3 ps, 211 ps ahead of the register that the port budget counts from
-  (552.5 ps). Hold passes at every corner.
-- The top's levels check is open because the slice's run ends OPEN on its setup.
-- Flat timing of both levels fails on the slices' own setup, -35.0 ps at the slow corner in
-  ``func`` and ``bist`` (TNS -208.4 ps), at their write-data and plane paths. Its report also
-  lists the top's two gate enables above (-21.0 and -9.9 ps). Hold passes in every mode and
-  corner, +2.9 ps across the slice boundaries and +4.0 ps inside the copies at FF, and
-  ``shift`` passes with every flip-flop clocked.
-- The power-virus run reaches 28% of the L2 port, 19% of it write-backs, against 90% with
-  write-backs in the majority (``virus_check``). Its expansion (92%) and responses (46%) meet
+- The release run, ``make signoff`` from a clean checkout, has not been made on this RTL. The
+  sign-off runs above were made on layouts built stage by stage in a build folder.
+- The power-virus run reaches 29% of the L2 port, 19% of it write-backs, against 90% with
+  write-backs in the majority (``virus_check``). Its expansion (93%) and responses (46%) meet
   the specification's figures. The virus power and the IR figures may therefore be low. A
   clear-value read takes an arbiter pick and each write-back stops its slice's miss sequencer,
   so no request mix reaches both (*Heather-DSU specification*, section *Power virus*).
-- The unit's Liberty model is up to 35.1 ps optimistic in setup and 35.5 ps in hold at its
-  inputs against flat timing, and 18.4 ps in setup and 5.2 ps in hold at its AHB outputs (see
-  Liberty model against flat timing).
+- The unit's Liberty model is up to 43.7 ps optimistic in setup and 33.2 ps in hold at its
+  inputs against flat timing, and 25.8 ps in setup at its AHB outputs (see Liberty model
+  against flat timing).
+- The slice's models take one clock-pin transition, 111 ps, for all four copies. Before the
+  top's hold swaps, the top's timing on them read up to 8.6 ps more hold than flat timing at
+  the slice input pins, for a reason not traced. The hold swaps keep 10 ps at the functional
+  slice input pins in the top's timing, and flat timing (+3.2 ps at FF) is the check that this
+  sufficed.
 - The top's drop at each slice is one figure for all its pins (see Power and IR drop).
 - The timing models and constraints were read back and timed on the current layouts, but
   no chip-level run has used them.

@@ -899,3 +899,23 @@ named in the last column.
      -
      -
      - Flat timing
+   * - top
+     - tenth pass with hold swaps into the slices, on the tenth slice pass's views written at the clock pin's transition (0a47e87), top flow of 043f367
+     - final
+     - +1.9 (sign-off +0.2, PASS)
+     - 0
+     - 0.3 (flow constraints; sign-off 5.1)
+     - 0
+     - 0 markers
+     - 9,349.9
+     - Top routing, hold swaps into the slices
+   * - both
+     - flat timing: tenth top pass with its hold swaps, with four copies of the tenth slice pass
+     - flat timing
+     - +0.2
+     - 0
+     - 3.2 (FF)
+     -
+     -
+     -
+     - Flat timing

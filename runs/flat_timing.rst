@@ -573,3 +573,66 @@ The top's flow reads hold of at least +5.1 ps at FF on every path, through the s
 Liberty view, and its repair keeps no margin for the difference that flat timing shows. The
 inverter is already of the slowest flavour, so the top's hold swaps could not have slowed it.
 Inside the copies hold reads +5.8 ps at FF, where the slice alone reads +8.2 ps.
+
+Tenth top pass with its hold swaps into the slices
+--------------------------------------------------
+
+The top's own timing of the tenth pass read 18.6 ps of hold at FF on the path that flat
+timing failed by 0.3 ps (``out_depth[23]`` into slice 0's ``req_depth[23]``). Read side by
+side, the two reports differ in the slice's clock:
+
+.. code-block:: text
+
+   fast corner, ps                               top on the view    flat
+   clock at u_slice0/clk (top's wire included)        177.3         177.3
+   transition at that pin                             106.0         106.0
+   slice clock pin to u_queue.entry[1623]/CLK         -             206.7
+   view: min_clock_tree_path                          152.5         -
+   hold constraint at req_depth[23] from clk          137.8         -
+
+The view was written with an ideal edge at the clock pin, and its arcs are scalar, so it
+cannot follow the transition that the top's wire gives. A slice session on the same
+database, with the clock pin's transition set to 106 ps, put the clock at that register at
+206.9 ps, as flat timing has it, and a fast view written so moved every clock arc by 11.4 to
+13.1 ps. The slow view moved by 21.6 to 23.3 ps. The top's wire gives u_slice0 and u_slice1
+106 to 111 ps and u_slice2 and u_slice3 62 to 69 ps, so the slice's views now take 111 ps
+(flow/slice/view_clock.tcl, 0a47e87).
+
+With those views the top's timing of the unchanged layout read +7.5 ps on ``req_depth[23]``,
+and -3.0 ps at the scan_in pins of slices 2 and 3, whose real transition is smaller than the
+views assume. A flat session at FF in func then reported the worst hold path through each of
+the 215 slice input pins that the top read under 25 ps. That session was a one-off copy of
+the flat script with a loop over the pins added, not a make target. Against the top's timing
+on the new views:
+
+.. code-block:: text
+
+   top minus flat, ps        u_slice0   u_slice1   u_slice2   u_slice3
+   pins with a hold path         79         84         20         26
+   largest (top reads more)     8.1        8.6        5.6        0.3
+
+The other six pins (u_slice0's clock pin, and scan_in pins of slices 2 and 3, which the
+functional mode holds at 0) have no hold path in func. Thirteen pins read 6 ps or more above
+flat timing, twelve at u_slice0 and one at u_slice1, and none more than 8.6 ps. That remaining difference was not traced to its cause. The top's new
+hold swap stage (Top routing, hold swaps into the slices) aims at 10 ps on the top's timing
+at every slice input pin.
+
+make flat-timing on the final netlist and parasitics of the tenth top pass after that stage
+(top flow of 043f367), with the tenth slice pass:
+
+.. code-block:: text
+
+   corner mode    setup_wns  setup_tns  hold_wns  hold_tns  setup_across  hold_across  hold_inside  verdict
+   slow   func         0.2        0.0      16.0       0.0          52.7         35.3         16.0   PASS
+   slow   shift     4411.7        0.0      16.0       0.0        4411.7         35.3         16.0   PASS
+   slow   bist         0.2        0.0      16.0       0.0          52.7         35.3         16.0   PASS
+   fast   func       170.8        0.0       3.2       0.0         449.6          3.2          5.8   PASS
+   fast   shift     4610.0        0.0       3.2       0.0        4610.0          3.2          5.8   PASS
+   fast   bist       170.8        0.0       3.2       0.0         449.6          3.2          5.8   PASS
+
+Flat timing passes in every mode and corner. Hold across the boundaries at FF reads +3.2 ps
+at u_slice0 (``out_depth[150]`` into ``req_depth[150]`` and queue entry 550; the top read
+11.0 ps there, and it took no swap), +8.6 ps at u_slice1, +7.5 ps at u_slice2 and +14.7 ps at
+u_slice3. ``req_depth[23]``, whose crossbar register took the slower flavour, no longer
+shows among the ten worst endpoints. Setup and hold inside the copies are as before, since
+neither the slice nor its parasitics changed.

@@ -1,42 +1,34 @@
 Hand-off
 ========
 
-The hand-off was built on the current final layouts, the seventh slice pass with its clock
-fix (RTL 13dcf5f, slice flow of 515cdc2) and the sixth top pass, repaired after routing, with
-the slice pin-edge keep-outs and clock slew stage (top flow of 515cdc2), on the seventh slice
-pass with its clock fix. It used the whole sign-off run of each level, in a build folder of
-its own:
+The hand-off was built on the current final layouts: the tenth slice pass (RTL 87f4870,
+slice flow of 71be5a4 with the eco stage of 820e883), its views written at the clock pin's
+transition by the slice flow of 0a47e87, and the tenth top pass with its hold swaps (top RTL
+ee21d8e, top flows of b369e75 and 043f367). It used the whole sign-off run of each level,
+both SIGNOFF PASS, in the build folder of those layouts:
 
 .. code-block:: text
 
-   make handoff BUILD=... HANDOFF_THREADS=4 \
-       HANDOFF_SLICE_RUN="slice pass 7 with its clock fix (RTL 13dcf5f, slice flow 515cdc2)" \
-       HANDOFF_TOP_RUN="top pass 6 repaired after routing, with the pin-edge keep-outs (top flow 515cdc2)"
-   make handoff-docs BUILD=... HANDOFF_THREADS=4 \
-       HANDOFF_SLICE_RUN="slice pass 7 with clock fix (RTL 13dcf5f, flow 515cdc2)" \
-       HANDOFF_TOP_RUN="top pass 6 with edge fix (flow 515cdc2)"
+   make -j4 handoff BUILD=... HANDOFF_THREADS=2 \
+       HANDOFF_SLICE_RUN="tenth slice pass (RTL 87f4870, slice flow of 71be5a4 with the eco stage of 820e883; views of 0a47e87)" \
+       HANDOFF_TOP_RUN="tenth top pass with its hold swaps (top RTL ee21d8e, top flow of b369e75, hold swaps of 0a47e87)"
+   make handoff-docs BUILD=... (same run names)
 
-Every view was written and read back, with all ten read-back parts passing and no warning
-beyond those that the make file allows with its reason. The copies, timing models, abstracts,
-constraints and chain lists had already been written in the same folder by an earlier make
-run on two threads, and ``make handoff`` found them current. It then drew the IR maps, wrote
-the power tables, read every view back and ran the model check. The run time of the whole
-build was not recorded. ``make handoff-docs`` drew the maps and wrote the tables again, ran
-the model check again with the same figures, and copied maps and tables into ``runs/`` and
-``doc/``. Its last run used the shorter run names above, which the copied tables and maps
-carry. The copies equal the hand-off's own files.
+The first run, on 043f367, wrote every view and passed all ten read-back parts, but the top's
+``shift`` constraints timed no scan port (Faults found on the way). With the constraints
+script of 3dd25fc the second run wrote the constraints of both levels again and repeated the
+read-back and the model check. Their run times were not recorded.
+``make handoff-docs`` then copied the maps and tables into ``runs/`` and ``doc/``. The hand-off's
+slice models equal the slice flow's views line for line.
 
 Read-back against sign-off
 --------------------------
 
 Each mode's stand-alone SDC was read on its level's netlist with the parasitics of all
-three corners. In ``func`` and ``bist`` the slice matches its sign-off run to 0.7 ps at every
-corner. The top differs at SS by the arrival of its reference register. The hand-off takes
-the register nearest the mean at all three corners (``u_return.update_range[152]``, 550.0 ps
-late at SS) and sign-off the one nearest at SS alone (``u_crossbar.skid_depth[443]``,
-552.5 ps). The worst path starts at ``req_valid``, so it reads 2.6 ps better on the hand-off's
-reference, and the worst ``shift`` path ends at an output (``scan_out[7]``), so it reads
-2.6 ps worse.
+three corners. The budgets' reference is the register nearest the mean arrival at all three
+corners among those that no clock gate feeds (``u_queue.head[1]`` on the slice,
+``u_return.port_kind[2]`` and ``u_registers.running_seen`` on the top). Sign-off takes the
+nearest register at each corner among all of them.
 
 .. list-table::
    :header-rows: 1
@@ -47,32 +39,34 @@ reference, and the worst ``shift`` path ends at an output (``scan_out[7]``), so 
      - Hold at FF, read-back
      - Hold at FF, sign-off
    * - slice, func and bist
-     - -35.0 ps
-     - -35.0 ps
-     - 7.6 ps
-     - 7.6 ps
+     - 10.2 ps
+     - 10.2 ps
+     - 8.2 ps
+     - 8.2 ps
    * - slice, shift
-     - 9022.0 ps
-     - 9022.0 ps
-     - 8.4 ps
-     - 7.6 ps
+     - 9067.2 ps
+     - 9067.2 ps
+     - 10.1 ps
+     - 8.2 ps
    * - top, func and bist
-     - -18.4 ps
-     - -21.0 ps
-     - 4.9 ps
-     - 4.9 ps
-   * - top, shift
-     - 4410.6 ps
-     - 4413.2 ps
+     - 4.7 ps
+     - 0.2 ps
      - 5.1 ps
-     - 4.9 ps
+     - 5.1 ps
+   * - top, shift
+     - 4407.9 ps
+     - 4412.3 ps
+     - 7.3 ps
+     - 5.1 ps
 
-In ``shift`` the read-back's hold is better than sign-off's, because OpenSTA passes no rising
-edge through a clock gate whose test enable is held at 1 and leaves the registers behind it
-untimed. Sign-off's worst shift hold paths end at such registers, on the slice
-``l2_response_data[9]`` to ``u_fill.g_slot[0].stored[9]`` (7.6 ps, behind the fill slot's
-clock gate) and on the top ``u_l2_arbiter.port_data[109]`` to ``u_l2_arbiter.queue_data[109]``
-(4.9 ps, behind a queue entry's clock gate). The integration notes warn of it.
+The top's worst setup path starts at ``req_data[333]``, whose input delay counts from the
+reference. Sign-off's register at SS, ``u_crossbar.skid_depth[258]``, is reached at 512.5 ps,
+and the hand-off's at 508.1 ps (late), so the read-back reads 4.5 ps more setup. At TT the
+slice reads 107.9 against 108.4 ps, and the top 109.6 against 107.1 ps. In ``shift`` the
+read-back's hold is better than sign-off's, because OpenSTA passes no rising edge through a
+clock gate whose test enable is held at 1 and leaves the registers behind it untimed. Both
+levels' worst shift hold paths at sign-off end behind such gates. The integration notes warn
+of it.
 
 Faults found on the way
 -----------------------
@@ -112,63 +106,72 @@ chain tracer, given a slice chain list whose first chain lists fewer flops than 
 stopped with ``chain scan_in[0] lists 2779 flops for a length of 2781``. The IR map script's
 failures are in its tests.
 
+A gated reference fault was found on the current passes. The helper's register for the top's
+``clk``, ``u_l2_arbiter.slice_rsp_data[81]``, sits behind a queue entry's clock gate. In
+``shift`` the read-back, which uses the kit's Liberty, saw no clock there, so every port delay
+lost its clock and no scan port path was timed: its worst setup at SS read 9076.3 ps, a path
+between registers, where sign-off reads 4412.3 ps at ``scan_out[3]``. The slice's shift
+read-back was off at TT and FF in the same way (9273.8 against 9165.4 ps at TT), which the
+earlier passes' record had left untraced. The constraints script now ranks only registers that
+no clock gate feeds (3dd25fc), and both read-backs then agree with sign-off as in the table
+above.
+
 The unit's model against flat timing
 ------------------------------------
 
-The model check of ``make handoff`` on these passes, mode ``func``:
+The model check of ``make handoff`` on these passes, mode ``func``, with the constraints of
+3dd25fc:
 
 .. code-block:: text
 
    group                    setup at SS, ps                 hold at FF, ps
                   model     flat model-flat      model     flat model-flat
-   shader_in       13.7    -18.4      +32.1       41.8     17.7      +24.1
-   shader_out     141.5    161.0      -19.5       31.0     43.5      -12.5
-   l2_in           56.1     22.8      +33.3       33.5     10.5      +23.0
-   l2_out          81.9    103.4      -21.5       35.2     44.9       -9.7
-   ahb_in         461.2    443.4      +17.8       31.0     20.1      +10.9
-   ahb_out        366.0    347.6      +18.4       65.5     61.2       +4.3
-   bist_in        207.7    172.6      +35.1       50.4     28.1      +22.3
-   test_out        89.2    107.4      -18.2       58.0     71.1      -13.1
+   shader_in       48.4      4.7      +43.7       50.4     28.7      +21.7
+   shader_out     154.0    170.1      -16.1       29.2     40.8      -11.6
+   l2_in           55.1     20.8      +34.3       39.7     19.1      +20.6
+   l2_out          81.6     99.4      -17.8       29.4     38.6       -9.2
+   ahb_in         467.6    450.7      +16.9       39.5     28.4      +11.1
+   ahb_out        371.0    345.2      +25.8       48.3     50.2       -1.9
+   bist_in        198.2    163.3      +34.9       43.6     23.3      +20.3
+   test_out        81.6     99.4      -17.8       37.2     45.4       -8.2
 
    group                     hold at SS, ps                setup at FF, ps
-   shader_in       90.2     55.3      +34.9      190.3    167.3      +23.0
-   shader_out      66.4     82.7      -16.3      305.0    318.9      -13.9
-   l2_in          100.3     64.8      +35.5      218.4    201.6      +16.8
-   l2_out          69.7     82.4      -12.7      214.2    229.0      -14.8
-   ahb_in          93.2     69.7      +23.5      729.8    715.8      +14.0
-   ahb_out        125.6    120.4       +5.2      664.0    657.1       +6.9
-   bist_in         96.8     63.9      +32.9      311.0    291.4      +19.6
-   test_out       123.2    137.3      -14.1      249.6    261.3      -11.7
+   shader_in       93.1     61.6      +31.5      199.3    170.0      +29.3
+   shader_out      69.4     84.2      -14.8      307.2    318.1      -10.9
+   l2_in          101.0     67.9      +33.1      201.1    177.8      +23.3
+   l2_out          69.5     80.5      -11.0      212.0    224.4      -12.4
+   ahb_in         102.0     78.1      +23.9      705.4    688.4      +17.0
+   ahb_out         97.6    102.4       -4.8      666.8    656.8      +10.0
+   bist_in        104.3     71.1      +33.2      317.7    296.8      +20.9
+   test_out        82.1     92.7      -10.6      246.3    259.9      -13.6
 
-The model is optimistic at every input and at the AHB outputs, and pessimistic at the other
-outputs. The worst optimism is 35.1 ps of setup at SS and 35.5 ps of hold at SS, both at the
-inputs. On the fifth slice pass and the fourth top pass it was 39.5 ps of setup at SS, and
-the AHB outputs were then pessimistic in hold (-5.6 ps). The cause has not been traced. The
-integration notes give the margins that an integrator must keep.
+The model is optimistic at every input and in setup at the AHB outputs, and pessimistic at
+the other outputs. The worst optimism is 43.7 ps of setup at SS (shader inputs) and 33.2 ps
+of hold at SS (``bist_start``); on the earlier passes it was 35.1 and 35.5 ps. The unit's
+model is written with an ideal edge at its clock pin, as the slice's views were before
+0a47e87, but the cause has not been traced. The integration notes give the margins that an
+integrator must keep.
 
 IR drop
 -------
 
 .. code-block:: text
 
-   unit VDD: worst drop 14.326 mV, 2.047% at u_slice3/clkbuf_leaf_133_clk_regs (301.752, 25.110);
-       at 1.25 times the load 2.558% against 3.0%
-       top's drop at the pins of u_slice0 to 3: 9.827, 11.288, 10.347, 11.869 mV
-   unit VSS: worst drop 14.571 mV, 2.082% at u_slice2/clkbuf_leaf_138_clk_regs (31.806, 7.560);
-       at 1.25 times the load 2.602% against 3.0%
-       top's drop at the pins of u_slice0 to 3: 11.801, 7.796, 12.365, 8.186 mV
+   unit VDD: worst drop 14.320 mV, 2.046% at u_slice3/FILLER_257_1245 (268.542, 70.470);
+       at 1.25 times the load 2.557% against 3.0%
+       top's drop at the pins of u_slice0 to 3: 9.854, 11.312, 10.376, 11.874 mV
+   unit VSS: worst drop 14.776 mV, 2.111% at u_slice2/clkbuf_leaf_14_clk_regs (35.154, 45.360);
+       at 1.25 times the load 2.639% against 3.0%
+       top's drop at the pins of u_slice0 to 3: 11.835, 7.810, 12.408, 8.185 mV
 
-Each level stays within its share. The slice reads 0.351% on VDD and 0.315% on VSS against
-0.4%, and the top 1.696% and 1.766% against 2.0%.
+Each level stays within its share. The slice reads 0.349% on VDD and 0.338% on VSS against
+0.4%, and the top 1.696% and 1.773% against 2.0%.
 
 What failed or went unchecked
 -----------------------------
 
-- The top's stand-alone constraints read its worst setup 2.6 ps better than sign-off at SS
-  (-18.4 against -21.0 ps), by the arrival of the reference register.
-- In ``shift`` the slice's read-back agrees with sign-off at SS, but reads setup 54.9 ps better
-  at TT (9194.7 against 9139.8 ps) and 94.8 ps better at FF (9288.3 against 9193.5 ps). The
-  cause was not traced.
+- The top's stand-alone constraints read its worst setup 4.5 ps better than sign-off at SS
+  (+4.7 against +0.2 ps), by the arrival of the reference register.
 - The model's port check covers mode ``func`` only, at SS and FF.
 - The SPEF of each corner is one extraction, since ASAP7 has one set of rules.
 - The unit's GDS is 18 nm taller than its outline (336.906 x 339.138 um in the read-back),
@@ -176,6 +179,6 @@ What failed or went unchecked
   passed with them. Whether the chip's floorplan allows the overhang has not been checked.
 - No chip-level tool has read the views. The read-back used OpenROAD, OpenSTA and KLayout
   alone.
-- The power-virus figures of the workload run now stand in the power table (expansion 92.0%,
-  L2 port 28.0%, responses 46.0%). The L2 figure is far below the 90% of the specification,
-  so the virus power and the IR figures may be low (``virus_check`` in ``signoff/pending``).
+- The power table carries the workload run's figures (expansion 93.0%, L2 port 29.0%,
+  responses 46.0%). The L2 figure is far below the 90% of the specification, so the virus
+  power and the IR figures may be low (``virus_check`` in ``signoff/pending``).

@@ -169,3 +169,20 @@ with the bench of e4bc425. It ran beside the top's whole sign-off run.
    gate-bench       12 of 12 pass
    unit-scan-check  all 21 unit chains shift through (61,779 flops), PASS
    xcheck-netlist   every control output known after reset (scan_out left out), PASS
+
+Tenth top pass with its hold swaps
+----------------------------------
+
+make netlist-sims on the final netlist of the tenth top pass after its hold swap stage (top
+flow of 043f367, 15 cells of another flavour) and the tenth slice pass, on 043f367, beside the
+hand-off run:
+
+.. code-block:: text
+
+   gate-build       built in 874 s
+   gate-bist        test=bist: BENCH PASS, memory BIST took 5,129 cycles
+   gate-bist-fault  test=bist_run with bit 0 of every depth bank's last word inverted:
+                    BENCH FAIL as required, "memory BIST failed: bist_fail 01111"
+   gate-bench       12 of 12 pass
+   unit-scan-check  all 21 unit chains shift through (61,779 flops), PASS
+   xcheck-netlist   every control output known after reset (scan_out left out), PASS

@@ -8,16 +8,20 @@ copies of one hardened slice, `dsu_slice`, with 18 SRAMs in all.
 
 ![Routed unit, tenth top pass on the tenth slice pass (slice RTL 87f4870, top RTL ee21d8e; top flow of b369e75): the four slice copies with their cells in grey and their SRAMs outlined, the spine's cells coloured by module, and the two hier-Z SRAMs at its upper end](runs/unit_routed.png)
 
-**Both levels reach SIGNOFF PASS** in their whole sign-off runs on the current RTL. The unit is
-not released: flat timing misses hold by 0.3 ps at FF across one slice boundary (listed in
-`signoff/pending`), and the release run from a clean checkout has not been made.
+**Both levels reach SIGNOFF PASS** in their whole sign-off runs on the current RTL, and flat
+timing of the unit passes in every mode and corner. The unit is not released: the release run
+from a clean checkout has not been made, and the power-virus run misses its L2 port figures
+(listed in `signoff/pending`).
 
 Both levels are routed to GDS on the current RTL. The slice's tenth pass (RTL 87f4870) was
 laid out by the slice flow of 71be5a4 with the eco stage of 820e883, on the outline frozen
 with the RTL. The top's tenth pass (top RTL ee21d8e) was placed on that slice's views with the
 top flow of 570b378. It was then routed and repaired on the slice's final views with the top
-flow of b369e75. Each level's whole sign-off run was made on these layouts
-(runs/excerpts/slice_signoff_pass10.txt, runs/excerpts/top_signoff_pass10.txt).
+flow of b369e75. Last, the slice's views were written again at the transition that the top
+gives the slice's clock pin (0a47e87), and the top's hold swap stage, which swaps cell
+flavours on hold paths into the slices without changing a wire, ran with the abstract, final
+and GDS stages (top flow of 043f367). Each level's whole sign-off run was made on these
+layouts (runs/excerpts/slice_signoff_pass10.txt, runs/excerpts/top_signoff_pass10_swaps.txt).
 
 The release run that the hand-off calls for (`make signoff` from a clean checkout) has not
 been made on this RTL (see Release 1.0). The figures below therefore come from the passes
@@ -30,21 +34,20 @@ named in each row, each built stage by stage in a build folder of its own.
   (`req_data[333]` into the crossbar's `skid_layer_stride[5]`), hold +5.1 ps at FF, IR VDD
   1.70% and VSS 1.77% against 2%, power 202.5 mW on the workload of c59da9c, slew 293.8 ps
   worst, clock slew 33.3 ps, routing, DRC and LVS, the levels check on the slice's run, mutants
-  29 of 30 and 20 of 20 (Top routing, tenth top pass, routed and repaired).
-- Flat timing of the unit, with the four slices read as netlists (`make flat-timing`):
-  setup passes in every mode and corner (+0.2 ps at SS). Hold misses by 0.3 ps at FF on 2
-  endpoints. Both run from the crossbar's `out_depth[23]` into slice 0's queue, and the top's
-  own timing through the slice's Liberty view reads this path at least 5 ps better.
+  29 of 30 and 20 of 20 (Top routing, hold swaps into the slices).
+- Flat timing of the unit, with the four slices read as netlists (`make flat-timing`): PASS
+  in every mode and corner, setup +0.2 ps at SS, hold +3.2 ps at FF across slice 0's boundary
+  (Flat timing, tenth top pass with its hold swaps into the slices).
 - Own checks on the final layouts:
-  - clocks: slice 306.3 ps insertion with 48.0 ps skew; top 549.9 ps insertion with 7.5 ps of
+  - clocks: slice 306.3 ps insertion with 48.0 ps skew; top 562.3 ps insertion with 7.5 ps of
     skew across the slices;
   - scan shift through each level's chains;
   - SLVT share: slice 6.6%, top 5.1%.
 
-The hand-off (`make handoff`: views, stand-alone SDC, IR maps and power tables) has not been
-built again on these layouts. doc/handoff_tables.rst, doc/port_timing.rst,
-runs/handoff_tables.md and the IR maps in runs/ still describe the earlier passes of RTL
-13dcf5f (seventh slice pass, sixth top pass). On the final netlists of both tenth passes, `make
+The hand-off (`make handoff`: views, stand-alone SDC, IR maps and power tables) was built on
+these layouts, and every view, constraint file and GDS read back in a fresh session (READBACK
+PASS at both levels). doc/handoff_tables.rst, doc/port_timing.rst, runs/handoff_tables.md and
+the IR maps in runs/ come from that run (`make handoff-docs`). On the final netlists, `make
 netlist-sims` passes: memory BIST in 5,129 cycles, the broken-bank BIST failing as it must, the
 bench (12 of 12), the shift through the unit's 21 chains (61,779 flops) and the four-state
 reset check.
@@ -61,9 +64,9 @@ reset check.
 | Slice placed WNS, slow corner, after setup repair | no worse than -47 ps (5% of 943 ps) | -4.1 ps (13dcf5f) | Slice routing |
 | Top placed WNS, slow corner, own logic | no worse than -47 ps | +17.5 ps after setup repair (second top pass; -30.7 ps in the first) | Top routing, second pass |
 | Slice routed timing, every mode and corner | setup and hold slack at least 0 | setup +10.2 ps at SS, hold +8.2 ps at FF, met in every mode and corner (sign-off, tenth pass, RTL 87f4870) | Slice routing, tenth pass |
-| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup +0.2 ps at SS, hold +5.1 ps at FF, met in every mode and corner (sign-off, tenth top pass, through the slice's Liberty view) | Top routing, tenth top pass, routed and repaired |
+| Top routed timing, every mode and corner | setup and hold slack at least 0 | setup +0.2 ps at SS, hold +5.1 ps at FF, met in every mode and corner (sign-off, tenth top pass with its hold swaps, through the slice's Liberty view); flat timing with the slices as netlists: setup +0.2 ps at SS, hold +3.2 ps at FF, met in every mode and corner | Top routing, hold swaps into the slices; Flat timing |
 | Slice clock insertion / skew | at most 350 ps / 80 ps | 306.3 / 48.0 ps (`make slice-clock-check-final`, tenth pass); clock slew 30.3 ps at TT against 60 ps (sign-off) | Slice routing, tenth pass |
-| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 549.9 / 7.5 ps (`make top-clock-check-final`, tenth top pass) | Top routing, tenth top pass, routed and repaired |
+| Top clock insertion / skew across slices | at most 600 ps / 100 ps | 562.3 / 7.5 ps (`make top-clock-check-final`, tenth top pass with its hold swaps, slice latency from the views of 0a47e87) | Top routing, hold swaps into the slices |
 | Slice static IR drop | at most 0.4% at virus power | VDD 0.349%, VSS 0.338% (sign-off, tenth pass, power virus of 87f4870) | Slice routing, tenth pass |
 | Slice power at the virus workload |  | 42.3 mW (sign-off, tenth pass; SRAMs from Liberty only, an estimate) | Slice routing, tenth pass |
 | Unit power at the virus workload | | 202.5 mW (sign-off, tenth top pass, workload of c59da9c; SRAMs from Liberty only, an estimate) | Top routing, tenth top pass, routed and repaired |
@@ -71,7 +74,7 @@ reset check.
 | Power virus | four slices expanding back to back, return path and L2 write-backs at full rate (at least 90% expansion and L2 port, write-backs the majority, responses within 10% of 50%) | expansion 93% (lowest slice), responses 46%, L2 port 29% with 19% write-backs (c59da9c; the bench fails the run below 92% and 46%) | bench, test=workload; specification, Power virus |
 | SLVT share | at most 32% a level | final netlists: slice 6.6% (tenth pass), top 5.1% (tenth top pass) of all cells, fill and taps included | `make vt-share-final` (`scripts/vt_share.py`) |
 | Static IR drop, top share | at most 2.0% at virus power | VDD 1.70%, VSS 1.77% (sign-off, tenth top pass, workload of c59da9c) | Top routing, tenth top pass, routed and repaired |
-| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | not built on the tenth passes; on the earlier passes of RTL 13dcf5f (flows of 515cdc2) the worst points added gave VDD 2.56%, VSS 2.60% (2.05% and 2.08% at virus power) | `make handoff`, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png, of those earlier passes |
+| Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.557%, VSS 2.639% (2.046% and 2.111% at virus power; tenth passes, the top's with its hold swaps) | `make handoff`, runs/handoff_tables.md, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% at RTL freeze; kept since, where the RTL of 87f4870 starts at 57.4% (tenth slice pass) | Slice placement; Slice routing, tenth pass |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 (survivor 11, argued below); of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven (runs/mutant_draws.rst) | slice: sign-off, tenth pass (bench of 820e883); top: sign-off, tenth top pass (bench of e4bc425) |
@@ -85,26 +88,33 @@ behind each.
 - Slice rows (timing, clock, IR, power, SLVT): its tenth pass (RTL 87f4870, slice flow of
   71be5a4 with the eco stage of 820e883). Its whole sign-off run is in runs/signoff.csv and
   runs/excerpts/slice_signoff_pass10.txt.
-- Top rows: its tenth pass (top RTL ee21d8e). It was placed with the top flow of 570b378 and
-  routed and repaired with that of b369e75, on the tenth slice pass's views. Its whole
-  sign-off run is in runs/signoff.csv and runs/excerpts/top_signoff_pass10.txt.
+- Top rows: its tenth pass (top RTL ee21d8e). It was placed with the top flow of 570b378,
+  routed and repaired with that of b369e75 on the tenth slice pass's views, and given its
+  hold swaps with that of 043f367 on the same pass's views written at the clock pin's
+  transition (0a47e87). Its whole sign-off run is in runs/signoff.csv and
+  runs/excerpts/top_signoff_pass10_swaps.txt.
 - Power and IR: both levels use the workload of their RTL (c59da9c and later).
-- Flat timing: the same two passes (runs/flat_timing.rst).
+- Flat timing: the same two layouts (runs/flat_timing.rst).
 - The unit IR sum and the hand-off's tables (doc/handoff_tables.rst, doc/port_timing.rst,
-  runs/handoff_tables.md, the IR maps in runs/): from `make handoff` on the earlier passes
-  (seventh slice pass with its clock fix, sixth top pass; RTL 13dcf5f, flows of 515cdc2).
+  runs/handoff_tables.md, the IR maps in runs/): `make handoff` on the same two layouts and
+  both sign-off runs, with the hand-off scripts of 3dd25fc (runs/handoff.rst, current passes).
 
 Placed slack is on placement parasitics.
 
 ## Open items and known weaknesses
 
-- Flat timing misses hold by 0.3 ps at FF in func, bist and shift on 2 endpoints (TNS
-  -0.5 ps). Both paths run from the crossbar's `out_depth[23]` register through one inverter
-  into slice 0's queue entries 1623 and 2423. The top's flow and sign-off time that path
-  through the slice's Liberty view and read hold of at least +5.1 ps at FF there. The top's
-  repair keeps no margin for that difference, and the inverter is already of the slowest
-  flavour (`make flat-timing`, runs/flat_timing.rst). The row stands in `signoff/pending`
-  under flat_timing.
+- The slice's Liberty views are scalar and assume one transition at the slice's clock pin,
+  111 ps, the largest that the top's wire gives (u_slice0; u_slice1 108 ps, u_slice2 and
+  u_slice3 62 to 69 ps). For slices 2 and 3 the views therefore put the slice's clock a few
+  ps later than it is, which the top reads as less hold into those slices and less setup out
+  of them. Written with an ideal edge, as before 0a47e87, the views read 18.6 ps of hold
+  where flat timing read -0.3 ps.
+- On the new views the top's timing still read up to 8.6 ps more hold than flat timing at
+  the 215 slice input pins compared, thirteen of them by 6 ps or more, all at u_slice0 and
+  u_slice1. That difference was not traced to its cause. The top's hold swap stage aims at
+  10 ps at every slice input pin for it, a figure taken from this one layout, and flat timing
+  (+3.2 ps) is the check that it sufficed. The comparison of pins was a one-off session, not
+  a make target (Flat timing, tenth top pass with its hold swaps into the slices).
 - The slice's clock fix takes the clock tree's non-default rules (double spacing) off every
   net before it routes. The tree's wires keep the spacing they were routed with, but a later
   stage that routes the layout again no longer holds them to it.
@@ -112,7 +122,7 @@ Placed slack is on placement parasitics.
   tenth top pass it moved `wire22652`, whose two leaf loads read 300.6 and 300.9 ps at their
   inputs, 19.9 um towards them (20% of the way). The loads' arrivals moved by -8.5 to +5.0 ps
   in its estimate. The routed result was not compared with the estimate; the insertion is
-  549.9 ps and hold passes.
+  562.3 ps and hold passes.
 - The slice of the current RTL passes its own sign-off with +10.2 ps of setup and +8.2 ps of
   hold (tenth pass), and the flow reads setup a few ps better than sign-off does: the first eco
   stage of that pass, aimed at 0 ps, left +2.1 ps in the flow and -5.6 ps at sign-off on three
@@ -201,17 +211,20 @@ Placed slack is on placement parasitics.
   with a queue of 2, not the full 16 and 8.
 - The constraints source sign-off's own `sdc.tcl` for the clock reference of the port
   budgets. The hand-off writes each mode's SDC with that reference measured on the final
-  layout, so an integrator's copy stands alone. Its reference at the top is taken at all
-  three corners at once and reads the top's worst setup at SS 2.6 ps better than sign-off
-  (-18.4 against -21.0 ps, Hand-off).
-- The unit's Liberty model is optimistic at its inputs against flat timing, by up to 35.1 ps
-  of setup (BIST inputs), and by 24.1 ps of hold at FF (shader inputs) and 35.5 ps at SS (L2
-  inputs). At its outputs it is up to
-  21.5 ps pessimistic in setup (L2 outputs), except the AHB outputs, where it is 18.4 ps
-  optimistic (doc/port_timing.rst, `make handoff`, flows of 515cdc2). The cause has not
-  been traced.
+  layout, so an integrator's copy stands alone. Its reference is the register nearest the
+  mean at all three corners at once among those that no clock gate feeds, and read back it
+  gives the top's worst setup at SS as +4.7 ps, 4.5 ps better than sign-off's +0.2 ps
+  (runs/handoff.rst, current passes).
+- The unit's Liberty model is optimistic at its inputs against flat timing, by up to 43.7 ps
+  of setup at SS (shader inputs; BIST 34.9, L2 34.3 ps), and by 21.7 ps of hold at FF
+  (shader inputs) and 33.2 ps at SS (BIST inputs). At its outputs it is up to 17.8 ps
+  pessimistic in setup, except the AHB outputs, where it is 25.8 ps optimistic at SS
+  (doc/port_timing.rst, `make handoff` on the current passes). The unit's model is written
+  with an ideal edge at its clock pin, as the slice's were before 0a47e87, but whether that
+  is the cause has not been traced.
 - In mode shift, OpenSTA leaves the registers behind clock gates untimed, so the hand-off
-  SDC read back in OpenROAD shows 8.4 ps of slice hold at FF where sign-off shows 7.6 ps.
+  SDC read back in OpenROAD shows 10.1 ps of slice hold at FF where sign-off shows 8.2 ps,
+  and 7.3 ps of top hold where sign-off shows 5.1 ps.
 - The unit's IR figure adds each slice's own drop to one figure of the top's drop for all of
   that slice's pins, so the spread of the top's drop along a slice's pins is left out.
 
@@ -233,19 +246,21 @@ The layouts of the current RTL, each built stage by stage:
 | Item | State | Pass |
 |---|---|---|
 | `dsu_slice` whole sign-off | PASS, 28 checks (setup +10.2 ps at SS, hold +8.2 ps at FF, IR 0.349%, slew 302.0 ps, die 21,363 um2) | tenth slice pass (RTL 87f4870) |
-| `dsu_top` whole sign-off | PASS, 29 checks (setup +0.2 ps at SS, hold +5.1 ps at FF, IR 1.77%, power 202.5 mW, slew 293.8 ps, routing, DRC, LVS, levels) | tenth top pass (top RTL ee21d8e, top flow of b369e75) |
-| Flat timing | hold fails by 0.3 ps at FF on 2 endpoints across slice 0's boundary; setup passes everywhere (+0.2 ps at SS) | both tenth passes |
-| Scan shift | slice: 4 chains, 12,466 flops; top: 5 chains, 11,915 flops; both shifted through their final netlists | both tenth passes |
-| Clock checks | slice 306.3 / 48.0 ps, PASS; top 549.9 / 7.5 ps, PASS | both tenth passes |
-| SLVT share | slice 6.6%, top 5.1% (limit 32%) | both tenth passes |
-| Netlist simulations | BIST (5,129 cycles), broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both tenth passes |
-| Hand-off views, IR maps, power tables | not built on the tenth passes; last built on the seventh slice and sixth top passes (RTL 13dcf5f) | flows of 515cdc2 |
+| `dsu_top` whole sign-off | PASS, 29 checks (setup +0.2 ps at SS, hold +5.1 ps at FF, IR 1.77%, power 202.5 mW, slew 293.8 ps, routing, DRC, LVS, levels) | tenth top pass with its hold swaps (top RTL ee21d8e, top flows of b369e75 and 043f367) |
+| Flat timing | PASS in every mode and corner (setup +0.2 ps at SS, hold +3.2 ps at FF) | both tenth passes, the top's with its hold swaps |
+| Scan shift | slice: 4 chains, 12,466 flops; top: 5 chains, 11,915 flops; both shifted through their final netlists | both tenth passes, the top's with its hold swaps |
+| Clock checks | slice 306.3 / 48.0 ps, PASS; top 562.3 / 7.5 ps, PASS | both tenth passes, the top's with its hold swaps |
+| SLVT share | slice 6.6%, top 5.1% (limit 32%) | both tenth passes, the top's with its hold swaps |
+| Netlist simulations | BIST (5,129 cycles), broken-bank BIST (fails as it must), bench (12 of 12), unit scan shift (21 chains) and reset check pass (runs/netlist_simulations.rst) | both tenth passes, the top's with its hold swaps |
+| Hand-off views, IR maps, power tables | built, every view read back (READBACK PASS); unit IR 2.557% / 2.639% at 1.25 times virus power | both tenth passes, the top's with its hold swaps (043f367) |
 
 Every open item stands in `signoff/pending` with its figure and cause, and the list above and
 the open items follow it. The top's tenth pass ran the stages of b369e75 from its
 global-routed database, with two exceptions. The route fix after its eco round and the
 flavour swaps were run by hand, with the commands that the make file of b369e75 gives. A
-second eco round, under the earlier default of three rounds, was started and stopped. The
+second eco round, under the earlier default of three rounds, was started and stopped. Its
+hold swaps and the stages after them ran from the make file of 043f367, on the tenth slice
+pass's final database with its views written again by the slice flow of 0a47e87. The
 slice's rerouting repair is outside the chain.
 
 ## RTL freeze
