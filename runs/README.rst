@@ -899,6 +899,16 @@ named in the last column.
      -
      -
      - Flat timing
+   * - slice
+     - tenth pass signed off again with the bench of 043f367
+     - final
+     - +10.2 (sign-off, PASS)
+     - 0
+     - 8.2
+     - 0
+     - 0 markers
+     - 9,879 (sign-off)
+     - Slice routing, whole sign-off of the tenth pass on the current bench
    * - top
      - tenth pass with hold swaps into the slices, on the tenth slice pass's views written at the clock pin's transition (0a47e87), top flow of 043f367
      - final

@@ -21,15 +21,16 @@ flow of b369e75. Last, the slice's views were written again at the transition th
 gives the slice's clock pin (0a47e87), and the top's hold swap stage, which swaps cell
 flavours on hold paths into the slices without changing a wire, ran with the abstract, final
 and GDS stages (top flow of 043f367). Each level's whole sign-off run was made on these
-layouts (runs/excerpts/slice_signoff_pass10.txt, runs/excerpts/top_signoff_pass10_swaps.txt).
+layouts (runs/excerpts/slice_signoff_pass10_bench.txt, runs/excerpts/top_signoff_pass10_swaps.txt).
 
 The release run that the hand-off calls for (`make signoff` from a clean checkout) has not
 been made on this RTL (see Release 1.0). The figures below therefore come from the passes
 named in each row, each built stage by stage in a build folder of its own.
 
-- Slice, whole sign-off: **SIGNOFF PASS**, 28 checks. Setup +10.2 ps at the slow corner,
-  hold +8.2 ps at FF, IR VDD 0.349% and VSS 0.338%, slew 302.0 ps worst, clock slew 30.3 ps,
-  the die goal, mutants and coverage (Slice routing, tenth pass).
+- Slice, whole sign-off: **SIGNOFF PASS**, 28 checks, with the current bench. Setup
+  +10.2 ps at the slow corner, hold +8.2 ps at FF, IR VDD 0.349% and VSS 0.338%, slew
+  312.7 ps worst (at FF), clock slew 30.3 ps, the die goal, mutants and coverage (Slice
+  routing, whole sign-off of the tenth pass on the current bench).
 - Top, whole sign-off: **SIGNOFF PASS**, 29 checks. Setup +0.2 ps at the slow corner
   (`req_data[333]` into the crossbar's `skid_layer_stride[5]`), hold +5.1 ps at FF, IR VDD
   1.70% and VSS 1.77% against 2%, power 202.5 mW on the workload of c59da9c, slew 293.8 ps
@@ -77,7 +78,7 @@ reset check.
 | Static IR drop of the unit, both levels added | at most 3% at 1.25 times virus power | VDD 2.557%, VSS 2.639% (2.046% and 2.111% at virus power; tenth passes, the top's with its hold swaps) | `make handoff`, runs/handoff_tables.md, unit IR maps runs/unit_ir_vdd.png and unit_ir_vss.png |
 | Slice outline | 1.3:1 at 54% starting utilization | 128.448 x 166.320 um, 1.295:1, 54.2% at RTL freeze; kept since, where the RTL of 87f4870 starts at 57.4% (tenth slice pass) | Slice placement; Slice routing, tenth pass |
 | Unit outline, channels | channels at most 12 um | 336.906 x 339.120 um, channel 6.5 um, spine 80 um | Top routing |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 (survivor 11, argued below); of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven (runs/mutant_draws.rst) | slice: sign-off, tenth pass (bench of 820e883); top: sign-off, tenth top pass (bench of e4bc425) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 (survivor 11, argued below); of the slice's 4 survivors, 3 are proven by `make prove` and the write-back engine's flush flag shows at no unit port but is not proven (runs/mutant_draws.rst) | slice: sign-off, tenth pass (bench of 043f367); top: sign-off, tenth top pass with its hold swaps (bench of 043f367) |
 | Coverage | 90% of lines and branches | slice 99.6% / 99.3%, top 99.7% / 99.4% | `make ci` on b1a5be5 |
 | Memory BIST on the final netlists | every SRAM tested by its controller | pass in 5,129 cycles, all five controllers; with broken depth banks test=bist_run fails with bist_fail 01111 (every slice), as it must (tenth passes) | `make gate-bist`, `make gate-bist-fault`, runs/netlist_simulations.rst |
 | Bench, scan shift and reset check on the final netlists | | bench 12 of 12, all 21 unit chains (61,779 flops), every control output known after reset (`scan_out` left out); tenth passes | `make gate-bench unit-scan-check xcheck-netlist` |
@@ -86,8 +87,8 @@ Figures come from the runs recorded in `runs/`, whose table names the stage and 
 behind each.
 
 - Slice rows (timing, clock, IR, power, SLVT): its tenth pass (RTL 87f4870, slice flow of
-  71be5a4 with the eco stage of 820e883). Its whole sign-off run is in runs/signoff.csv and
-  runs/excerpts/slice_signoff_pass10.txt.
+  71be5a4 with the eco stage of 820e883). Its whole sign-off run on the current bench is in
+  runs/signoff.csv and runs/excerpts/slice_signoff_pass10_bench.txt.
 - Top rows: its tenth pass (top RTL ee21d8e). It was placed with the top flow of 570b378,
   routed and repaired with that of b369e75 on the tenth slice pass's views, and given its
   hold swaps with that of 043f367 on the same pass's views written at the clock pin's
@@ -245,7 +246,7 @@ The layouts of the current RTL, each built stage by stage:
 
 | Item | State | Pass |
 |---|---|---|
-| `dsu_slice` whole sign-off | PASS, 28 checks (setup +10.2 ps at SS, hold +8.2 ps at FF, IR 0.349%, slew 302.0 ps, die 21,363 um2) | tenth slice pass (RTL 87f4870) |
+| `dsu_slice` whole sign-off | PASS, 28 checks (setup +10.2 ps at SS, hold +8.2 ps at FF, IR 0.349%, slew 312.7 ps, die 21,363 um2) | tenth slice pass (RTL 87f4870), bench of 043f367 |
 | `dsu_top` whole sign-off | PASS, 29 checks (setup +0.2 ps at SS, hold +5.1 ps at FF, IR 1.77%, power 202.5 mW, slew 293.8 ps, routing, DRC, LVS, levels) | tenth top pass with its hold swaps (top RTL ee21d8e, top flows of b369e75 and 043f367) |
 | Flat timing | PASS in every mode and corner (setup +0.2 ps at SS, hold +3.2 ps at FF) | both tenth passes, the top's with its hold swaps |
 | Scan shift | slice: 4 chains, 12,466 flops; top: 5 chains, 11,915 flops; both shifted through their final netlists | both tenth passes, the top's with its hold swaps |
